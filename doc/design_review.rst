@@ -1,0 +1,144 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it. Each row is a fault that was shown with a failing case, the fix that the
+specification carries, and the run or check that covers it. Rows 1 to 11 come
+from the first review of the plan and rows 12 to 17 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Still tissue, 3 MHz: the inverted firing is the first one negated, so
+       the true lag gives the most negative correlation (C(0) = -8A²) and the
+       peak lands at the end of the range in every window, doubling the
+       fundamental leak.
+     - high
+     - The inverted firing's reference sample is negated before the
+       correlator.
+     - Run ``lag_tracking``; model test of the estimator at every 1/8 step.
+   * - 2
+     - Lag offset applied in the address: with dmax = 40 and the offset
+       moving from 0 to -1 at depth 96, address 56 is never emitted and 72 is
+       emitted twice.
+     - high
+     - The lag moves the filter window over ten history samples; addresses
+       stay *n* - d(*g*) in both firings.
+     - Run ``lag_toggle``: every address 0 to 2047 once per line.
+   * - 3
+     - One firing switch for all lines: line 5's depth 2047 ends after the
+       next ``grp_start`` has switched firing and table for every line, so
+       its groups 3 to 7 are processed as the wrong firing.
+     - high
+     - ``grp_start`` and ``grp_inverted`` travel with each line's stream;
+       line *L* switches at slot *L*.
+     - Run ``back_to_back`` with delay 127 on group 7 of the last line.
+   * - 4
+     - A ``ring_update`` 10 ns before ``grp_start`` misses it by the
+       synchronizer delay; a host that shifts meanwhile copies a half-shifted
+       table; a copy can land on an inverted firing and split a pair.
+     - high
+     - Shift, update and active stages; the copy only at a first-firing
+       start; ``update_pending`` readable at any time.
+     - Run ``ring_update`` (0 to 3 core cycles before a start, during an
+       inverted firing, shift straight after an update).
+   * - 5
+     - A toggle request with independent resets: a ring reset with both
+       toggles at 1 makes the core see a request and copy a cleared table.
+     - high
+     - Four-phase request and acknowledge; each reset returns only its own
+       flop to idle; ``table_loaded`` shows a core reset.
+     - Runs ``core_reset`` and ``ring_reset``.
+   * - 6
+     - Equal delays, group 0 invalid at depth 300: address 300 keeps the
+       previous pair's value.
+     - medium
+     - A dropped sample enters as zero and is still written.
+     - Run ``drops``.
+   * - 7
+     - dmax = 40: group 7 at depth 0 writes address -40, which an 11-bit
+       address wraps to 2008, and the first 40 pairs are stale but valid.
+     - high
+     - Signed addresses; out-of-range contributions are not written; an
+       out-of-range completed address gives ``out_valid`` = 0.
+     - Run ``delays`` (0 to 127, every address checked).
+   * - 8
+     - Area: 16 chains of 1,000 scan flops alone take 1.02 mm², and the
+       function comes to about 1.85 mm² against 1.74 mm² at 62%.
+     - high
+     - Budget by flops and multipliers, area-saving choices named, the line
+       count set from the trial synthesis.
+     - Trial synthesis and placement records.
+   * - 9
+     - SRAM input hold of 1.02 to 1.07 ns at slow against a 0.4 to 0.6 ns
+       clock lead: -0.39 to -0.19 ns on about 1,100 inputs.
+     - high
+     - SRAM clock lead of about 0.9 ns (slow) and 0.4 ns (fast); hold repair
+       for the rest.
+     - Clock tree measurements at both corners; hold slack at every SRAM
+       input in sign-off.
+   * - 10
+     - The lag applied from the next window's group 0 reaches that group's
+       accumulate more than 10 cycles after the window's last reference
+       sample for most reference groups.
+     - medium
+     - The new lag applies by time, to samples 5 or more cycles after the
+       window's last reference sample; a fixed stage table.
+     - Lag-latency assertion in the RTL, run ``lag_tracking``.
+   * - 11
+     - A 720-bit table routed along a 200 um band takes 80% of its tracks,
+       and Metal5 over a macro row cannot turn or drop.
+     - medium
+     - Delay slices live in their lines; only the 288 coefficient bits run
+       along each band, on reserved tracks.
+     - Global route of the first full layout: congestion of both bands.
+   * - 12
+     - A ring reset during a table copy clears the update stage, so lines 3
+       to 5 and the coefficients load zeros while ``table_loaded`` becomes 1,
+       and active flops can go metastable.
+     - high
+     - The ring reset leaves the update stage alone; a started copy
+       finishes; ``ring_rst_n`` is held at least 240 ns.
+     - Run ``ring_reset`` (reset during a copy).
+   * - 13
+     - Back-to-back firings: the first nine depths of a firing filter the
+       previous firing's last samples into addresses 0 to 3 and beyond.
+     - high
+     - History samples from before the line's firing start read as zero.
+     - Run ``back_to_back``.
+   * - 14
+     - First-firing pairs leave with ``out_valid`` = 1 and carry the
+       uncancelled fundamental; the serializer cannot tell them from the
+       real pairs.
+     - high
+     - ``out_valid`` only for pairs completed in an inverted firing.
+     - Every run's comparison with the model; run ``workload``.
+   * - 15
+     - A linear interpolator gives a correlation that is linear between whole
+       samples, so the peak never falls on a fractional lag and a half-sample
+       shift leaves 0.77 of the fundamental.
+     - high
+     - A fixed four-tap cubic interpolator; the estimate must lie within 1/8
+       sample of a known shift.
+     - Model test of the estimator at every 1/8 step; run ``lag_tracking``.
+   * - 16
+     - A gap of 400 us between the two firings of a pair: a 12-bit depth
+       count wraps at 295 us and overwrites about 1,450 addresses with zero.
+     - high
+     - A line's firing ends after depth 2047 + dmax; no write, correlation or
+       valid output until the next start.
+     - Run ``delays`` (gap of more than 4,096 rotations).
+   * - 17
+     - After a core reset in mid-firing, the next inverted firing is added to
+       stale or random bank contents with a cleared table and sent as valid.
+     - high
+     - Lines are idle after a core reset until a first-firing start.
+     - Run ``core_reset`` (inverted start while idle).

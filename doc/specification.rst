@@ -1,0 +1,529 @@
+==================================
+Combiner specification
+==================================
+
+The combiner forms the receive lines of a TEE matrix probe from eight
+subaperture-group partial-sum streams. For every firing pair it stores the
+first firing, realigns the inverted firing by a motion estimate, and
+accumulates it into a sum field (the harmonic image) and a difference field
+(the fundamental). It is one flat level, ``combiner``, in IHP SG13G2, clocked
+at 111 MHz (9.009 ns). The number of receive lines is the top parameter
+``LINES`` (4 to 7, six as built). Each line has two two-port 1024x32 banks and
+one two-port 512x32 reference store, 18 SRAMs in all at six lines.
+
+Ports, register fields and the order of colliding requests are given in the
+combiner interface specification. This document gives the function, the
+timing, the floorplan and the budgets.
+
+Terms
+=====
+
+=================  ==========================================================
+Term               Meaning
+=================  ==========================================================
+cycle *k*          the core clock period that ends with rising edge *k*
+port cycle         the cycle in which a value is at the input ports; it is
+                   captured by the input register at the end of that cycle
+slot               position in the 8-cycle rotation, 0 to 7, counted from
+                   the last accepted ``grp_start`` (whose port cycle is slot 0)
+line *L*           receive line, 0 to ``LINES`` - 1
+group *g*          subaperture group, 0 to 7, one input port each
+depth *n*          rotation count of a line since its firing start
+d(L, g)            coarse delay of group *g* in line *L*, 0 to 127 rotations
+firing             first (``grp_inverted`` = 0) or inverted (1)
+=================  ==========================================================
+
+Data flow
+=========
+
+Rotation
+--------
+
+The group ports use a staggered rotation. In slot *s*, port *g* carries line
+(*s* - *g*) mod 8, so line *L* receives group *g* in slot (*L* + *g*) mod 8.
+Every line therefore receives one sample in every cycle, groups 0 to 7 in
+order, and needs no frame buffer. Slots that map to lines ``LINES`` to 7
+carry no data, and their ``grp_valid`` bits are ignored.
+
+A line's rotation is the eight cycles from its group 0 to its group 7. Line
+*L* starts a new firing at slot *L* after ``grp_start``, at the start of its
+own rotation. A line whose last rotation of the previous firing is still
+running finishes it under the previous firing, its table and its lag.
+Firings may follow back to back. ``grp_start`` is expected a whole number of
+rotations after the previous one. If it comes at any other cycle, each line
+keeps counting groups from its own previous group 0 until its start slot, so
+the samples it takes in between are written with the delays of that count,
+and a rotation that its start cuts short emits nothing.
+
+Depth and addressing
+--------------------
+
+Line *L* at depth *n* writes the contribution of group *g* to address
+*a* = *n* - d(*L*, *g*). Addresses are signed. A contribution with *a* outside
+0 to 2047 is not written. Every group therefore writes every address exactly
+once per firing.
+
+Let dmin(*L*) and dmax(*L*) be the smallest and largest delay of the line.
+The first group of a line is the one with the smallest delay, the lowest
+group number among equals. The last group is the one with the largest delay,
+the highest group number among equals. Both follow from the active table
+alone.
+
+A line's firing ends after depth 2047 + dmax(*L*), the rotation in which its
+last group completes address 2047. From then until the line's next firing
+start, the line makes no write, no reference-store write, no correlation and
+no valid output. The depth count stops there, so a long gap between the two
+firings of a pair cannot wrap it (a 12-bit count would wrap after 295 us).
+
+Line states
+-----------
+
+=========  ===================================================================
+State      Behaviour
+=========  ===================================================================
+idle       after a core reset; samples are ignored and ``out_valid`` is 0; an
+           inverted-firing start is ignored; a first-firing start makes the
+           line running
+running    samples are accumulated as below
+ended      after depth 2047 + dmax; samples are ignored; any firing start
+           makes the line running
+=========  ===================================================================
+
+The idle state keeps an inverted firing from being added to stale or random
+bank contents after a core reset or power-up.
+
+Sample history and filter
+-------------------------
+
+Each line keeps the last ten samples of each group, h0 (the sample of the
+current depth) to h9 (nine rotations older). A sample whose ``grp_valid`` bit
+is 0 enters as zero. A history sample from before the line's current firing
+start reads as zero: at depth *n*, hk is zero for every *k* > *n*. Without
+this rule the first nine depths of a back-to-back firing would mix in the
+previous firing's last samples.
+
+The filtered sample is
+
+    y = sat16((sum over k = 0..7 of c[k] * h[w + k] + 64) >>> 7)
+
+where *w* = 1 + *o* is the window start for the lag offset *o* (-1, 0 or +1)
+and c is the coefficient set of the lag phase *p* (0 to 7). Coefficients are
+9-bit two's complement with 128 as unity. Phase 0 is the unit impulse
+(c[3] = 128, others 0) and is not stored. Phases 1 to 4 are in the table, and
+phase 8 - *p* is phase *p* reversed: c\ :sub:`8-p`\ [k] = c\ :sub:`p`\ [7 - k].
+The phase moves the sampling point between taps 3 and 4 of the window, so lag
+λ = 8 *o* + *p* samples the history at position 4 + λ/8.
+
+The first firing always uses *o* = 0 and *p* = 0, so y = h4 exactly. Both
+firings therefore see the same nominal delay, four rotations behind the
+current depth.
+
+Accumulate
+----------
+
+Each line's 2,048 addresses are held in two 1024x32 banks, interleaved by the
+address LSB (bank = *a*\ [0], row = *a*\ [10:1]). Bits 31:16 hold the sum
+field and bits 15:0 the difference field, both 16-bit two's complement.
+
+=================================  ============================  ============================
+Contribution                       sum                           difference
+=================================  ============================  ============================
+first firing, first group          y                             y
+first firing, other groups         sat16(sum + y)                sat16(diff + y)
+inverted firing                    sat16(sum + y)                sat16(diff - y)
+=================================  ============================  ============================
+
+sat16 clamps to -32,768 and +32,767. The first group's contribution overwrites
+whatever the address held, so the previous pair's results never survive into
+the next one, even where that contribution is a dropped (zero) sample.
+
+One accumulate per line per cycle reads the address, adds, and writes it back.
+The read is issued before the writes of the three previous samples have
+reached the bank, and the macro has no collision handling, so the
+accumulator forwards the newest of those writes to the same address. The
+result is exactly that of accumulates applied one after another in port
+order.
+
+Output
+------
+
+Each rotation of a running line in an inverted firing completes one address:
+the one that its last group writes, *a* = *n* - dmax(*L*). The pair (sum,
+difference) written there is the line's output for that rotation. It is valid
+when 0 <= *a* <= 2047. Every inverted firing therefore emits every address
+0 to 2047 exactly once per line, in increasing order, over depths dmax to
+2047 + dmax. The first firing emits nothing valid, because its pairs hold one
+firing only and would carry the uncancelled fundamental.
+
+The pair leaves the block a fixed 10 cycles after the port cycle of the
+line's group 7 of that rotation. Line *L*'s group 7 is in slot (*L* + 7) mod 8,
+so each line has its own output slot and no two lines ever collide. In a
+cycle with no valid pair, ``out_valid``, ``out_line``, ``out_sum`` and
+``out_diff`` are all 0. A rotation that is cut short by a new ``grp_start``
+before its group 7 emits nothing.
+
+At six lines, six of every eight cycles carry a valid pair during the steady
+part of an inverted firing: 0.75 x 111 MHz = 83.25 MS/s.
+
+Motion estimator
+================
+
+Each line has one estimator. Its reference group r(*L*) is a table field.
+
+Reference store
+---------------
+
+In the first firing, the reference group's sample at depth *n* (0 to 2047,
+zero when ``grp_valid`` is 0) is stored as q1 = x >>> 8 (8 bits) in byte
+*n* mod 4 of word *n* / 4 of the line's 512x32 store. Depths of 2048 and more
+are not stored. S(*m*) denotes the stored sample of depth *m*, and is 0 for
+*m* outside 0 to 2047. A depth that no first firing has written since
+power-up holds an undefined sample. The store is not cleared, so an inverted firing reads
+what its first firing wrote only where that firing got to. After a first
+firing cut short at depth *D*, the lag of the inverted firing is undefined
+from depth *D* - 3 on.
+
+Interpolator
+------------
+
+The stored reference at lag λ/8 from depth *n* is I(*n*, λ). With λ = 8 *i* +
+*p* (*i* = floor(λ/8), *p* = λ mod 8) and *m* = *n* + *i*:
+
+- *p* = 0: I = S(*m*).
+- otherwise: I = sat8((K\ :sub:`p`\ [0] S(*m*-1) + K\ :sub:`p`\ [1] S(*m*) +
+  K\ :sub:`p`\ [2] S(*m*+1) + K\ :sub:`p`\ [3] S(*m*+2) + 32) >>> 6), clamped to
+  -128 and +127.
+
+K is the four-tap cubic (Catmull-Rom) interpolator at 1/8-sample phases,
+rounded to 64ths with the sum held at 64:
+
+=====  ====  ====  ====  ====
+*p*    K[0]  K[1]  K[2]  K[3]
+=====  ====  ====  ====  ====
+1      -3    61    6     0
+2      -4    56    14    -2
+3      -5    47    25    -3
+4      -4    36    36    -4
+5      -3    25    47    -5
+6      -2    14    56    -4
+7      0     6     61    -3
+=====  ====  ====  ====  ====
+
+A linear interpolator would not serve. Its correlation at a fractional lag is
+a weighted mean of the correlations at the neighbouring whole samples, so the
+peak would always fall on -1, 0 or +1 sample. The cubic interpolator lets the
+peak fall on any 1/8 step. The constants are fixed, so the interpolator costs
+shifts and adds.
+
+Correlator
+----------
+
+In the inverted firing, the reference group's sample x2 at depth *n* (0 to
+2047) enters at 8 bits as q2 = x2 >>> 8. For each of the 17 lags λ = -8 to
++8, a 19-bit accumulator adds
+
+    C(λ) += -(q2 * I(n, λ))
+
+The inverted firing's sample is negated because the true lag otherwise gives
+the most negative correlation. Sixteen products of at most 2\ :sup:`14`
+cannot overflow 19 bits. Windows are 16 depths long: window *k* covers
+depths 16 *k* to 16 *k* + 15, so 128 windows cover the store. The
+accumulators restart at each window's first depth.
+
+Peak and lag
+------------
+
+At the end of each window, the lag becomes the λ with the largest C(λ). On a
+tie the smaller \|λ\| wins, and between +λ and -λ the negative one. The new
+lag, split into offset *o* = floor(λ/8) and phase *p* = λ mod 8, applies to
+every sample of that line whose port cycle is at least 5 cycles after the
+port cycle of the window's last reference sample, whatever its group. Earlier
+samples use the previous lag. Its first accumulate is written at most 10
+cycles after that reference sample was at the ports.
+
+The lag is 0 at the start of every inverted firing of the line and changes
+only at window ends. A window whose lag would apply after the line's next
+firing start is discarded. Depths of 2048 and more start no window, so the
+last lag holds to the end of the firing.
+
+Register ring
+=============
+
+The ring holds the next and the current table. It works like an IEEE 1149.1
+data register with three stages:
+
+==========  ===========  ==================================================
+Stage       Clock        Content
+==========  ===========  ==================================================
+shift       ``ring_clk``  status field and table, moved by ``ring_shift``
+update      ``ring_clk``  next table, loaded by ``ring_update``
+active      ``clk``       current table, used by the lines
+==========  ===========  ==================================================
+
+The table holds, for each line, its reference group and its eight delays,
+and, for all lines, the coefficients of phases 1 to 4. Its layout is in the
+interface specification.
+
+At six lines the three stages and the handshake take 1,945 flops, under the
+2,000 bits that the ring may hold. Seven lines would take 2,122, so
+``LINES`` = 7 is outside that bound.
+
+Table copy
+----------
+
+The core copies the update stage into the active stage only at a first-firing
+start, so both firings of a pair always use one table. The copy takes place
+when, in the cycle after the start's port cycle, the synchronized request is
+1 and ``acknowledge`` is 0. Line *L* loads its slice (delays and reference
+group) in time for its first sample of the new firing. The coefficients load
+16 cycles after the start's port cycle. During the first firing phase 0 leaves
+them unused, and every line has finished any earlier inverted firing by then.
+``acknowledge`` and ``table_loaded`` are set in that same cycle. A
+first-firing start 1 to 15 cycles after one that copied copies again if the
+request is still 1 and ``acknowledge`` 0, and the coefficients,
+``acknowledge`` and ``table_loaded`` then follow 16 cycles after the later
+start only. An inverted-firing start must come at least 16 cycles after a
+first-firing start that copies a table.
+
+Every sample uses, all along its pipeline, the table that was in force for
+its line at its port cycle: its delay, the line's first and last group, dmax
+and the reference group. A line's last samples of the previous firing
+therefore finish under the previous table.
+
+Handshake
+---------
+
+A four-phase handshake carries the request between the domains:
+
+1. ``ring_update`` loads the update stage from the shift stage and sets the
+   ring flop ``request``.
+2. The core synchronizes ``request`` (two flops) and copies at the next
+   first-firing start, then sets ``acknowledge``.
+3. The ring synchronizes ``acknowledge`` (two flops) and clears ``request``.
+4. The core sees the synchronized request fall and clears ``acknowledge``.
+
+``update_pending`` is ``request`` or the synchronized acknowledge. While it
+is 1, ``ring_update`` is ignored, so the update stage cannot change under a
+copy. The host must wait for ``update_pending`` to read 0 before it updates
+again. It may shift at any time, because the shift stage is not copied.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
+asserted asynchronously and released through its own two-flop reset
+synchronizer, so the domain leaves reset on the second rising edge of its
+clock after the pin rises. The first transfer accepted is the one at the
+edge after that. In ``scan_mode`` the synchronizers are bypassed and the pins
+reset the flops directly.
+
+=============  ==============================================================
+Reset          Effect
+=============  ==============================================================
+core           clears the active stage, ``acknowledge``, ``table_loaded``, the
+               synchronizers in the core, every line's state (lines become
+               idle), the lag, the pipelines and the output; the banks and
+               stores keep their contents. A request still set is served at
+               the next first-firing start.
+ring           clears the shift stage, ``request`` and the ring's
+               synchronizers. The update stage keeps its contents, and the
+               running firing and the active stage are untouched.
+=============  ==============================================================
+
+The ring reset leaves the update stage alone because a copy may be running
+when it falls. A copy that has started always finishes with the table the
+host loaded, and no active flop is cleared across the domain boundary.
+``ring_rst_n`` must stay low for at least 240 ns. Then any copy that the
+falling reset could still meet (up to three core cycles of synchronizer delay
+plus 17 cycles of copy, 180 ns) has finished, and ``acknowledge`` has
+returned to 0 before the ring can accept another update. Neither reset can
+create a request, because each side returns only its own flop to idle.
+
+No port accepts a sample, a shift, a capture or an update while the logic
+behind it is in reset.
+
+Modes
+=====
+
+==========  ===================================================================
+Mode        Conditions
+==========  ===================================================================
+``func``    ``scan_mode`` = 0, ``scan_en`` = 0, ``clk`` at 9.009 ns,
+            ``ring_clk`` at 40 ns, asynchronous to each other
+``shift``   ``scan_mode`` = 1, ``scan_en`` = 1, both clocks at 40 ns from the
+            tester, every clock gate open, reset synchronizers bypassed
+==========  ===================================================================
+
+Full scan uses ``sg13g2_sdfrbpq_1`` in 16 chains: 15 on ``clk`` and one on
+``ring_clk``, balanced, stitched by location after a first placement. No
+chain ends on a synchronizer's first stage. The scan ports are declared in
+the RTL, with ``scan_out`` tied low until the chains are stitched.
+
+Clock gates are ``sg13g2_slgcp_1``, with SCE on ``scan_en``, where enables are
+real: the correlator accumulators and reference window, the ring's update
+and active stages, and the output hold.
+
+Clocks
+======
+
+==============  =======  ================  ===================================
+Clock           Port     Period            Sinks
+==============  =======  ================  ===================================
+``clk``         clk      9.009 ns (func),  every core flop, 36 SRAM clock pins
+                         40 ns (shift)
+``ring_clk``    ring_clk 40 ns             shift and update stages, request,
+                                           status synchronizers
+==============  =======  ================  ===================================
+
+There is no scan clock port and no clock multiplexer. Crossings are bounded
+by ``set_max_delay 9.0 -ignore_clock_latency`` with a false hold path. The
+update-to-active crossing is qualified by the synchronized request, and the
+status bits cross through two-flop synchronizers.
+
+The SRAM clock pins are clocked about 0.9 ns (slow corner) and 0.4 ns (fast
+corner) ahead of the line flops. Read data, at 7.41 to 7.71 ns after the SRAM
+clock at the slow corner, then reaches the read register within the period,
+and the SRAM input hold (0.85 to 1.07 ns at slow, 0.34 to 0.41 ns at fast) is
+met by the same lead with little hold repair.
+
+Pipeline
+========
+
+Stages count cycles after the port cycle of a sample (cycle 0).
+
+=====  ===========================================  ==========================================
+Cycle  Accumulate path                              Lag path (window's last reference sample)
+=====  ===========================================  ==========================================
+1      input register                               input register
+2      line stream register, address register       line stream register
+3      window and phase select, products;           correlator, lags -8 to 0
+       SRAM read latched
+4      adder tree; read register                    correlator, lags +1 to +8
+5      forward and add; write register              peak search, first three levels
+6      SRAM write; output hold                      peak search, last two levels;
+                                                    lag register
+7-10   transport, merge, output register            the sample whose port cycle was 5 writes
+                                                    its write register in cycle 10
+=====  ===========================================  ==========================================
+
+Each sample takes the lag register's value in its cycle 2, while it is in
+the line stream register. The lag loaded at the end of cycle 6 of a window's
+last reference sample is therefore first taken by the sample whose port cycle
+is 5 cycles later.
+
+The accumulate loop is one cycle: from the registered read data through the
+forwarding multiplexer and both saturating adders to the write register. The
+forwarding selects are compared one cycle ahead from the address pipeline.
+The loop's data path is budgeted at 6 ns, leaving room for the clipping
+change.
+
+Latencies
+---------
+
+=============================================================  ===========
+Path                                                           Cycles
+=============================================================  ===========
+group 7 of a rotation at the ports to that line's pair at the  10, fixed
+ports
+window's last reference sample at the ports to the first       10
+write register using the new lag
+=============================================================  ===========
+
+Floorplan
+=========
+
+The kit's 1024x32 macro is 685.49 x 385.37 um (0.264 mm2) and the 512x32 is
+685.49 x 219.77 um (0.151 mm2), 4.074 mm2 for the 18 together. Five macros
+side by side take 3,427 um, so the core is about 3,510 um wide, and at 1.8:1
+the die is about 6.9 to 7.0 mm2.
+
+==========================  =====================================  =========
+Row (north to south)        Slots 1 to 5                           Pins face
+==========================  =====================================  =========
+N, on the north edge        banks of lines 0, 0, 1, 1, 2           south
+C1, above the centre line   corridor; stores of lines 0, 1, 2;     north
+                            odd bank of line 2
+C2, below the centre line   corridor; stores of lines 3, 4, 5;     south
+                            odd bank of line 5
+S, on the south edge        banks of lines 3, 3, 4, 4, 5           north
+==========================  =====================================  =========
+
+Band A, between rows N and C1, holds lines 0 to 2, and band B, between C2 and
+S, lines 3 to 5. Each reference store faces its own line's band, because the
+lag loop has no cycle to spare for transport. Slot 1 of both centre rows is
+empty, which leaves a west corridor joining the two bands. It holds the input
+registers, the de-rotation, and the clock and reset entry. The ring enters
+through a channel at the west end of row S, and its control and coefficient
+stages sit in the south-west of band B. The output merge sits at the east end
+of the bands, and band A's stream reaches band B through the gap between
+slots 4 and 5.
+
+Metal1 to Metal4 are blocked over the macros, so signals cross a macro row
+only on Metal5 (east-west) or through the gaps. No bus runs over a macro,
+because Metal5 there cannot turn or drop. The delay slices sit in their
+lines on the ring's chain. Only the coefficients (288 bits) run the length of
+each band, in tracks that the routing plan keeps on the band's Metal3 and
+Metal5. The coefficient paths are multicycle (4 for setup), because the
+coefficients change only 16 cycles after a first-firing start and are not
+used before the inverted firing. An assertion in the RTL checks that they
+are stable during every inverted firing.
+
+Power
+=====
+
+Metal1 rails, Metal5 horizontal straps over cells and macros (crossing each
+SRAM's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins), and TopMetal1
+vertical straps, which are the block's supply pins. TopMetal2 is left to the
+top level. The static drop limit is 3% of the supply on each rail.
+
+Budgets
+=======
+
+Area
+----
+
+Utilization is the standard-cell area (no fill or decap) over the core area
+outside the macros, at global placement after scan insertion. At about 7.0
+mm2 the five-slot rows leave 2.8 mm2 outside the macros, so 62% allows
+1.74 mm2 of standard cells. Every flop of the library has a reset pin, and a
+scan flop is 63.5 um2, so 1,000 flops cost 0.064 mm2.
+
+==========================  =============================  ==================  ===============
+Unit                        Flops                          Main logic          Estimate
+==========================  =============================  ==================  ===============
+line unit (6)               1,152 history, about 450       eight 16x9          0.15 mm2 each
+                            pipeline                       multipliers, adder
+                                                           tree, two
+                                                           saturating adders
+motion estimator (6)        about 640                      interpolator, nine  about 0.10
+                                                           8x8 multiply-       mm2 each
+                                                           accumulators in
+                                                           two passes, 17
+                                                           accumulators,
+                                                           peak search
+register ring               1,930 in three stages          none                0.13 mm2
+group input, merge, resets  about 300                                          0.05 mm2
+total                       about 15,000                                       1.6 to 1.9 mm2
+==========================  =============================  ==================  ===============
+
+The estimate straddles the room, so area is designed in: the history is a
+plain shift register with fixed taps, the interpolator's constants are fixed,
+the correlator works at 8 bits, the coefficients are 9-bit and symmetric,
+and the table has 642 bits. The trial synthesis measures the area and the
+cell count and sets the number of lines.
+
+Timing
+------
+
+===========================================  ========================================
+Path, slow corner, 5% OCV, 0.27 ns            Budget
+uncertainty
+===========================================  ========================================
+SRAM read                                     straight into a register at the pins,
+                                              with the SRAM clock 0.9 ns early
+accumulate loop                               6 ns of data path at most
+group inputs, 4.5 ns outside                  first register in the west corridor
+serializer outputs, 3.6 ns outside            output register at the east edge
+ring ports, 18 ns of 40 outside               first and last flop by the south channel
+trial placement                               worst slack -0.45 ns or better
+===========================================  ========================================

@@ -1,0 +1,111 @@
+=====================
+Combiner verification
+=====================
+
+The combiner is verified against a bit-exact, cycle-exact Python reference
+model of the ports. Each bench run is a scenario that writes a stimulus; the
+model turns it into the expected port values of every core cycle and every
+ring cycle, and the testbench drives the stimulus into the RTL (or a
+netlist) and compares every output in every cycle.
+
+Bench timing
+============
+
+All times are in picoseconds. The clocks are fixed so that no edge of one
+clock comes within 498 ps of an edge or input change of the other, which
+makes the crossing outcomes exact in the model and in any simulator.
+
+==========================  =============================================
+Event                       Time
+==========================  =============================================
+``clk`` rising edge *k*     T\ :sub:`k` = 9009 *k*, *k* >= 1 (high for 4504)
+core cycle *k*              T\ :sub:`k-1` to T\ :sub:`k`, with T\ :sub:`0` = 0
+core inputs of cycle *k*    applied at T\ :sub:`k-1` + 2000
+core outputs of cycle *k*   compared at T\ :sub:`k` - 1000
+``ring_clk`` rising edge    R\ :sub:`j` = 500 + 40040 *j*, *j* >= 1 (high for 20020)
+*j*
+ring cycle *j*              R\ :sub:`j-1` to R\ :sub:`j`, with R\ :sub:`0` = 500
+ring inputs of cycle *j*    applied at R\ :sub:`j-1` + 2000
+``ring_out`` of cycle *j*   compared at R\ :sub:`j` - 1000
+==========================  =============================================
+
+The ring period of 40.04 ns is 4 4/9 core periods, so the ring edges fall on
+nine phases of the core clock, 1.001 ns apart. ``rst_n`` and ``ring_rst_n``
+are inputs of their domain's cycle like any other, so their asynchronous
+assertion also lands at a known time. ``scan_en``, ``scan_mode`` and
+``scan_in`` are 0 in every functional run.
+
+Vector files
+============
+
+A scenario writes ``NAME.core`` and ``NAME.ring`` under the build folder's
+``vectors`` directory, and the model adds ``NAME.info``. Every line of a
+``.core`` file is one core cycle, from cycle 1, as hexadecimal fields
+separated by single spaces:
+
+=====  ===============  ======  ==================================
+Field  Content          Digits  Notes
+=====  ===============  ======  ==================================
+1      ``rst_n``        1
+2      ``grp_start``    1
+3      ``grp_inverted`` 1
+4      ``grp_valid``    2
+5-12   ``grp_sum_0..7`` 4 each
+13     ``out_valid``    1       expected
+14     ``out_line``     1       expected
+15     ``out_sum``      4       expected
+16     ``out_diff``     4       expected
+=====  ===============  ======  ==================================
+
+Every line of a ``.ring`` file is one ring cycle, from cycle 1: ``ring_rst_n``,
+``ring_shift``, ``ring_capture``, ``ring_update``, ``ring_in`` and the
+expected ``ring_out``, one hexadecimal digit each. The ring file may be
+shorter than the run, and the ring inputs then stay at 0 with ``ring_rst_n``
+at 1 and ``ring_out`` unchecked.
+
+``NAME.info`` holds ``key value`` lines: ``cycles`` (length of the run),
+``ring_cycles``, and for the workload ``steady_first`` and ``steady_cycles``,
+the window in which the bench counts valid pairs for the throughput figure.
+
+Runs
+====
+
+==================  ==============================================================
+Run                 Stimulus
+==================  ==============================================================
+``workload``        a table update, then a first and an inverted firing of full
+                    length with random echoes and a moving reflector; prints
+                    ``FIGURE pair_rate_msps`` over the steady window and gives
+                    the activity for power
+``accumulate``      equal delays in each line, so that eight accumulates hit one
+                    address in consecutive cycles, and full-scale inputs that
+                    saturate both fields at both ends
+``lag_tracking``    the inverted firing is the first one negated and shifted by a
+                    known profile (zero, then a ramp of 1/8-sample steps)
+``lag_toggle``      the shift alternates between -1/8 and +1/8 each window; every
+                    address 0 to 2047 is emitted once per line
+``back_to_back``    back-to-back firings, the largest delay (127) on group 7 of
+                    the last line, and no idle gap between pairs
+``ring_update``     ``ring_update`` 0 to 3 core cycles before a first-firing
+                    start, during an inverted firing, and while
+                    ``update_pending`` is 1; shifting straight after an update;
+                    capture with shift
+``core_reset``      core reset alone in mid-traffic and mid-handshake, with a
+                    sample and a start in the first cycle after; an inverted
+                    start while idle
+``ring_reset``      ring reset alone in mid-traffic, mid-handshake and mid-copy,
+                    with a shift, a capture and an update in the first cycle after
+``drops``           random ``grp_valid`` drops on every group in both firings
+``delays``          delays from 0 to 127 with ``out_valid`` and every address
+                    checked, and a gap of more than 4,096 rotations between the
+                    two firings of a pair
+``starts``          ``grp_start`` off the rotation boundary, two first-firing
+                    starts within 16 cycles during a copy
+==================  ==============================================================
+
+The bench checks, besides the comparison with the model, that every valid
+pair of line *L* leaves exactly 10 cycles after the port cycle of that line's
+group 7 (the output latency). Assertions in the RTL check the lag latency
+(the new lag reaches the write register within 10 cycles of the window's last
+reference sample) and that the coefficients are stable during every inverted
+firing.
