@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from combiner_model import ModelError, simulate  # noqa: E402
+
+CORE_DIGITS = (1, 1, 1, 2, 4, 4, 4, 4, 4, 4, 4, 4)
+CORE_NAMES = ("rst_n", "grp_start", "grp_inverted", "grp_valid") + tuple(f"grp_sum_{group}" for group in range(8))
+CORE_LIMITS = (1, 1, 1, 0xFF) + (0xFFFF,) * 8
+RING_DIGITS = (1, 1, 1, 1, 1)
+RING_NAMES = ("ring_rst_n", "ring_shift", "ring_capture", "ring_update", "ring_in")
+RING_LIMITS = (1, 1, 1, 1, 1)
+RESERVED_KEYS = ("cycles", "ring_cycles")
+HEX = set("0123456789abcdefABCDEF")
+
+
+class VectorError(Exception):
+    pass
+
+
+def parse_rows(path, digits, names, limits):
+    rows = []
+    with open(path) as stream:
+        for number, text in enumerate(stream, start=1):
+            fields = text.split()
+            if text.rstrip("\n") != " ".join(fields) or len(fields) != len(digits):
+                raise VectorError(f"{path}:{number}: expected {len(digits)} fields separated by single spaces")
+            row = []
+            for field, width, name, limit in zip(fields, digits, names, limits):
+                if len(field) != width or not set(field) <= HEX:
+                    raise VectorError(f"{path}:{number}: {name} must be {width} hexadecimal digits, not '{field}'")
+                value = int(field, 16)
+                if value > limit:
+                    raise VectorError(f"{path}:{number}: {name} is {field}, at most {limit:x}")
+                row.append(value)
+            rows.append(tuple(row))
+    return rows
+
+
+def parse_info(path):
+    entries = []
+    if not os.path.exists(path):
+        return entries
+    with open(path) as stream:
+        for number, text in enumerate(stream, start=1):
+            fields = text.split()
+            if not fields:
+                continue
+            if len(fields) != 2:
+                raise VectorError(f"{path}:{number}: expected 'key value'")
+            if fields[0] in RESERVED_KEYS:
+                raise VectorError(f"{path}:{number}: {fields[0]} is written by the model")
+            entries.append(tuple(fields))
+    return entries
+
+
+def expected_rows(core_rows, ring_rows=(), lines=6):
+    result = simulate(core_rows, ring_rows, lines)
+    core = [(valid, line, total & 0xFFFF, difference & 0xFFFF) for valid, line, total, difference in result.core]
+    return core, list(result.ring), result.lags
+
+
+def format_core(inputs, outputs):
+    fields = [f"{value:0{width}x}" for value, width in zip(inputs, CORE_DIGITS)]
+    valid, line, total, difference = outputs
+    fields += [f"{valid:x}", f"{line:x}", f"{total:04x}", f"{difference:04x}"]
+    return " ".join(fields)
+
+
+def format_ring(inputs, out):
+    return " ".join(f"{value:x}" for value in inputs) + f" {out:x}"
+
+
+def convert(in_dir, out_dir, name, lines=6, lag_trace=False):
+    core_rows = parse_rows(os.path.join(in_dir, f"{name}.core.in"), CORE_DIGITS, CORE_NAMES, CORE_LIMITS)
+    ring_rows = parse_rows(os.path.join(in_dir, f"{name}.ring.in"), RING_DIGITS, RING_NAMES, RING_LIMITS)
+    info = parse_info(os.path.join(in_dir, f"{name}.info.in"))
+    core, ring, lags = expected_rows(core_rows, ring_rows, lines)
+
+    with open(os.path.join(out_dir, f"{name}.core"), "w") as stream:
+        for inputs, outputs in zip(core_rows, core):
+            stream.write(format_core(inputs, outputs) + "\n")
+    with open(os.path.join(out_dir, f"{name}.ring"), "w") as stream:
+        for inputs, out in zip(ring_rows, ring):
+            stream.write(format_ring(inputs, out) + "\n")
+    with open(os.path.join(out_dir, f"{name}.info"), "w") as stream:
+        stream.write(f"cycles {len(core_rows)}\n")
+        stream.write(f"ring_cycles {len(ring_rows)}\n")
+        for key, value in info:
+            stream.write(f"{key} {value}\n")
+    if lag_trace:
+        with open(os.path.join(out_dir, f"{name}.lag"), "w") as stream:
+            for line, cycle, lag in lags:
+                stream.write(f"{line} {cycle} {lag}\n")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Expected port values of the combiner for stimulus files.")
+    parser.add_argument("in_dir")
+    parser.add_argument("out_dir")
+    parser.add_argument("names", nargs="+", metavar="NAME")
+    parser.add_argument("--lines", type=int, default=6, help="LINES of the design (default 6)")
+    parser.add_argument("--lag", action="store_true", help="also write NAME.lag: line, window end cycle, new lag")
+    arguments = parser.parse_args(argv)
+
+    os.makedirs(arguments.out_dir, exist_ok=True)
+    failed = False
+    for name in arguments.names:
+        try:
+            convert(arguments.in_dir, arguments.out_dir, name, arguments.lines, arguments.lag)
+        except (OSError, VectorError, ModelError) as error:
+            print(f"vectors: {name}: {error}", file=sys.stderr)
+            failed = True
+            # no stale expectations may survive a failed run
+            for suffix in ("core", "ring", "info", "lag"):
+                path = os.path.join(arguments.out_dir, f"{name}.{suffix}")
+                if os.path.exists(path):
+                    os.remove(path)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
