@@ -1,0 +1,69 @@
+module output_merge #(
+  parameter int LINES = 6
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [LINES-1:0]       pair_strobe,
+  input  logic [LINES-1:0]       pair_valid,
+  input  logic [LINES-1:0][15:0] pair_sum,
+  input  logic [LINES-1:0][15:0] pair_diff,
+  output logic                   out_valid,
+  output logic [2:0]             out_line,
+  output logic [15:0]            out_sum,
+  output logic [15:0]            out_diff
+);
+
+  logic [LINES-1:0]       first_valid;
+  logic [LINES-1:0][31:0] first_pair;
+  logic [LINES-1:0]       second_valid;
+  logic [LINES-1:0][31:0] second_pair;
+  logic                   merged_valid;
+  logic [2:0]             merged_line;
+  logic [31:0]            merged_pair;
+
+  // transport stages, all zero unless a valid pair is strobed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_valid <= '0;
+      first_pair <= '0;
+      second_valid <= '0;
+      second_pair <= '0;
+    end else begin
+      for (int line = 0; line < LINES; line++) begin
+        first_valid[line] <= pair_strobe[line] & pair_valid[line];
+        first_pair[line] <= {pair_sum[line], pair_diff[line]} & {32{pair_strobe[line] & pair_valid[line]}};
+      end
+      second_valid <= first_valid;
+      second_pair <= first_pair;
+    end
+  end
+
+  // lines strobe in their own slots, so an or of the zeroed stages selects the pair
+  always_comb begin
+    merged_valid = 1'b0;
+    merged_line = 3'd0;
+    merged_pair = 32'd0;
+    for (int line = 0; line < LINES; line++) begin
+      merged_valid = merged_valid | second_valid[line];
+      merged_line = merged_line | (3'(line) & {3{second_valid[line]}});
+      merged_pair = merged_pair | second_pair[line];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_line <= 3'd0;
+      out_sum <= 16'd0;
+      out_diff <= 16'd0;
+    end else begin
+      out_valid <= merged_valid;
+      out_line <= merged_line;
+      out_sum <= merged_pair[31:16];
+      out_diff <= merged_pair[15:0];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(pair_strobe));
+
+endmodule
