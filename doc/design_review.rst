@@ -30,7 +30,7 @@ from the first review of the plan and rows 12 to 17 from a second one.
        moving from 0 to -1 at depth 96, address 56 is never emitted and 72 is
        emitted twice.
      - high
-     - The lag moves the filter window over ten history samples; addresses
+     - The lag moves the filter window over the group history; addresses
        stay *n* - d(*g*) in both firings.
      - Run ``lag_toggle``: every address 0 to 2047 once per line.
    * - 3

@@ -150,8 +150,8 @@ start                                     edges; the start copies if ``request``
                                           first-firing start
 ``ring_update`` during an inverted        ``request`` is set; the copy waits for the next first-firing
 firing                                    start
-``ring_update`` while                     ignored; the update stage and ``request`` hold
-``update_pending`` is 1
+``ring_update`` while                     ignored; the update stage holds, and ``request`` still
+``update_pending`` is 1                   clears through the handshake
 ``ring_capture`` with ``ring_shift``      capture wins; no shift in that edge
 ``ring_update`` with a shift or capture   the update takes the table bits from before the edge
 two first-firing starts within 16         the second start copies again if the request is still 1 and

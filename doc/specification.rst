@@ -50,10 +50,11 @@ A line's rotation is the eight cycles from its group 0 to its group 7. Line
 own rotation. A line whose last rotation of the previous firing is still
 running finishes it under the previous firing, its table and its lag.
 Firings may follow back to back. ``grp_start`` is expected a whole number of
-rotations after the previous one. If it comes at any other cycle, each line
-keeps counting groups from its own previous group 0 until its start slot, so
-the samples it takes in between are written with the delays of that count,
-and a rotation that its start cuts short emits nothing.
+rotations after the previous one. Groups always follow the slot of the last
+``grp_start``, so after a start off the boundary line *L* takes group
+(*s* - *L*) mod 8 in slots 0 to *L* - 1 at its current depth, and writes it
+with that group's delay. Its running rotation then emits nothing, and the
+line's new firing begins at slot *L* as usual.
 
 Depth and addressing
 --------------------
@@ -95,8 +96,9 @@ bank contents after a core reset or power-up.
 Sample history and filter
 -------------------------
 
-Each line keeps the last ten samples of each group, h0 (the sample of the
-current depth) to h9 (nine rotations older). A sample whose ``grp_valid`` bit
+Each line keeps the last nine samples of each group, h0 (the sample of the
+current depth) to h8 (eight rotations older). The window reaches h9 only at
+lag +8, which is phase 0 and takes h5, so h9 is never kept. A sample whose ``grp_valid`` bit
 is 0 enters as zero. A history sample from before the line's current firing
 start reads as zero: at depth *n*, hk is zero for every *k* > *n*. Without
 this rule the first nine depths of a back-to-back firing would mix in the
@@ -160,7 +162,7 @@ line's group 7 of that rotation. Line *L*'s group 7 is in slot (*L* + 7) mod 8,
 so each line has its own output slot and no two lines ever collide. In a
 cycle with no valid pair, ``out_valid``, ``out_line``, ``out_sum`` and
 ``out_diff`` are all 0. A rotation that is cut short by a new ``grp_start``
-before its group 7 emits nothing.
+off the boundary emits nothing.
 
 At six lines, six of every eight cycles carry a valid pair during the steady
 part of an inverted firing: 0.75 x 111 MHz = 83.25 MS/s.
@@ -194,26 +196,30 @@ The stored reference at lag λ/8 from depth *n* is I(*n*, λ). With λ = 8 *i* +
   K\ :sub:`p`\ [2] S(*m*+1) + K\ :sub:`p`\ [3] S(*m*+2) + 32) >>> 6), clamped to
   -128 and +127.
 
-K is the four-tap cubic (Catmull-Rom) interpolator at 1/8-sample phases,
-rounded to 64ths with the sum held at 64:
+K is a four-tap fractional-delay interpolator, fitted by least squares to an
+ideal delay over 0 to 0.28 cycles per sample (0 to 3.9 MHz), rounded to 64ths
+with the sum held at 64. Phase 8 - *p* is phase *p* reversed.
 
 =====  ====  ====  ====  ====
 *p*    K[0]  K[1]  K[2]  K[3]
 =====  ====  ====  ====  ====
-1      -3    61    6     0
-2      -4    56    14    -2
-3      -5    47    25    -3
-4      -4    36    36    -4
-5      -3    25    47    -5
-6      -2    14    56    -4
-7      0     6     61    -3
+1      -4    61    9     -2
+2      -6    55    19    -4
+3      -7    48    29    -6
+4      -7    39    39    -7
+5      -6    29    48    -7
+6      -4    19    55    -6
+7      -2    9     61    -4
 =====  ====  ====  ====  ====
 
 A linear interpolator would not serve. Its correlation at a fractional lag is
 a weighted mean of the correlations at the neighbouring whole samples, so the
-peak would always fall on -1, 0 or +1 sample. The cubic interpolator lets the
-peak fall on any 1/8 step. The constants are fixed, so the interpolator costs
-shifts and adds.
+peak would always fall on -1, 0 or +1 sample. A cubic (Catmull-Rom)
+interpolator lets the peak fall between whole samples, but its gain droops at
+the middle phases, so on speckle 3% of the windows still missed a known shift
+by 2/8. The fitted set keeps the gain flat over the echo band. The constants
+are fixed, so the interpolator costs shifts and adds. They are derived by the
+model's interpolator fit.
 
 Correlator
 ----------
@@ -242,8 +248,8 @@ samples use the previous lag. Its first accumulate is written at most 10
 cycles after that reference sample was at the ports.
 
 The lag is 0 at the start of every inverted firing of the line and changes
-only at window ends. A window whose lag would apply after the line's next
-firing start is discarded. Depths of 2048 and more start no window, so the
+only at window ends. A window is discarded when the line's next firing start
+comes at most 5 cycles after the window's last reference sample. Depths of 2048 and more start no window, so the
 last lag holds to the end of the firing.
 
 Register ring
@@ -276,9 +282,10 @@ start, so both firings of a pair always use one table. The copy takes place
 when, in the cycle after the start's port cycle, the synchronized request is
 1 and ``acknowledge`` is 0. Line *L* loads its slice (delays and reference
 group) in time for its first sample of the new firing. The coefficients load
-16 cycles after the start's port cycle. During the first firing phase 0 leaves
-them unused, and every line has finished any earlier inverted firing by then.
-``acknowledge`` and ``table_loaded`` are set in that same cycle. A
+at the end of cycle *c* + 16, where *c* is the start's port cycle. During the
+first firing phase 0 leaves them unused, and every line has finished any
+earlier inverted firing by then. ``acknowledge`` and ``table_loaded`` are set
+at the same edge and read 1 from cycle *c* + 17. A
 first-firing start 1 to 15 cycles after one that copied copies again if the
 request is still 1 and ``acknowledge`` 0, and the coefficients,
 ``acknowledge`` and ``table_loaded`` then follow 16 cycles after the later
@@ -299,8 +306,10 @@ A four-phase handshake carries the request between the domains:
    ring flop ``request``.
 2. The core synchronizes ``request`` (two flops) and copies at the next
    first-firing start, then sets ``acknowledge``.
-3. The ring synchronizes ``acknowledge`` (two flops) and clears ``request``.
-4. The core sees the synchronized request fall and clears ``acknowledge``.
+3. The ring synchronizes ``acknowledge`` (two flops) and clears ``request``
+   at the first ``ring_clk`` edge at which the synchronized acknowledge is 1.
+4. The core clears ``acknowledge`` at the first edge at which it is 1 and the
+   synchronized request is 0.
 
 ``update_pending`` is ``request`` or the synchronized acknowledge. While it
 is 1, ``ring_update`` is ignored, so the update stage cannot change under a
@@ -323,8 +332,11 @@ Reset          Effect
 core           clears the active stage, ``acknowledge``, ``table_loaded``, the
                synchronizers in the core, every line's state (lines become
                idle), the lag, the pipelines and the output; the banks and
-               stores keep their contents. A request still set is served at
-               the next first-firing start.
+               stores keep their contents, apart from writes still in flight.
+               A request still set is served at the first first-firing start
+               that sees it through the core's synchronizer, which restarts
+               with the core, so not at a start in the first two cycles
+               after the reset ends.
 ring           clears the shift stage, ``request`` and the ring's
                synchronizers. The update stage keeps its contents, and the
                running firing and the active stage are untouched.
@@ -396,9 +408,10 @@ Cycle  Accumulate path                              Lag path (window's last refe
 =====  ===========================================  ==========================================
 1      input register                               input register
 2      line stream register, address register       line stream register
-3      window and phase select, products;           correlator, lags -8 to 0
-       SRAM read latched
-4      adder tree; read register                    correlator, lags +1 to +8
+3      window and phase select, products, two       correlator, lags -8 to 0
+       sums of four; SRAM read latched
+4      final sum, rounding, saturation; read        correlator, lags +1 to +8
+       register
 5      forward and add; write register              peak search, first three levels
 6      SRAM write; output hold                      peak search, last two levels;
                                                     lag register
@@ -491,8 +504,8 @@ scan flop is 63.5 um2, so 1,000 flops cost 0.064 mm2.
 ==========================  =============================  ==================  ===============
 Unit                        Flops                          Main logic          Estimate
 ==========================  =============================  ==================  ===============
-line unit (6)               1,152 history, about 450       eight 16x9          0.15 mm2 each
-                            pipeline                       multipliers, adder
+line unit (6)               1,040 history, 378 pipeline,   eight 16x9          0.16 mm2 each
+                            state and hold                       multipliers, adder
                                                            tree, two
                                                            saturating adders
 motion estimator (6)        about 640                      interpolator, nine  about 0.10

@@ -38,8 +38,10 @@ assertion also lands at a known time. ``scan_en``, ``scan_mode`` and
 Vector files
 ============
 
-A scenario writes ``NAME.core`` and ``NAME.ring`` under the build folder's
-``vectors`` directory, and the model adds ``NAME.info``. Every line of a
+A scenario writes ``NAME.core.in``, ``NAME.ring.in`` and ``NAME.info.in`` into
+``build/vectors/stimulus``, with the input fields only. The model reads them
+and writes ``NAME.core``, ``NAME.ring`` and ``NAME.info`` into
+``build/vectors`` with the expected fields appended. Every line of a
 ``.core`` file is one core cycle, from cycle 1, as hexadecimal fields
 separated by single spaces:
 
@@ -59,13 +61,17 @@ Field  Content          Digits  Notes
 
 Every line of a ``.ring`` file is one ring cycle, from cycle 1: ``ring_rst_n``,
 ``ring_shift``, ``ring_capture``, ``ring_update``, ``ring_in`` and the
-expected ``ring_out``, one hexadecimal digit each. The ring file may be
-shorter than the run, and the ring inputs then stay at 0 with ``ring_rst_n``
-at 1 and ``ring_out`` unchecked.
+expected ``ring_out``, one hexadecimal digit each, separated by single
+spaces. The ring file may be shorter than the run, and the ring inputs then
+stay at 0 with ``ring_rst_n`` at 1 and ``ring_out`` unchecked. Core cycle 1
+has ``rst_n`` at 0, and a ring file starts with ``ring_rst_n`` at 0 for at
+least six ring cycles, because the update stage and the banks have no reset
+and every scenario loads its table through the ring first.
 
-``NAME.info`` holds ``key value`` lines: ``cycles`` (length of the run),
-``ring_cycles``, and for the workload ``steady_first`` and ``steady_cycles``,
-the window in which the bench counts valid pairs for the throughput figure.
+``NAME.info`` holds ``key value`` lines: ``cycles`` (length of the run) and
+``ring_cycles``, which the model writes, and for the workload
+``steady_first`` and ``steady_cycles``, the window in which the bench counts
+valid pairs for the throughput figure, which the scenario gives.
 
 Runs
 ====
@@ -98,7 +104,7 @@ Run                 Stimulus
 ``drops``           random ``grp_valid`` drops on every group in both firings
 ``delays``          delays from 0 to 127 with ``out_valid`` and every address
                     checked, and a gap of more than 4,096 rotations between the
-                    two firings of a pair
+                    end of the first firing and the inverted start
 ``starts``          ``grp_start`` off the rotation boundary, two first-firing
                     starts within 16 cycles during a copy
 ==================  ==============================================================

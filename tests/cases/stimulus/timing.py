@@ -1,0 +1,43 @@
+import math
+
+CORE_PERIOD_PS = 9009
+RING_PERIOD_PS = 40040
+RING_OFFSET_PS = 500
+# a reset pin that rises in cycle k leaves its domain in reset for cycles k and k + 1
+RELEASE_CYCLES = 2
+
+
+def core_edge(cycle):
+    return CORE_PERIOD_PS * cycle
+
+
+def ring_edge(cycle):
+    return RING_OFFSET_PS + RING_PERIOD_PS * cycle
+
+
+def core_cycle_at(time_ps):
+    return time_ps // CORE_PERIOD_PS + 1
+
+
+def core_cycle_of_ring_edge(ring_cycle):
+    return core_cycle_at(ring_edge(ring_cycle))
+
+
+def first_ring_cycle_in(core_cycle):
+    # first ring cycle whose closing edge falls in core cycle core_cycle or later
+    ring_cycle = max(1, math.ceil((core_edge(core_cycle - 1) - RING_OFFSET_PS) / RING_PERIOD_PS))
+    while core_cycle_of_ring_edge(ring_cycle) < core_cycle:
+        ring_cycle += 1
+    return ring_cycle
+
+
+def ring_cycles_within(core_cycles):
+    return (core_edge(core_cycles) - RING_OFFSET_PS) // RING_PERIOD_PS
+
+
+def ring_cycle_asserted_in(core_cycle):
+    # first ring cycle whose inputs, applied 2 ns after its opening edge, change in core cycle core_cycle or later
+    ring_cycle = 1
+    while core_cycle_at(ring_edge(ring_cycle - 1) + 2000) < core_cycle:
+        ring_cycle += 1
+    return ring_cycle
