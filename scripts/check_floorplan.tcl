@@ -1,0 +1,331 @@
+# openroad -no_init -exit scripts/check_floorplan.tcl
+# CHECK_DEF is the placed layout, CHECK_GLOBAL_DEF the same design at global placement.
+
+set flow_dir [file join [file dirname [file normalize [info script]]] .. flow]
+source $flow_dir/settings.tcl
+source $flow_dir/views.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set passed 0
+set failed 0
+
+proc verdict {name problems detail} {
+    if {[llength $problems]} {
+        incr ::failed
+        puts "FAIL $name: $detail"
+        foreach problem [lrange $problems 0 19] {
+            puts "    $problem"
+        }
+        if {[llength $problems] > 20} {
+            puts "    and [expr {[llength $problems] - 20}] more"
+        }
+    } else {
+        incr ::passed
+        puts "PASS $name: $detail"
+    }
+}
+
+proc um {value} { expr {$value / $::dbu} }
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    } else {
+        lappend cells $inst
+    }
+}
+if {![llength $macros] || ![llength $cells]} {
+    error "check_floorplan: $::env(CHECK_DEF) holds [llength $macros] macros and [llength $cells] cells"
+}
+
+# utilization at global placement
+# Cells without fill and decap, over the core outside the macros, from the COMPONENTS section
+# of the global placement DEF.
+set macro_area 0.0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set free_area [expr {$core_area - $macro_area}]
+
+set file [open $::env(CHECK_GLOBAL_DEF)]
+set text [read $file]
+close $file
+set start [string first "\nCOMPONENTS " $text]
+set end [string first "\nEND COMPONENTS" $text]
+if {$start < 0 || $end < 0} {
+    error "check_floorplan: $::env(CHECK_GLOBAL_DEF) has no COMPONENTS section"
+}
+set cell_area 0.0
+set counted 0
+set unknown {}
+foreach line [split [string range $text $start $end] "\n"] {
+    if {![regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} continue
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        lappend unknown "$name: $master_name"
+        continue
+    }
+    if {[$master isBlock] || [string match sg13g2_fill_* $master_name] || [string match sg13g2_decap_* $master_name]} continue
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr counted
+}
+if {[llength $unknown]} {
+    verdict utilization $unknown "cells of the global placement DEF that no LEF holds"
+} else {
+    set utilization [expr {100.0 * $cell_area / $free_area}]
+    set problems {}
+    if {$utilization > $utilization_limit} {
+        lappend problems [format "%.1f%% is over the limit of %.1f%%" $utilization $utilization_limit]
+    }
+    verdict utilization $problems [format "%d cells, %.0f um2 over %.0f um2 outside the macros: %.1f%% (limit %.1f%%)" \
+        $counted $cell_area $free_area $utilization $utilization_limit]
+}
+
+# keep-outs
+set halo_x [expr {round($halo_other_sides * $dbu)}]
+set halo_y [expr {round($halo_pin_side * $dbu)}]
+set problems {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    set x1 [expr {[$box xMin] - $halo_x}]
+    set y1 [expr {[$box yMin] - $halo_y}]
+    set x2 [expr {[$box xMax] + $halo_x}]
+    set y2 [expr {[$box yMax] + $halo_y}]
+    foreach inst $cells {
+        set cell [$inst getBBox]
+        if {[$cell xMin] < $x2 && [$cell xMax] > $x1 && [$cell yMin] < $y2 && [$cell yMax] > $y1} {
+            lappend problems "[$inst getName] lies in the halo of [$macro getName]"
+        }
+    }
+}
+verdict keep-outs $problems "no cell within $halo_other_sides um beside or $halo_pin_side um above or below a macro"
+
+# pin sides
+set problems {}
+set placed_ports 0
+foreach {side patterns} [list left $west_pins right $east_pins bottom $south_pins] {
+    foreach pattern $patterns {
+        set found 0
+        foreach bterm [$block getBTerms] {
+            if {![string match $pattern [$bterm getName]]} continue
+            incr found
+            set box [$bterm getBBox]
+            switch $side {
+                left { set on_side [expr {[$box xMin] == [$die xMin]}] }
+                right { set on_side [expr {[$box xMax] == [$die xMax]}] }
+                bottom { set on_side [expr {[$box yMin] == [$die yMin]}] }
+            }
+            if {[$bterm getFirstPinPlacementStatus] eq "NONE" || !$on_side} {
+                lappend problems "[$bterm getName] is not on the $side edge"
+            }
+            incr placed_ports
+        }
+        if {!$found} {
+            lappend problems "no port matches $pattern"
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set listed 0
+    foreach pattern [concat $west_pins $east_pins $south_pins] {
+        if {[string match $pattern [$bterm getName]]} { set listed 1 }
+    }
+    if {!$listed} {
+        lappend problems "[$bterm getName] has no edge in the flow's settings"
+    }
+}
+verdict pin-sides $problems "$placed_ports ports: group, clock, reset and scan west, outputs east, ring south"
+
+# macro orientation
+# A macro's signal pins all lie on one edge. Just outside that edge there must be open core
+# for at least two halos, and it must lie in the half of the core that holds the macro's band.
+set centre [expr {([$core yMin] + [$core yMax]) / 2}]
+set depth [expr {2 * $halo_y}]
+set problems {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+        incr count
+    }
+    set pin_x [expr {($sum_x / $count - [$box xMin]) / [$box getDX]}]
+    set pin_y [expr {($sum_y / $count - [$box yMin]) / [$box getDY]}]
+    if {$pin_y < 0.05} {
+        set face south
+        set probe [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+    } elseif {$pin_y > 0.95} {
+        set face north
+        set probe [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+    } else {
+        lappend problems "[$macro getName]: its signal pins face east or west ([format %.2f $pin_x])"
+        continue
+    }
+    lassign $probe px1 py1 px2 py2
+    if {$py1 < [$core yMin] || $py2 > [$core yMax]} {
+        lappend problems "[$macro getName]: pins face $face, onto the core edge"
+        continue
+    }
+    foreach other $macros {
+        if {$other eq $macro} continue
+        set obox [$other getBBox]
+        if {[$obox xMin] < $px2 && [$obox xMax] > $px1 && [$obox yMin] < $py2 && [$obox yMax] > $py1} {
+            lappend problems "[$macro getName]: pins face $face, onto [$other getName]"
+        }
+    }
+    if {[regexp {gen_line\\?\[(\d+)\\?\]} [$macro getName] -> line]} {
+        set upper [expr {($py1 + $py2) / 2 > $centre}]
+        if {$upper != ($line < 3)} {
+            lappend problems "[$macro getName]: pins face $face, away from the band of line $line"
+        }
+    } else {
+        lappend problems "[$macro getName]: no line index in its name"
+    }
+}
+verdict macro-orientation $problems "[llength $macros] macros face open core in their own band"
+
+# routing layers
+# Wires and vias are read from the NETS section of the placed DEF, supply shapes from the database.
+set tech [$db getTech]
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+proc top_level_of {name} {
+    set layer [$::tech findLayer $name]
+    if {$layer ne "NULL"} { return [list $name [$layer getRoutingLevel]] }
+    set via [$::tech findVia $name]
+    if {$via eq "NULL"} { set via [$::block findVia $name] }
+    if {$via eq "NULL"} { return {} }
+    set layer [$via getTopLayer]
+    return [list [$layer getName] [$layer getRoutingLevel]]
+}
+
+set problems {}
+if {$top_signal_layer ne "Metal5"} {
+    lappend problems "the flow's top signal layer is $top_signal_layer, not Metal5"
+}
+set file [open $::env(CHECK_DEF)]
+set text [read $file]
+close $file
+set start [string first "\nNETS " $text]
+set end [string first "\nEND NETS" $text]
+if {$start < 0 || $end < 0} {
+    lappend problems "$::env(CHECK_DEF) has no NETS section"
+} else {
+    set net ""
+    foreach line [split [string range $text $start $end] "\n"] {
+        regexp {^\s*-\s+(\S+)} $line -> net
+        foreach {match word} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)|\)\s+([A-Za-z]\w*)} $line] {
+            foreach name [lrange [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)|\)\s+([A-Za-z]\w*)} $match] 1 end] {
+                if {$name eq "" || $name in {RECT MASK VIRTUAL}} continue
+                set found [top_level_of $name]
+                if {![llength $found]} {
+                    lappend problems "net $net: $name is neither a layer nor a via"
+                } elseif {[lindex $found 1] > $top_level} {
+                    lappend problems "net $net reaches [lindex $found 0]"
+                }
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "TopMetal2"} {
+                lappend problems "supply net [$net getName] uses TopMetal2"
+                break
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    foreach bpin [$bterm getBPins] {
+        foreach pbox [$bpin getBoxes] {
+            set layer [$pbox getTechLayer]
+            if {(!$supply && [$layer getRoutingLevel] > $top_level) || [$layer getName] eq "TopMetal2"} {
+                lappend problems "port [$bterm getName] has a pin on [$layer getName]"
+            }
+        }
+    }
+}
+verdict routing-layers $problems "signals on $bottom_signal_layer to $top_signal_layer, nothing on TopMetal2"
+
+# scan flops
+# Every flop is a scan flop, and its scan enable, like that of every clock gate, is driven
+# from the scan_en port through buffers and an even number of inverters.
+proc source_port {net} {
+    set inverted 0
+    for {set step 0} {$step < 64} {incr step} {
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [expr {$inverted ? "" : [$bterm getName]}]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set master_name [[[$driver getInst] getMaster] getName]
+        if {[regexp {^sg13g2_inv_\d+$} $master_name]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^sg13g2_buf_\d+$} $master_name]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+set problems {}
+set flops 0
+set gates 0
+foreach inst $cells {
+    set master_name [[$inst getMaster] getName]
+    if {[string match sg13g2_*df* $master_name]} {
+        incr flops
+        if {![string match sg13g2_sdf* $master_name]} {
+            lappend problems "[$inst getName] is a $master_name"
+            continue
+        }
+        set pin SCE
+    } elseif {$master_name in $clock_gate_cells} {
+        incr gates
+        set pin SCE
+    } else {
+        continue
+    }
+    set port [source_port [[$inst findITerm $pin] getNet]]
+    if {$port ne "scan_en"} {
+        lappend problems "[$inst getName]/$pin is not driven from scan_en"
+    }
+}
+if {!$flops} {
+    lappend problems "the layout holds no flop"
+}
+verdict scan-flops $problems "$flops flops, all scan flops, and $gates clock gates, each enabled from scan_en"
+
+puts "check_floorplan: $passed passed, $failed failed"
+if {$failed} {
+    exit 1
+}

@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+"""Writes a bad copy of a placed DEF, or of a global placement DEF, for one floorplan check.
+
+bad_inputs.py CASE SOURCE TARGET, where CASE is one of the names in CASES.
+"""
+import re
+import sys
+
+
+def die_right(text):
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    return int(die.group(3))
+
+
+def moved_pin(text):
+    """grp_start goes from the west edge to the east edge."""
+    entry = re.compile(
+        r"(- grp_start \+ NET .*?\+ LAYER \S+ \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)\s*"
+        r"\+ PLACED \( )(-?\d+) (-?\d+)( \) )\w+ ;",
+        re.S,
+    )
+    found = entry.search(text)
+    half_width = (int(found.group(3)) - int(found.group(2))) // 2
+    moved = f"{found.group(1)}{die_right(text) - half_width} {found.group(5)}{found.group(6)}N ;"
+    return text[: found.start()] + moved + text[found.end():]
+
+
+def cell_in_halo(text):
+    """One cell goes to 2 um below the pin edge of the bank of line 0 in row N."""
+    macro = re.search(r"- gen_line\\\[0\\\]\.u_line\.u_bank_even\.u_macro \S+ \+ \w+ \( (-?\d+) (-?\d+) \)", text)
+    x, y = int(macro.group(1)) + 100000, int(macro.group(2)) - 2000 - 3780
+    return re.sub(r"(- \S+ sg13g2_inv_1 \+ PLACED \( )-?\d+ -?\d+( \) \w+ ;)",
+                  lambda m: f"{m.group(1)}{x} {y}{m.group(2)}", text, count=1)
+
+
+def flipped_macro(text):
+    """The bank of line 0 in row N turns its pins to the north edge of the core."""
+    return re.sub(r"(- gen_line\\\[0\\\]\.u_line\.u_bank_even\.u_macro \S+ \+ \w+ \( -?\d+ -?\d+ \) )N ;",
+                  r"\1FS ;", text, count=1)
+
+
+def pin_on_top_metal(text):
+    """out_valid gets its pin on TopMetal2."""
+    return re.sub(r"(- out_valid \+ NET .*?\+ LAYER )\S+", r"\1TopMetal2", text, count=1, flags=re.S)
+
+
+def open_scan_enable(text):
+    """One flop loses the connection of its scan enable."""
+    return re.sub(r" \( \S+ SCE \)", "", text, count=1)
+
+
+def overfull(text):
+    """Every cell of the global placement is there twenty times."""
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS")
+    lines = text[start:end].split("\n")
+    copies = [re.sub(r"^(\s*- \S+)", rf"\1_copy{n}", line)
+              for n in range(19) for line in lines if re.match(r"\s*- \S+ sg13g2_", line)]
+    return text[:end] + "\n" + "\n".join(copies) + text[end:]
+
+
+CASES = {
+    "moved_pin": (moved_pin, "pin-sides"),
+    "cell_in_halo": (cell_in_halo, "keep-outs"),
+    "flipped_macro": (flipped_macro, "macro-orientation"),
+    "pin_on_top_metal": (pin_on_top_metal, "routing-layers"),
+    "open_scan_enable": (open_scan_enable, "scan-flops"),
+    "overfull": (overfull, "utilization"),
+}
+
+if __name__ == "__main__":
+    case, source, target = sys.argv[1:4]
+    with open(source) as stream:
+        text = stream.read()
+    bad = CASES[case][0](text)
+    if bad == text:
+        sys.exit(f"{case}: {source} has nothing to change")
+    with open(target, "w") as stream:
+        stream.write(bad)
