@@ -87,9 +87,13 @@ Run                 Stimulus
                     address in consecutive cycles, and full-scale inputs that
                     saturate both fields at both ends
 ``lag_tracking``    the inverted firing is the first one negated and shifted by a
-                    known profile (zero, then a ramp of 1/8-sample steps)
+                    known profile (zero, then a ramp of 1/8-sample steps); after
+                    the profile, one window of line 5 in which lag -2 wins by 1
+                    over five lags and by 2 over lag +1
 ``lag_toggle``      the shift alternates between -1/8 and +1/8 each window; every
-                    address 0 to 2047 is emitted once per line
+                    address 0 to 2047 is emitted once per line; the last window of
+                    line 1 gives lag +3 only if stored depths 2048 and 2049 read
+                    as zero
 ``back_to_back``    back-to-back firings, the largest delay (127) on group 7 of
                     the last line, and no idle gap between pairs
 ``ring_update``     ``ring_update`` 0 to 3 core cycles before a first-firing
@@ -106,7 +110,8 @@ Run                 Stimulus
                     checked, and a gap of more than 4,096 rotations between the
                     end of the first firing and the inverted start
 ``starts``          ``grp_start`` off the rotation boundary, two first-firing
-                    starts within 16 cycles during a copy
+                    starts during a copy 8, 11 and 15 cycles apart, with the status
+                    captured in every ring cycle of the last handshake
 ==================  ==============================================================
 
 The bench checks, besides the comparison with the model, that every valid
@@ -115,3 +120,46 @@ group 7 (the output latency). Assertions in the RTL check the lag latency
 (the new lag reaches the write register within 10 cycles of the window's last
 reference sample) and that the coefficients are stable during every inverted
 firing.
+
+Mutants that the ports cannot show
+==================================
+
+Five mutants of the sign-off draw survive every run. No functional input can
+make them visible at the ports, for the reasons below, so they stay listed as
+survivors and have no test.
+
+Mutants 2, 96 and 106 remove the reset of a flop whose next value is 0 while
+the core reset is asserted, because it is built only from flops that the reset
+clears. The core reset always spans at least two rising edges of ``clk``
+(the synchronizer releases it at the second edge after ``rst_n`` rises), so the
+flop is 0 at release, as it is with its reset.
+
+======  ====================================================  ==========================================
+Mutant  Flop without reset                                    Next value during reset
+======  ====================================================  ==========================================
+2       ``gen_line[1].u_estimator.fetch_bytes``               0, since ``first_depth`` needs
+                                                              ``line_running`` and ``step`` needs
+                                                              ``priming`` or ``second_pass``
+96      ``gen_line[1].u_estimator.window_complete``           0, since it needs ``second_pass``
+106     ``gen_line[5].u_line.read_last``                      0, since it needs ``line_running``
+======  ====================================================  ==========================================
+
+Mutant 97 removes the reset of ``gen_line[2].u_line.stream_group``, which keeps
+counting through the reset and differs after it. While the line is idle, every
+use of it is gated by ``line_running`` or by a write in flight, and both are 0.
+The first accepted ``grp_start`` loads the slot group in its slot 0 in both
+designs. The only other flop that the stale value can change is ``firing_cut``
+(through ``misaligned`` at that same edge), which is read only while the line
+runs, and the line's own firing start, which makes it run, clears it.
+
+Mutant 22 sets lane 3 of the estimator's ``stored`` to 1 instead of 0 when a
+fetch lies at depth 2048 or beyond. Lane 3 holds depths 3 mod 4, so the first
+such depth is 2051. The last correlated depth, 2047, reads stored depths up to
+2049, and the next inverted firing reloads all four lanes at its depth 0
+before its first step. Depths 2048 and 2049 (lanes 0 and 1) are checked by
+``lag_toggle``.
+
+In ``scan_mode`` the reset synchronizer is bypassed, and a ``rst_n`` pulse
+between two clock edges would leave the flops of mutants 2, 96 and 106
+unreset. The functional runs hold ``scan_mode`` at 0, and the model does not
+cover test mode.

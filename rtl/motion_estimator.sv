@@ -363,11 +363,15 @@ module motion_estimator #(
   // The line takes the lag with the sample in its stream register, so the
   // lag of a window loads exactly four edges after the window's last sample
   // was in the stream register, unless a firing start comes in between.
+  // A core reset in those four edges clears the pipeline, so both checks look only at windows
+  // that the reset left alone.
   assert property (@(posedge clk) disable iff (!rst_n)
-    lag_load |-> $past(window_end, 4));
+    lag_load && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+    |-> $past(window_end, 4));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(window_end, 4) && !$past(firing_start, 3) && !$past(firing_start, 2)
+    $past(window_end, 4) && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3)
+    && !$past(firing_start, 3) && !$past(firing_start, 2)
     && !$past(firing_start) && !firing_start |-> lag_load);
 
   // a window is ready for every sample after depth 0

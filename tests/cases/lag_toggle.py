@@ -1,11 +1,18 @@
 import sys
 
-from stimulus.echoes import echo_firings
+from stimulus.echoes import ReferenceValues, echo_firings
 from stimulus.scenario import Scenario, output_folder
 from stimulus.table import GROUPS, LINES, Table, fractional_delay_coefficients
 
 DEPTHS = 2048
 WINDOW = 16
+
+# The last window of one line correlates only its last two depths, which read the store up to
+# depth 2049. With S(2048) and S(2049) at zero the lag is +3. Either of them at 1 gives -6 or -3,
+# which the line's last samples then use.
+EDGE_LINE = 1
+EDGE_STORE = {2044: 0, 2045: 23, 2046: 2, 2047: 21}
+EDGE_SAMPLES = {2046: -84, 2047: -89}
 
 
 def shift(line, depth):
@@ -23,6 +30,10 @@ def main():
     rotations = DEPTHS + table.largest_delay()
     first, inverted = echo_firings(scenario.random, table, rotations, amplitude=9000.0, shift=shift,
                                    frequency=0.14, harmonic=0.0, width=0.9)
+    reference = table.references[EDGE_LINE]
+    samples = {depth: EDGE_SAMPLES.get(depth, 0) for depth in range(DEPTHS - WINDOW, DEPTHS)}
+    first = ReferenceValues(first, EDGE_LINE, reference, EDGE_STORE, scenario.random)
+    inverted = ReferenceValues(inverted, EDGE_LINE, reference, samples, scenario.random)
     scenario.pair(start, rotations, rotations, first, inverted)
     scenario.write(folder)
 

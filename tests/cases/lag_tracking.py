@@ -1,6 +1,6 @@
 import sys
 
-from stimulus.echoes import echo_firings
+from stimulus.echoes import ReferenceValues, echo_firings
 from stimulus.scenario import Scenario, output_folder
 from stimulus.table import GROUPS, LINES, Table, fractional_delay_coefficients
 
@@ -16,6 +16,17 @@ PROFILES = [
     [0, 0, -1, -2, -3, -4, -5, -6, -7, -6, -5, -4, -3, -2, -1, 0],
 ]
 
+# One window of the last line after its profile holds a single reference sample of -1 against
+# five stored samples. C(-2) = 6 then wins by 1 over five lags at 5 and by 2 over +1 at 4, so a
+# peak search that drops bit 1 or bit 2 of that sum picks another lag for the next window.
+PEAK_LINE = 5
+PEAK_WINDOW = len(PROFILES[0]) + 1
+PEAK_DEPTH = WINDOW * PEAK_WINDOW + 7
+PEAK_STORE = {-2: -4, -1: 2, 0: 5, 1: -4, 2: 5}
+PEAK_SAMPLE = -1
+# windows after the profile: one of echoes, the narrow peak, and one that uses its lag
+EXTRA_WINDOWS = 3
+
 
 def shift(line, depth):
     profile = PROFILES[line]
@@ -29,10 +40,16 @@ def main():
     table = Table(fractional_delay_coefficients(), [0, 7, 3, 4, 2, 5], delays)
     start = scenario.preamble(table)
 
-    inverted_rotations = WINDOW * len(PROFILES[0]) + 8 + table.largest_delay()
+    inverted_rotations = WINDOW * (len(PROFILES[0]) + EXTRA_WINDOWS) + 8 + table.largest_delay()
     first_rotations = inverted_rotations + 8
     first, inverted = echo_firings(scenario.random, table, first_rotations, amplitude=9000.0, shift=shift,
                                    frequency=0.14, harmonic=0.0, width=0.9)
+    reference = table.references[PEAK_LINE]
+    store = {PEAK_DEPTH + offset: value for offset, value in PEAK_STORE.items()}
+    samples = {depth: 0 for depth in range(WINDOW * PEAK_WINDOW, WINDOW * (PEAK_WINDOW + 1))}
+    samples[PEAK_DEPTH] = PEAK_SAMPLE
+    first = ReferenceValues(first, PEAK_LINE, reference, store, scenario.random)
+    inverted = ReferenceValues(inverted, PEAK_LINE, reference, samples, scenario.random)
     scenario.pair(start, first_rotations, inverted_rotations, first, inverted)
     scenario.write(folder)
 

@@ -3,10 +3,13 @@ import sys
 from stimulus.echoes import echo_firings
 from stimulus.scenario import HANDSHAKE_CYCLES, Scenario, output_folder
 from stimulus.table import random_slice, random_table
+from stimulus.timing import first_ring_cycle_in
 
 FIRST_ROTATIONS = 40
 INVERTED_ROTATIONS = 32
 SMALL = 12
+# a start in the last step of a running copy
+RESTART_CYCLES = 15
 
 
 def firings(scenario, table, shifts):
@@ -48,7 +51,22 @@ def main():
     core.start(end, False, None)
     start = end + 11
     first, inverted = firings(scenario, table, [-5, 6, 3, -6, -3, 5])
+    end = scenario.pair(start, FIRST_ROTATIONS, INVERTED_ROTATIONS, first, inverted)
+
+    # The second start comes 15 cycles after the first, so it copies in the last step of the running
+    # copy. The status is captured in every ring cycle until the handshake is over, because only the
+    # time at which update_pending falls shows whether the copy restarted.
+    ring.idle_until_core(start + HANDSHAKE_CYCLES)
+    ring.shift_in(random_slice(scenario.random, SMALL))
+    ring.update()
+    table = ring.update_stage
+    ring.idle_until_core(end - 8)
+    core.start(end, False, None)
+    start = end + RESTART_CYCLES
+    first, inverted = firings(scenario, table, [4, -4, 2, -2, 6, -1])
     scenario.pair(start, FIRST_ROTATIONS, INVERTED_ROTATIONS, first, inverted)
+    while ring.cycle < first_ring_cycle_in(start + HANDSHAKE_CYCLES):
+        ring.step(capture=1)
     scenario.write(folder)
 
 

@@ -111,3 +111,18 @@ def echo_firings(random, table, rotations, amplitude=3000.0, shift=None, moving_
 
 def quiet_firings(random, table):
     return Quiet(random, table.references), Quiet(random, table.references)
+
+
+class ReferenceValues:
+    # chosen reference samples of one line, given as the 8-bit values that the estimator keeps
+    def __init__(self, source, line, reference, values, random):
+        self.source = source
+        self.line = line
+        self.reference = reference
+        self.values = values
+        self.random = random
+
+    def sample(self, line, group, depth):
+        if line == self.line and group == self.reference and depth in self.values:
+            return 256 * self.values[depth] + self.random.randrange(256), 1
+        return self.source.sample(line, group, depth)
