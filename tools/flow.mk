@@ -1,10 +1,12 @@
 # synthesis
 SYNTHESIS = gatesyn tools/synth.tcl
+SYNTHESIS_VERSION = gatesyn --version
 SYNTH_THREADS = 8
 
 # place and route, in OpenROAD's Tcl
 LAYOUT = laypnr -threads 8 -no_splash -exit
 LAYOUT_LOG = -log
+LAYOUT_VERSION = laypnr -version
 
 # simulation and equivalence
 SIMULATOR = poppy sim

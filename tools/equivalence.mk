@@ -1,0 +1,38 @@
+# equivalence of a netlist with the RTL
+# NETLIST may be a Verilog netlist or a placed DEF. Left empty, the flow's last netlist is taken:
+# 5_place.v, else 5_place.def, else 1_synth.v.
+NETLIST ?=
+EQUIVALENCE_BUILD ?= build/equivalence
+EQUIVALENCE_STAGES ?= $(FLOW_BUILD)/synth_stages
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_WALL ?= 1200
+
+# Every clock is listed, so the checker cannot judge pulses or crossings between them and
+# control_rule is off in the job. Scan is proved off: scan_en is held at 0 and scan_out, which
+# the chains drive after stitching and the RTL ties to 0, is compared in neither design.
+EQUIVALENCE_CLOCKS = clk ring_clk
+EQUIVALENCE_HELD = scan_en=0
+EQUIVALENCE_REMOVED = scan_out
+
+# Until the chains are stitched, the scan data pins of the swapped flops are open and the checker
+# refuses the netlist. EQUIVALENCE_TIE = sg13g2_sdf*/SCD ties them to 0 in its copy, which only
+# holds because scan_en is held at 0. It is empty by default, so an open pin fails the check.
+EQUIVALENCE_TIE ?=
+
+.PHONY: equivalence test-equivalence
+
+equivalence:
+	NETLIST=$(NETLIST) FLOW_BUILD=$(FLOW_BUILD) EQUIVALENCE_BUILD=$(EQUIVALENCE_BUILD) \
+	EQUIVALENCE_NAME=$(EQUIVALENCE_NAME) EQUIVALENCE_STAGES=$(EQUIVALENCE_STAGES) \
+	EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) EQUIVALENCE_WALL=$(EQUIVALENCE_WALL) \
+	CLOCKS="$(EQUIVALENCE_CLOCKS)" HELD_INPUTS="$(EQUIVALENCE_HELD)" REMOVED_PORTS="$(EQUIVALENCE_REMOVED)" \
+	TIED_PINS="$(EQUIVALENCE_TIE)" \
+	DESIGN_TOP=$(DESIGN_TOP) DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" RTL_INCLUDE="$(RTL_INCLUDE)" \
+	RTL_FILES="$(RTL_FILES)" STDCELL_LIB=$(STDCELL_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
+	TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+		bash tools/equivalence.sh
+
+# a netlist with one gate changed must fail the check
+test-equivalence:
+	FLOW_BUILD=$(FLOW_BUILD) EQUIVALENCE_BUILD=$(EQUIVALENCE_BUILD) NETLIST=$(NETLIST) \
+		bash tests/equivalence/run.sh
