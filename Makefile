@@ -3,6 +3,7 @@ SIGNOFF ?= signoff
 CONFIG = signoff/combiner.toml
 
 include flow/flow.mk
+include tools/equivalence.mk
 
 .PHONY: all vectors model-test bench early check-floorplan equivalence ci signoff clean
 
@@ -15,9 +16,9 @@ vectors:
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
-# design and bench on the RTL, with the locked limits
+# design, bench, coverage and mutants on the RTL, with the locked limits
 bench: vectors
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # constraints and taps on the placed layout
 early: $(FLOW_BUILD)/5_place.def
@@ -26,7 +27,16 @@ early: $(FLOW_BUILD)/5_place.def
 check-floorplan: $(FLOW_BUILD)/5_place.odb
 	$(CHECK_FLOORPLAN)
 
-ci: model-test bench trial early check-floorplan equivalence
+# The scan chains are not stitched yet, so the placed netlist's scan data pins are tied in the
+# checker's copy; scan_en is held at 0 there, which makes them irrelevant to the proof.
+ci:
+	$(MAKE) model-test
+	$(MAKE) bench
+	$(MAKE) trial
+	$(MAKE) early
+	$(MAKE) check-floorplan test-floorplan-check
+	$(MAKE) equivalence EQUIVALENCE_TIE='sg13g2_sdf*/SCD'
+	$(MAKE) test-equivalence
 
 clean:
 	rm -rf build/*

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/segments.tcl
 
 read_views
 read_verilog $build_dir/1_synth.v
@@ -30,21 +31,65 @@ set macro_gap [expr {2 * $halo_other_sides}]
 set ring_channel 40.32
 set band_link 40.32
 
+# standard-cell area after scan
+# Utilization is counted as at global placement after scan, so every flop that the scan step
+# will swap counts at its scan size here already.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set scan_master [[ord::get_db] findMaster $scan_flop]
+set plain_master [[ord::get_db] findMaster sg13g2_dfrbpq_1]
+set scan_step [expr {double([$scan_master getWidth] - [$plain_master getWidth]) * [$scan_master getHeight] / $dbu / $dbu}]
+set scan_heads [llength [lindex [scan_segments $block] 0]]
+set synthesis_area $cell_area
+set cell_area [expr {$cell_area + $scan_heads * $scan_step}]
+
 # outline
-# Row S is the widest: the ring channel and five banks. The die height follows from the aspect
-# ratio, and what the four macro rows leave over goes to the two bands. Two rows and 16 sites
-# between core and die leave the edge pins room to reach the core.
+# Row S is the widest: the ring channel and five banks, which fixes the core width. The core
+# height is set so that the cells fill 62% of the core outside the macros:
+#   core height = (macro area + cell area / 0.62) / core width
+# The first full-size synthesis gave 1,572,348 um2 of cells, and 7,340 scan flops add 14.52
+# um2 each, 1,678,890 um2 in all. With 4,073,908 um2 of macros in a core 3,498.24 um wide, the
+# core is 1,939.14 um high (snapped up to rows) and the die 3,513.60 x 1,954.26 um, 6.87 mm2 at
+# 1.80:1. The log prints these figures again for every netlist.
+# The die may not exceed 7.0 mm2. Should the cells need more, the height stops there and the
+# log gives the height that 62% would need.
+# Two rows and 16 sites between core and die leave the edge pins room to reach the core.
+set target_utilization 0.62
+set die_area_limit 7.0e6
 set core_margin_x 7.68
 set core_margin_y 7.56
 set core_width [snap_up [expr {$ring_channel + 5 * $bank_width + 4 * $macro_gap}] $site_width]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [snap_down [expr {$die_width / 1.8}] $row_height]
-set core_height [snap_down [expr {$die_height - 2 * $core_margin_y}] $row_height]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+set core_height [snap_up [expr {($macro_area + $cell_area / $target_utilization) / $core_width}] $row_height]
+set needed_height [expr {$core_height + 2 * $core_margin_y}]
+set die_height $needed_height
+if {$die_width * $die_height > $die_area_limit} {
+    set die_height [snap_down [expr {$die_area_limit / $die_width}] $row_height]
+    set core_height [expr {$die_height - 2 * $core_margin_y}]
+}
 set core_left $core_margin_x
 set core_bottom $core_margin_y
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
+set utilization [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]
+puts [format "floorplan: cells %.0f um2 from synthesis, %.0f um2 with %d scan flops, macros %.0f um2" \
+    $synthesis_area $cell_area $scan_heads $macro_area]
+puts [format "floorplan: %.1f%% of the core outside the macros, die %.3f mm2 at %.2f:1" \
+    $utilization [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
+if {$die_height < $needed_height} {
+    puts [format "floorplan: %.0f%% needs a die %.2f um high (%.3f mm2), %.2f um more than %.1f mm2 allows" \
+        [expr {100 * $target_utilization}] $needed_height [expr {$die_width * $needed_height / 1e6}] \
+        [expr {$needed_height - $die_height}] [expr {$die_area_limit / 1e6}]]
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/segments.tcl
 
 read_db $build_dir/2_floorplan.odb
 
@@ -10,18 +11,29 @@ if {$scan_enable eq "NULL"} {
     error "scan: the netlist has no scan_en net"
 }
 
-# Every flop becomes a scan flop under its own name, and its scan enable joins scan_en. Scan
-# data stays open until the chains are stitched by location after global placement.
-set swapped 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set master_name [$master getName]
-    if {![string match sg13g2_dfrbpq_* $master_name]} {
-        if {[string match sg13g2_*df* $master_name] && $master_name ne $scan_flop} {
-            error "scan: [$inst getName] is a $master_name, which has no one-to-one scan twin"
-        }
-        continue
+lassign [scan_segments $block] segments rings
+
+# The stitching step reads the segments by name, head first.
+set segment_file $build_dir/3_scan_segments.txt
+set file [open $segment_file w]
+puts $file "# written by flow/scan.tcl: one scan segment a line, the scan flop first"
+set flops 0
+foreach segment $segments {
+    set names {}
+    foreach inst $segment {
+        lappend names [$inst getName]
     }
+    puts $file $names
+    incr flops [llength $segment]
+}
+close $file
+
+# swap
+# Each head becomes a scan flop under its own name and in its own region, and its scan enable
+# joins scan_en. Scan data stays open until the chains are stitched by location after global
+# placement.
+foreach segment $segments {
+    set inst [lindex $segment 0]
     set name [$inst getName]
     set connections {}
     foreach iterm [$inst getITerms] {
@@ -31,6 +43,7 @@ foreach inst [$block getInsts] {
         }
     }
     set dont_touch [$inst isDoNotTouch]
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $scan_master $name]
     foreach {pin net} $connections {
@@ -38,7 +51,9 @@ foreach inst [$block getInsts] {
     }
     [$scan_inst findITerm SCE] connect $scan_enable
     $scan_inst setDoNotTouch $dont_touch
-    incr swapped
+    if {$region ne "NULL"} {
+        $region addInst $scan_inst
+    }
 }
 
 set clock_gates 0
@@ -47,6 +62,8 @@ foreach inst [$block getInsts] {
         incr clock_gates
     }
 }
-puts "scan: $swapped flops swapped for $scan_flop, $clock_gates clock gates kept"
+set heads [llength $segments]
+puts "scan: $flops flops, $heads swapped for $scan_flop, [expr {$flops - $heads}] kept plain behind their drivers"
+puts "scan: $rings rings of plain flops opened, $clock_gates clock gates kept, segments in $segment_file"
 
 save_stage 3_scan

@@ -270,60 +270,113 @@ foreach bterm [$block getBTerms] {
 verdict routing-layers $problems "signals on $bottom_signal_layer to $top_signal_layer, nothing on TopMetal2"
 
 # scan flops
-# Every flop is a scan flop, and its scan enable, like that of every clock gate, is driven
-# from the scan_en port through buffers and an even number of inverters.
-proc source_port {net} {
+# A flop is a scan flop, or a plain flop that shifts behind another flop: its D is that flop's
+# Q through buffers at most, both have the same clock source, no other plain flop follows the
+# same Q, and the chain of plain flops leads back to a scan flop. The scan enable of every
+# scan flop and clock gate comes from the scan_en port.
+proc trace_back {net} {
     set inverted 0
     for {set step 0} {$step < 64} {incr step} {
-        if {$net eq "NULL"} { return "" }
+        if {$net eq "NULL"} { return {} }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [expr {$inverted ? "" : [$bterm getName]}]
+                return [list port [$bterm getName] $inverted]
             }
         }
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver $iterm }
         }
-        if {$driver eq ""} { return "" }
+        if {$driver eq ""} { return {} }
         set master_name [[[$driver getInst] getMaster] getName]
         if {[regexp {^sg13g2_inv_\d+$} $master_name]} {
             set inverted [expr {!$inverted}]
         } elseif {![regexp {^sg13g2_buf_\d+$} $master_name]} {
-            return ""
+            return [list pin $driver $inverted]
         }
         set net [[[$driver getInst] findITerm A] getNet]
     }
-    return ""
+    return {}
+}
+
+# Before the clock tree one net clocks thousands of flops, so each net is traced once.
+set clock_sources [dict create]
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $::clock_sources $net]} {
+        set source [trace_back $net]
+        if {[lindex $source 0] eq "pin"} {
+            lset source 1 [[lindex $source 1] getInst]
+        }
+        dict set ::clock_sources $net $source
+    }
+    return [dict get $::clock_sources $net]
 }
 
 set problems {}
-set flops 0
+set scan_flops 0
+set plain_flops 0
 set gates 0
+set predecessor_of [dict create]
+set scan_heads [dict create]
 foreach inst $cells {
     set master_name [[$inst getMaster] getName]
-    if {[string match sg13g2_*df* $master_name]} {
-        incr flops
-        if {![string match sg13g2_sdf* $master_name]} {
-            lappend problems "[$inst getName] is a $master_name"
+    if {[string match sg13g2_sdfrbpq_* $master_name] || $master_name in $clock_gate_cells} {
+        if {$master_name in $clock_gate_cells} {
+            incr gates
+        } else {
+            incr scan_flops
+            dict set scan_heads $inst 1
+        }
+        set source [trace_back [[$inst findITerm SCE] getNet]]
+        if {$source ne [list port scan_en 0]} {
+            lappend problems "[$inst getName]/SCE is not driven from scan_en"
+        }
+    } elseif {[string match sg13g2_dfrbpq_* $master_name]} {
+        incr plain_flops
+        set source [trace_back [[$inst findITerm D] getNet]]
+        lassign $source kind driver inverted
+        if {$kind ne "pin" || [[$driver getMTerm] getName] ne "Q" || $inverted
+                || ![string match sg13g2_*dfrbpq_* [[[$driver getInst] getMaster] getName]]} {
+            lappend problems "[$inst getName] is a $master_name whose D is not the Q of a flop"
             continue
         }
-        set pin SCE
-    } elseif {$master_name in $clock_gate_cells} {
-        incr gates
-        set pin SCE
-    } else {
-        continue
-    }
-    set port [source_port [[$inst findITerm $pin] getNet]]
-    if {$port ne "scan_en"} {
-        lappend problems "[$inst getName]/$pin is not driven from scan_en"
+        set predecessor [$driver getInst]
+        if {[clock_source $predecessor] ne [clock_source $inst]} {
+            lappend problems "[$inst getName] is a $master_name clocked apart from [$predecessor getName] at its D"
+            continue
+        }
+        dict set predecessor_of $inst $predecessor
+    } elseif {[string match sg13g2_*df* $master_name] || [string match sg13g2_*lgcp* $master_name]} {
+        lappend problems "[$inst getName] is a $master_name"
     }
 }
-if {!$flops} {
-    lappend problems "the layout holds no flop"
+
+# segments
+set followers [dict create]
+dict for {inst predecessor} $predecessor_of {
+    dict lappend followers $predecessor $inst
 }
-verdict scan-flops $problems "$flops flops, all scan flops, and $gates clock gates, each enabled from scan_en"
+dict for {predecessor loads} $followers {
+    if {[llength $loads] > 1} {
+        lappend problems "[llength $loads] plain flops follow [$predecessor getName]"
+    }
+}
+set limit [dict size $predecessor_of]
+dict for {inst predecessor} $predecessor_of {
+    set step $inst
+    for {set length 0} {$length <= $limit} {incr length} {
+        if {[dict exists $scan_heads $step] || ![dict exists $predecessor_of $step]} break
+        set step [dict get $predecessor_of $step]
+    }
+    if {![dict exists $scan_heads $step]} {
+        lappend problems "[$inst getName] leads back to no scan flop"
+    }
+}
+if {!$scan_flops} {
+    lappend problems "the layout holds no scan flop"
+}
+verdict scan-flops $problems "$scan_flops scan flops and $gates clock gates enabled from scan_en, $plain_flops plain flops behind them"
 
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed} {

@@ -49,6 +49,28 @@ def open_scan_enable(text):
     return re.sub(r" \( \S+ SCE \)", "", text, count=1)
 
 
+def logic_before_plain_flop(text):
+    """A scan flop whose D comes from a logic gate becomes a plain flop, scan pins gone."""
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS")
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+) ", text[start:end], re.M))
+    nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    chosen = None
+    for entry in re.split(r"\n\s*- ", nets):
+        pins = re.findall(r"\( (\S+) (\S+) \)", entry)
+        drivers = [inst for inst, pin in pins
+                   if pin in ("X", "Y") and inst in masters and not re.match(r"sg13g2_(buf|inv)_", masters[inst])]
+        flops = [inst for inst, pin in pins if pin == "D" and masters.get(inst) == "sg13g2_sdfrbpq_1"]
+        if drivers and flops:
+            chosen = flops[0]
+            break
+    if chosen is None:
+        return text
+    name = re.escape(chosen)
+    text = re.sub(rf"(\n\s*- {name} )sg13g2_sdfrbpq_1 ", r"\1sg13g2_dfrbpq_1 ", text, count=1)
+    return re.sub(rf" \( {name} SC[DE] \)", "", text)
+
+
 def overfull(text):
     """Every cell of the global placement is there twenty times."""
     start = text.index("\nCOMPONENTS ")
@@ -65,6 +87,7 @@ CASES = {
     "flipped_macro": (flipped_macro, "macro-orientation"),
     "pin_on_top_metal": (pin_on_top_metal, "routing-layers"),
     "open_scan_enable": (open_scan_enable, "scan-flops"),
+    "logic_before_plain_flop": (logic_before_plain_flop, "scan-flops"),
     "overfull": (overfull, "utilization"),
 }
 

@@ -9,7 +9,7 @@ mkdir -p "$folder"
 passed=0
 failed=0
 
-for case in moved_pin cell_in_halo flipped_macro pin_on_top_metal open_scan_enable overfull; do
+for case in moved_pin cell_in_halo flipped_macro pin_on_top_metal open_scan_enable logic_before_plain_flop overfull; do
     check=$(python3 -c "import sys; sys.path.insert(0, 'tests/floorplan_check'); import bad_inputs; print(bad_inputs.CASES['$case'][1])")
     check_def=$placed
     check_global=$global
