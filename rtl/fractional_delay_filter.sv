@@ -3,7 +3,7 @@ module fractional_delay_filter (
   input  logic [8:0][15:0] history,
   input  logic [3:0]       depth,
   input  logic [1:0]       offset,
-  input  logic [2:0]       phase,
+  input  logic [2:0]       lag_phase,
   input  logic [287:0]     coefficients,
   output logic [15:0]      filtered
 );
@@ -11,6 +11,7 @@ module fractional_delay_filter (
   logic [3:0][7:0][8:0]      stored;
   logic [8:0][15:0]          visible;
   logic [7:0][15:0]          window;
+  logic [7:0][8:0]           selected;
   logic [7:0][8:0]           weight;
   logic signed [24:0]        product [8];
   logic signed [26:0]        partial [2];
@@ -38,15 +39,20 @@ module fractional_delay_filter (
     end
   end
 
-  // phase 0 is the unit impulse, phase 8 - p is phase p reversed
+  // Phase 0 is the unit impulse, phase 8 - p is phase p reversed. The weights are chosen while
+  // the sample is in the stream register, so the products start from a register.
   always_comb begin
     for (int tap = 0; tap < 8; tap++) begin
-      case (phase)
-        3'd0:                   weight[tap] = (tap == 3) ? 9'd128 : 9'd0;
-        3'd1, 3'd2, 3'd3, 3'd4: weight[tap] = stored[2'(phase - 3'd1)][tap];
-        default:                weight[tap] = stored[2'(3'd7 - phase)][7 - tap];
+      case (lag_phase)
+        3'd0:                   selected[tap] = (tap == 3) ? 9'd128 : 9'd0;
+        3'd1, 3'd2, 3'd3, 3'd4: selected[tap] = stored[2'(lag_phase - 3'd1)][tap];
+        default:                selected[tap] = stored[2'(3'd7 - lag_phase)][7 - tap];
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    weight <= selected;
   end
 
   // products, summed in fours

@@ -58,7 +58,6 @@ module line_unit #(
   logic              read_last;
   logic              read_rotation_end;
   logic [1:0]        filter_offset;
-  logic [2:0]        filter_phase;
   logic [3:0]        filter_depth;
   logic [2:0]        forward_match;
 
@@ -232,7 +231,6 @@ module line_unit #(
   // cycles after that one on use it.
   always_ff @(posedge clk) begin
     filter_offset <= lag_offset;
-    filter_phase <= lag_phase;
   end
 
   // the banks hold even and odd addresses
@@ -261,7 +259,7 @@ module line_unit #(
     .history      (taps),
     .depth        (filter_depth),
     .offset       (filter_offset),
-    .phase        (filter_phase),
+    .lag_phase    (lag_phase),
     .coefficients (coefficients),
     .filtered     (filtered)
   );
