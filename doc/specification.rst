@@ -372,8 +372,8 @@ chain ends on a synchronizer's first stage. The scan ports are declared in
 the RTL, with ``scan_out`` tied low until the chains are stitched.
 
 Clock gates are ``sg13g2_slgcp_1``, with SCE on ``scan_en``, where enables are
-real: the correlator accumulators and reference window, the ring's update
-and active stages, and the output hold.
+real: the correlator accumulators and reference window, the ring's shift,
+update and active stages, and the output hold.
 
 Clocks
 ======
@@ -515,7 +515,7 @@ motion estimator (6)        about 640                      interpolator, nine  a
                                                            accumulators,
                                                            peak search
 register ring               1,930 in three stages          none                0.13 mm2
-group input, merge, resets  about 300                                          0.05 mm2
+group input, merge, resets  about 410                                          0.03 mm2
 total                       about 15,000                                       1.6 to 1.9 mm2
 ==========================  =============================  ==================  ===============
 

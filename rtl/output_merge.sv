@@ -15,26 +15,23 @@ module output_merge #(
 
   logic [LINES-1:0]       first_valid;
   logic [LINES-1:0][31:0] first_pair;
-  logic [LINES-1:0]       second_valid;
-  logic [LINES-1:0][31:0] second_pair;
   logic                   merged_valid;
   logic [2:0]             merged_line;
   logic [31:0]            merged_pair;
+  logic                   second_valid;
+  logic [2:0]             second_line;
+  logic [31:0]            second_pair;
 
-  // transport stages, all zero unless a valid pair is strobed
+  // first transport stage per line, zero unless a valid pair is strobed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_valid <= '0;
       first_pair <= '0;
-      second_valid <= '0;
-      second_pair <= '0;
     end else begin
       for (int line = 0; line < LINES; line++) begin
         first_valid[line] <= pair_strobe[line] & pair_valid[line];
         first_pair[line] <= {pair_sum[line], pair_diff[line]} & {32{pair_strobe[line] & pair_valid[line]}};
       end
-      second_valid <= first_valid;
-      second_pair <= first_pair;
     end
   end
 
@@ -44,9 +41,22 @@ module output_merge #(
     merged_line = 3'd0;
     merged_pair = 32'd0;
     for (int line = 0; line < LINES; line++) begin
-      merged_valid = merged_valid | second_valid[line];
-      merged_line = merged_line | (3'(line) & {3{second_valid[line]}});
-      merged_pair = merged_pair | second_pair[line];
+      merged_valid = merged_valid | first_valid[line];
+      merged_line = merged_line | (3'(line) & {3{first_valid[line]}});
+      merged_pair = merged_pair | first_pair[line];
+    end
+  end
+
+  // shared second stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_valid <= 1'b0;
+      second_line <= 3'd0;
+      second_pair <= 32'd0;
+    end else begin
+      second_valid <= merged_valid;
+      second_line <= merged_line;
+      second_pair <= merged_pair;
     end
   end
 
@@ -57,10 +67,10 @@ module output_merge #(
       out_sum <= 16'd0;
       out_diff <= 16'd0;
     end else begin
-      out_valid <= merged_valid;
-      out_line <= merged_line;
-      out_sum <= merged_pair[31:16];
-      out_diff <= merged_pair[15:0];
+      out_valid <= second_valid;
+      out_line <= second_line;
+      out_sum <= second_pair[31:16];
+      out_diff <= second_pair[15:0];
     end
   end
 

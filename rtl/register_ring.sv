@@ -21,11 +21,15 @@ module register_ring #(
   localparam int COEFFICIENT_BITS = 288;
   localparam int SLICE_BITS = 59;
   localparam int TABLE_BITS = COEFFICIENT_BITS + SLICE_BITS * LINES;
-  localparam int SHIFT_BITS = 4 + TABLE_BITS;
   localparam logic [3:0] COEFFICIENT_STEP = 4'd15;
 
   logic                  ring_reset_n;
-  logic [SHIFT_BITS-1:0] shift_stage;
+  logic [3:0]            shift_status;
+  logic [TABLE_BITS-1:0] shift_table;
+  logic                  status_clk;
+  logic                  table_clk;
+  logic                  status_enable;
+  logic                  table_enable;
   logic [TABLE_BITS-1:0] update_stage;
   logic                  update_clk;
   logic                  update_accept;
@@ -56,17 +60,42 @@ module register_ring #(
   assign update_accept = ring_update & ~update_pending & ring_reset_n;
 
   // shift stage, capture wins over shift
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+  assign status_enable = (ring_shift | ring_capture) & ring_reset_n;
+  assign table_enable = ring_shift & ~ring_capture & ring_reset_n;
+
+  clock_gate u_status_gate (
+    .clk       (ring_clk),
+    .enable    (status_enable),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
+  clock_gate u_table_gate (
+    .clk       (ring_clk),
+    .enable    (table_enable),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
-      shift_stage <= '0;
+      shift_status <= 4'd0;
     end else if (ring_capture) begin
-      shift_stage[3:0] <= {2'b00, table_loaded_ring, update_pending};
-    end else if (ring_shift) begin
-      shift_stage <= {ring_in, shift_stage[SHIFT_BITS-1:1]};
+      shift_status <= {2'b00, table_loaded_ring, update_pending};
+    end else begin
+      shift_status <= {shift_table[0], shift_status[3:1]};
     end
   end
 
-  assign ring_out = shift_stage[0];
+  always_ff @(posedge table_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      shift_table <= '0;
+    end else begin
+      shift_table <= {ring_in, shift_table[TABLE_BITS-1:1]};
+    end
+  end
+
+  assign ring_out = shift_status[0];
 
   // The update stage has no reset, so that a ring reset cannot change the table under a copy
   // that is still running in the core.
@@ -78,7 +107,7 @@ module register_ring #(
   );
 
   always_ff @(posedge update_clk) begin
-    update_stage <= shift_stage[SHIFT_BITS-1:4];
+    update_stage <= shift_table;
   end
 
   // request, cleared once the acknowledge has crossed
