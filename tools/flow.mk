@@ -7,6 +7,8 @@ SYNTH_THREADS = 8
 LAYOUT = laypnr -threads 8 -no_splash -exit
 LAYOUT_LOG = -log
 LAYOUT_VERSION = laypnr -version
+# steps that use laypnr's own commands
+FLOW_HOOKS = tools/hooks
 
 # simulation and equivalence
 SIMULATOR = poppy sim
