@@ -24,12 +24,17 @@ set bank_height [expr {double([$bank getHeight]) / $dbu}]
 set store_width [expr {double([$store getWidth]) / $dbu}]
 set store_height [expr {double([$store getHeight]) / $dbu}]
 
-# Neighbouring macros stand two side halos apart, so no row survives between them. The band
-# link carries band A's stream, about 100 wires, and 40.32 um holds 84 tracks on each of Metal2
-# and Metal4. The ring channel is as wide, which leaves its seven pins room on the south edge.
+# Neighbouring macros stand two side halos apart, so no row survives between them. The ring
+# channel is 40.32 um wide, which leaves its seven pins room on the south edge.
+# The centre rows are crossed north-south only in the corridor, the band link and the gaps
+# between the reference stores. The band link carries band A's stream, about 100 wires, and the
+# first global route of the full layout overflowed there and in the 7.56 um gaps between the
+# stores, where Metal2 and Metal4 have 15 tracks each. The link is 60.48 um wide (126 tracks on
+# each layer) and the stores stand 22.68 um apart; both come out of the corridor.
 set macro_gap [expr {2 * $halo_other_sides}]
+set store_gap [expr {6 * $halo_other_sides}]
 set ring_channel 40.32
-set band_link 40.32
+set band_link 60.48
 
 # standard-cell area after scan
 # Utilization is counted as at global placement after scan, so every flop that the scan step
@@ -54,22 +59,27 @@ set cell_area [expr {$cell_area + $scan_heads * $scan_step}]
 
 # outline
 # Row S is the widest: the ring channel and five banks, which fixes the core width. The core
-# height is set so that the cells fill 62% of the core outside the macros:
-#   core height = (macro area + cell area / 0.62) / core width
-# The first full-size synthesis gave 1,572,348 um2 of cells, and 7,340 scan flops add 14.52
-# um2 each, 1,678,890 um2 in all. With 4,073,908 um2 of macros in a core 3,498.24 um wide, the
-# core is 1,939.14 um high (snapped up to rows) and the die 3,513.60 x 1,954.26 um, 6.87 mm2 at
-# 1.80:1. The log prints these figures again for every netlist.
+# height is set so that the cells fill 62% of the core outside the macros at global placement:
+#   core height = (macro area + cell area * placement growth / 0.62) / core width
+# Timing-driven global placement keeps the buffers and sizes of its own repairs, so the cells
+# at global placement take more area than synthesis and scan give. In the trial placement of
+# the first full-size netlist, 1,678,890 um2 of cells after scan became 1,742,693 um2 there,
+# 3.8% more. With 4,073,908 um2 of macros in a core 3,498.24 um wide, that gives a core
+# 1,969.38 um high (snapped up to rows) and a die of 3,513.60 x 1,984.50 um, 6.97 mm2 at
+# 1.77:1. The log prints these figures again for every netlist, and the placement log gives
+# the utilization that global placement reached.
 # The die may not exceed 7.0 mm2. Should the cells need more, the height stops there and the
 # log gives the height that 62% would need.
 # Two rows and 16 sites between core and die leave the edge pins room to reach the core.
+set placement_growth 1.038
 set target_utilization 0.62
 set die_area_limit 7.0e6
 set core_margin_x 7.68
 set core_margin_y 7.56
 set core_width [snap_up [expr {$ring_channel + 5 * $bank_width + 4 * $macro_gap}] $site_width]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
-set core_height [snap_up [expr {($macro_area + $cell_area / $target_utilization) / $core_width}] $row_height]
+set placed_area [expr {$cell_area * $placement_growth}]
+set core_height [snap_up [expr {($macro_area + $placed_area / $target_utilization) / $core_width}] $row_height]
 set needed_height [expr {$core_height + 2 * $core_margin_y}]
 set die_height $needed_height
 if {$die_width * $die_height > $die_area_limit} {
@@ -80,10 +90,10 @@ set core_left $core_margin_x
 set core_bottom $core_margin_y
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
-set utilization [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]
-puts [format "floorplan: cells %.0f um2 from synthesis, %.0f um2 with %d scan flops, macros %.0f um2" \
-    $synthesis_area $cell_area $scan_heads $macro_area]
-puts [format "floorplan: %.1f%% of the core outside the macros, die %.3f mm2 at %.2f:1" \
+set utilization [expr {100.0 * $placed_area / ($core_width * $core_height - $macro_area)}]
+puts [format "floorplan: cells %.0f um2 from synthesis, %.0f um2 with %d scan flops, %.0f um2 expected at global placement, macros %.0f um2" \
+    $synthesis_area $cell_area $scan_heads $placed_area $macro_area]
+puts [format "floorplan: %.1f%% of the core outside the macros expected at global placement, die %.3f mm2 at %.2f:1" \
     $utilization [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
 if {$die_height < $needed_height} {
     puts [format "floorplan: %.0f%% needs a die %.2f um high (%.3f mm2), %.2f um more than %.1f mm2 allows" \
@@ -116,7 +126,7 @@ for {set slot 0} {$slot < 5} {incr slot} {
 set link_east [lindex $slot_x 4]
 set store_x {}
 for {set slot 1} {$slot < 4} {incr slot} {
-    lappend store_x [snap_down [expr {$link_east - $band_link - (4 - $slot) * $store_width - (3 - $slot) * $macro_gap}] $site_width]
+    lappend store_x [snap_down [expr {$link_east - $band_link - (4 - $slot) * $store_width - (3 - $slot) * $store_gap}] $site_width]
 }
 
 set north_y [expr {$core_top - $bank_height}]
@@ -177,10 +187,14 @@ foreach {name x y orientation} $placements {
 # or the core edge, so the pin side halo serves both horizontal edges.
 cut_rows -halo_width_x $halo_other_sides -halo_width_y $halo_pin_side -row_min_width 10
 
-# The ring channel and the band link carry wires only.
+# The ring channel, the band link and the gaps between the stores carry wires only.
 set link_bottom $centre_south_bank_y
 set link_top [expr {$centre_north_y + $bank_height}]
 create_blockage -region [list [expr {[lindex $store_x 2] + $store_width}] $link_bottom $link_east $link_top]
+foreach x [lrange $store_x 0 1] {
+    create_blockage -region [list [expr {$x + $store_width}] $centre_south_store_y \
+        [expr {$x + $store_width + $store_gap}] [expr {$centre_north_y + $store_height}]]
+}
 create_blockage -region [list $core_left $core_bottom [lindex $slot_x 0] [expr {$core_bottom + $bank_height}]]
 
 # pins
@@ -217,3 +231,4 @@ set_io_pin_constraint -pin_names [ports_like $south_pins] \
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
 save_stage 2_floorplan
+write_figures 2_floorplan {}

@@ -15,7 +15,7 @@ FUNC_SDC = $(addprefix constraints/func/,clocks.sdc mode.sdc environment.sdc gro
 # the layout leaves scan_en free, so shift paths are timed and repaired too
 FLOW_SDC = $(patsubst constraints/func/mode.sdc,constraints/flow/mode.sdc,$(FUNC_SDC))
 
-export DESIGN_TOP DESIGN_PARAMETERS RTL_FILES RTL_INCLUDE FLOW_BUILD FLOW_SDC
+export DESIGN_TOP DESIGN_PARAMETERS RTL_FILES RTL_INCLUDE FLOW_BUILD FLOW_SDC FLOW_HOOKS
 export SDC_FILES = $(FLOW_SDC)
 export SYNTH_NETLIST = $(FLOW_BUILD)/1_synth.v
 export SYNTH_STAGES = $(FLOW_BUILD)/synth_stages
@@ -58,12 +58,17 @@ endef
 CHECK_FLOORPLAN = CHECK_DEF=$(FLOW_BUILD)/5_place.def CHECK_GLOBAL_DEF=$(FLOW_BUILD)/5_1_global_place.def \
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place trial test-floorplan-check stage-inputs
+.PHONY: synth floorplan place clock global-route route final trial test-floorplan-check stage-inputs
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/4_pdn.odb
 place: $(FLOW_BUILD)/5_place.odb
-trial: runs/trial_placement.png $(FLOW_BUILD)/5_place_slow.rpt
+clock: $(FLOW_BUILD)/6_clock.odb
+global-route: $(FLOW_BUILD)/7_global_route.odb
+route: $(FLOW_BUILD)/8_route.odb
+final: $(FLOW_BUILD)/9_final.odb $(FLOW_BUILD)/9_final.gds $(FLOW_BUILD)/10_power.figures runs/congestion.png \
+	runs/layout.png
+trial: runs/trial_placement.png $(FLOW_BUILD)/5_place_timing.rpt
 
 # Every stage target is remade on each call, and the stage itself decides whether to run.
 stage-inputs:
@@ -88,11 +93,65 @@ $(FLOW_BUILD)/4_pdn.odb $(FLOW_BUILD)/4_pdn.def &: $(FLOW_BUILD)/3_scan.odb stag
 		$(FLOW_BUILD)/4_pdn.odb $(FLOW_BUILD)/4_pdn.def,$(LAYOUT_VERSION), \
 		$(LAYOUT) $(LAYOUT_LOG) $(FLOW_BUILD)/4_pdn.log flow/pdn.tcl)
 
-PLACE_OUTPUTS = $(addprefix $(FLOW_BUILD)/,5_place.odb 5_place.def 5_1_global_place.def 5_place_slow.rpt)
+# The scan chains are stitched in this stage once flow/stitch.tcl exists.
+STITCH = $(wildcard flow/stitch.tcl)
+PLACE_OUTPUTS = $(addprefix $(FLOW_BUILD)/,5_place.odb 5_place.def 5_1_global_place.def 5_place_timing.rpt)
 $(PLACE_OUTPUTS) &: $(FLOW_BUILD)/4_pdn.odb stage-inputs
-	$(call stage,5_place,$< flow/place.tcl $(FLOW_SDC) $(FLOW_SCRIPTS) $(LAYOUT_VIEWS), \
-		$(PLACE_OUTPUTS),$(LAYOUT_VERSION), \
+	$(call stage,5_place,$< $(FLOW_BUILD)/3_scan_segments.txt flow/place.tcl $(STITCH) $(FLOW_SDC) \
+		$(FLOW_SCRIPTS) $(LAYOUT_VIEWS), \
+		$(PLACE_OUTPUTS) $(if $(STITCH),$(FLOW_BUILD)/chains.txt),$(LAYOUT_VERSION), \
 		$(LAYOUT) $(LAYOUT_LOG) $(FLOW_BUILD)/5_place.log flow/place.tcl)
+
+CLOCK_OUTPUTS = $(addprefix $(FLOW_BUILD)/,6_clock.odb 6_clock.def 6_clock_timing.rpt 6_clock_clocks.rpt)
+$(CLOCK_OUTPUTS) &: $(FLOW_BUILD)/5_place.odb stage-inputs
+	$(call stage,6_clock,$< flow/clock.tcl flow/trees.tcl scripts/clock_report.tcl $(FLOW_SDC) \
+		$(FLOW_SCRIPTS) $(LAYOUT_VIEWS),$(CLOCK_OUTPUTS),$(LAYOUT_VERSION), \
+		$(LAYOUT) $(LAYOUT_LOG) $(FLOW_BUILD)/6_clock.log flow/clock.tcl)
+
+GLOBAL_ROUTE_OUTPUTS = $(addprefix $(FLOW_BUILD)/,7_global_route.odb 7_global_route.def \
+	7_global_route_timing.rpt 7_global_route_congestion.txt)
+$(GLOBAL_ROUTE_OUTPUTS) &: $(FLOW_BUILD)/6_clock.odb stage-inputs
+	$(call stage,7_global_route,$< flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_plan.tcl) $(FLOW_SDC) \
+		$(FLOW_SCRIPTS) $(LAYOUT_VIEWS),$(GLOBAL_ROUTE_OUTPUTS),$(LAYOUT_VERSION), \
+		$(LAYOUT) $(LAYOUT_LOG) $(FLOW_BUILD)/7_global_route.log flow/route.tcl)
+
+ROUTE_OUTPUTS = $(addprefix $(FLOW_BUILD)/,8_route.odb 8_route.def)
+$(ROUTE_OUTPUTS) &: $(FLOW_BUILD)/7_global_route.odb stage-inputs
+	$(call stage,8_route,$< flow/detail_route.tcl $(FLOW_SDC) $(FLOW_SCRIPTS) $(LAYOUT_VIEWS), \
+		$(ROUTE_OUTPUTS),$(LAYOUT_VERSION), \
+		$(LAYOUT) $(LAYOUT_LOG) $(FLOW_BUILD)/8_route.log flow/detail_route.tcl)
+
+FINAL_OUTPUTS = $(addprefix $(FLOW_BUILD)/,9_final.odb 9_final.def 9_final.v 9_final_timing.rpt 9_final_clocks.rpt)
+$(FINAL_OUTPUTS) &: $(FLOW_BUILD)/8_route.odb stage-inputs
+	$(call stage,9_final,$< flow/final.tcl scripts/clock_report.tcl $(FLOW_SDC) $(FLOW_SCRIPTS) \
+		$(LAYOUT_VIEWS) $(PLATFORM_VIEWS)/rcx_patterns.rules,$(FINAL_OUTPUTS),$(LAYOUT_VERSION), \
+		$(LAYOUT) $(LAYOUT_LOG) $(FLOW_BUILD)/9_final.log flow/final.tcl)
+
+# GDS of the block: the routed DEF with the kit's layouts of the cells and the SRAMs
+CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach m,$(MACROS),$(SRAM_VIEWS)/gds/$(m).gds)
+$(FLOW_BUILD)/9_final.gds: $(FLOW_BUILD)/9_final.def stage-inputs
+	$(call stage,9_gds,$< flow/gds.py $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) $(CELL_GDS) \
+		$(PLATFORM_VIEWS)/sg13g2.map,$@,klayout -v, \
+		klayout -zz -r flow/gds.py -rd routed=$< -rd gds=$@ -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" \
+		-rd cells="$(CELL_GDS)" -rd map=$(PLATFORM_VIEWS)/sg13g2.map -rd top=$(DESIGN_TOP) \
+		> $(FLOW_BUILD)/9_gds.log 2>&1)
+
+# static drop of the supply rails
+$(FLOW_BUILD)/10_power.figures: $(FLOW_BUILD)/9_final.odb stage-inputs
+	$(call stage,10_power,$< flow/power.tcl $(FLOW_SDC) $(FLOW_SCRIPTS) $(LAYOUT_VIEWS) \
+		$(PLATFORM_VIEWS)/rcx_patterns.rules,$@,$(LAYOUT_VERSION), \
+		$(LAYOUT) $(LAYOUT_LOG) $(FLOW_BUILD)/10_power.log flow/power.tcl)
+
+# the pictures of the routed layout
+runs/congestion.png: $(FLOW_BUILD)/7_global_route_congestion.txt stage-inputs
+	$(call stage,congestion,$< flow/congestion.py,$@,klayout -v, \
+		klayout -zz -r flow/congestion.py -rd grid=$< -rd png=$@ > $(FLOW_BUILD)/congestion.log 2>&1)
+
+runs/layout.png: $(FLOW_BUILD)/9_final.gds stage-inputs
+	$(call stage,layout_picture,$< flow/layout_picture.py $(PLATFORM_VIEWS)/sg13g2.lyp,$@,klayout -v, \
+		klayout -zz -r flow/layout_picture.py -rd gds=$< -rd lyp=$(PLATFORM_VIEWS)/sg13g2.lyp -rd png=$@ \
+		> $(FLOW_BUILD)/layout_picture.log 2>&1)
 
 # the picture, coloured by unit, from the placed DEF
 runs/trial_placement.png: $(FLOW_BUILD)/5_place.def stage-inputs

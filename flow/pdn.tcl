@@ -12,13 +12,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# TopMetal1 straps are the block's supply pins, and TopMetal2 is left to the top level. At a
-# pitch of 200 um every macro is crossed by three straps of each net. The drop from a strap
-# along a Metal1 rail and up its via stack then stays near 1 mV even at twice the mean current,
-# so the pitch is set by the macros and not by the rails.
+# TopMetal1 straps are the block's supply pins, and TopMetal2 is left to the top level. Each
+# Metal1 rail is fed only where a strap of its net crosses it. The rows that end at the band
+# link or at a macro leave up to 160 um of rail beyond the last strap at a pitch of 200 um, and
+# the first routed layout dropped 24 mV there (2.2%) at a tenth of the cycles toggling, where
+# the mean drop was 1.6 mV. At 100 um no rail end lies more than 100 um from a strap of its net.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 200.0 -offset 50.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 100.0 -offset 25.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid
@@ -34,3 +35,4 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 save_stage 4_pdn
+write_figures 4_pdn {}

@@ -12,6 +12,57 @@ global_placement -timing_driven -density 0.72
 report_design_area
 write_def $build_dir/5_1_global_place.def
 
+# utilization as the floorplan counts it
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+puts [format "place: cells %.0f um2 at global placement, %.1f%% of the core outside the macros" $cell_area $utilization]
+
+# scan chains
+# The chains are stitched by location on the global placement, in this session, when the
+# stitching script is there. Without it the scan data pins stay open.
+set stitch_script $flow_dir/stitch.tcl
+if {[file exists $stitch_script]} {
+    set ::env(STITCH_SEGMENTS) $build_dir/3_scan_segments.txt
+    source $stitch_script
+} else {
+    puts "place: $stitch_script is missing, so the scan chains stay unstitched"
+}
+
+# port buffers
+# Every port that switches meets a buffer first, so that its load and slew stay the same
+# whatever the logic behind it becomes. Clock and constant ports are left out.
+buffer_ports -inputs -outputs
+
+# Setup repair takes out buffers that gain no time, port buffers among them, so these are
+# dont_touch.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "place: $port_buffers port buffers kept from repair"
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
@@ -25,32 +76,8 @@ check_placement -verbose
 # the derates and uncertainty come from the SDC.
 estimate_parasitics -placement
 check_setup -verbose > $build_dir/5_place_check_setup.rpt
-set report $build_dir/5_place_slow.rpt
-set file [open $report w]
-puts $file "setup at the slow corner and hold at the fast corner, ideal clocks, after placement"
-close $file
-report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} >> $report
-report_checks -corner fast -path_delay min -group_path_count 5 >> $report
-
-# worst and total slack at each corner, since report_wns and report_tns take the worst of both
-set file [open $report a]
-foreach {corner delay} {slow max fast min slow min} {
-    set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-    set worst 0.0
-    set total 0.0
-    foreach path $paths {
-        set slack [get_property $path slack]
-        set total [expr {$total + $slack}]
-        set worst [expr {min($worst, $slack)}]
-    }
-    set line [format "%s %s: %d failing ends, worst %.3f ns, total %.3f ns" $corner $delay [llength $paths] $worst $total]
-    puts $file $line
-    puts $line
-}
-close $file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
-report_checks -corner slow -path_delay max -group_path_count 2000 -slack_max 0 -format end > $build_dir/5_place_slow_ends.rpt
-report_checks -corner fast -path_delay min -group_path_count 2000 -slack_max 0 -format end > $build_dir/5_place_fast_ends.rpt
+set figures [report_stage_timing 5_place "ideal clocks, after placement"]
+lappend figures utilization_global_pct [format %.1f $utilization]
 
 save_stage 5_place
+write_figures 5_place $figures

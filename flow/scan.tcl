@@ -67,3 +67,4 @@ puts "scan: $flops flops, $heads swapped for $scan_flop, [expr {$flops - $heads}
 puts "scan: $rings rings of plain flops opened, $clock_gates clock gates kept, segments in $segment_file"
 
 save_stage 3_scan
+write_figures 3_scan {}

@@ -8,7 +8,8 @@ variant = "base"
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/5_place.def"
+def = "build/flow/9_final.def"
+gds = "build/flow/9_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

@@ -1,16 +1,18 @@
 source /opt/signoff/sdc.tcl
 
-# Fifteen chains shift on clk and one on ring_clk, so every scan port is timed against both
-# clocks and the chain order stays free.
-set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# Chains 0 to 14 shift on clk and chain 15 on ring_clk, so each scan port is timed against the
+# clock of its own chain. scan_en and scan_mode are held by case analysis here and count
+# against clk.
+set clk_inputs [get_ports -regexp {scan_en|scan_mode|scan_in\[(1[0-4]|[0-9])\]}]
+set clk_outputs [get_ports -regexp {scan_out\[(1[0-4]|[0-9])\]}]
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 18.0 $scan_inputs
-set_input_delay {*}$outside -min 0.5 $scan_inputs
-set_output_delay {*}$outside -max 18.0 $scan_outputs
-set_output_delay {*}$outside -min 0.0 $scan_outputs
+set_input_delay {*}$outside -max 18.0 $clk_inputs
+set_input_delay {*}$outside -min 0.5 $clk_inputs
+set_output_delay {*}$outside -max 18.0 $clk_outputs
+set_output_delay {*}$outside -min 0.0 $clk_outputs
+
 set outside [at_mean_arrival ring_clk]
-set_input_delay {*}$outside -max 18.0 -add_delay $scan_inputs
-set_input_delay {*}$outside -min 0.5 -add_delay $scan_inputs
-set_output_delay {*}$outside -max 18.0 -add_delay $scan_outputs
-set_output_delay {*}$outside -min 0.0 -add_delay $scan_outputs
+set_input_delay {*}$outside -max 18.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -min 0.5 [get_ports {scan_in[15]}]
+set_output_delay {*}$outside -max 18.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[15]}]

@@ -1,0 +1,47 @@
+====
+Runs
+====
+
+Every run is at full size (six lines) in ``build/flow``. Timing is the flow's own: setup at the
+slow corner and hold at the fast corner, with 5% OCV derates and the SDC's uncertainty, and
+0.1 ns more hold uncertainty at the SRAM clock pins. Up to placement the clocks are ideal.
+Global route timing is on estimated parasitics and the routed timing on one extraction of the
+platform's rules for both corners. Sign-off's own figures are in the run records.
+
+Area is the standard-cell area without fill. Utilization is that area over the core outside
+the macros (2,815,456 um2 in runs 3 to 7).
+
+===  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
+Run  RTL     Stage       WNS (ns)     TNS (ns)    Hold (ns)   Overflow  DRC    Area (um2)
+===  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
+1    ac71c8  placement   -0.594       -4.640      -0.271                       1,772,923
+2    779b62  placement   0.17         0           -0.262                       1,790,769
+3    23a61e  global      0.397        0           0.039       1,876                   
+             route
+4    23a61e  detailed    0.604        0           0.030       89        0      1,815,487
+             route
+5    23a61e  detailed    0.367        0           0.011       118       0      1,857,739
+             route
+6    23a61e  detailed    0.647        0           0.036       150       0      1,836,300
+             route
+7    23a61e  placement   -0.141       -0.265      -0.345                       1,764,526
+7    23a61e  clock tree  0.779        0           0.030                        1,823,586
+7    23a61e  global      0.284        0           0.042       97               1,837,278
+             route
+7    23a61e  detailed    0.453        0           0.004       97        0      1,837,283
+             route
+===  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
+
+Run 1 is trial 1 of the trial placement record. Run 2 is the same flow on the registered
+weights, with the scan chains not yet stitched: utilization 61.8% at global placement. Runs 3
+to 7 are on the committed RTL with the chains stitched, in a die of 3,513.60 x 1,984.50 um
+(6.973 mm2), and are recorded in the first full layout record. Run 3 stopped at the global
+route on its overflow. Run 4 routed with the wider gaps between the reference stores and the
+new layer adjustments, and its power grid failed the static drop. Run 5 has the denser grid,
+run 6 port buffers and the shift constraints by chain, and run 7 is the flow as it stands:
+61.4% at global placement and 65.3% after routing, sign-off's timing and electrical checks
+passed (setup 0.297 ns, hold 0.025 ns).
+
+The hold figures at placement are with ideal clocks, which the SRAM clock lead is made to
+cure. The area of run 3 was not kept. Overflow is in tracks over the capacity that the layer adjustments leave, and DRC counts
+the router's violations after the final check.
