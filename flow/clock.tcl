@@ -116,7 +116,7 @@ while {($lead > 1.0 || $lead < 0.8) && $delays < 4} {
         }
     }
     lappend delay_buffers [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-        -location [list $delay_x $delay_y] -buffer_name clock_delay -net_name clock_delay]
+        -location [list $delay_x $delay_y] -buffer_name clock_delay -net_name clock_delay_net]
     if {$side eq "SRAM"} {
         foreach iterm [[[$sram_head findITerm A] getNet] getITerms] {
             if {[$iterm isOutputSignal]} {

@@ -445,6 +445,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set net [isolate $net $x $y ${chain}_$position]
         incr buffers
     }
+    # A chain may end on a flop without reset, so scan_out is gated by scan_mode: it reads 0 in
+    # functional mode instead of an unknown after reset.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_out_gate_$chain]
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+    set net [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm X] connect $net
+
     set tie_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net

@@ -109,7 +109,9 @@ proc build_buffer_tree {net prefix leaf_master trunk_master} {
             set buffer [odb::dbInst_create $block $master $name]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            set group_net [odb::dbNet_create $block $name]
+            # a net may not share its buffer's name, or the netlist written from the layout
+            # declares the name twice
+            set group_net [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm X] connect $group_net
             foreach load $group {
                 set iterm [lindex $load 2]
