@@ -4,8 +4,11 @@ CONFIG = signoff/combiner.toml
 
 include flow/flow.mk
 include tools/equivalence.mk
+include tools/scan.mk
+include tools/reset_x.mk
+include scripts/ring_flops.mk
 
-.PHONY: all vectors model-test bench early check-floorplan equivalence ci signoff clean
+.PHONY: all vectors model-test bench early check-floorplan layout-checks ci signoff clean
 
 all: trial
 
@@ -27,16 +30,30 @@ early: $(FLOW_BUILD)/5_place.def
 check-floorplan: $(FLOW_BUILD)/5_place.odb
 	$(CHECK_FLOORPLAN)
 
-# The scan chains are not stitched yet, so the placed netlist's scan data pins are tied in the
-# checker's copy; scan_en is held at 0 there, which makes them irrelevant to the proof.
 ci:
 	$(MAKE) model-test
 	$(MAKE) bench
 	$(MAKE) trial
 	$(MAKE) early
 	$(MAKE) check-floorplan test-floorplan-check
-	$(MAKE) equivalence EQUIVALENCE_TIE='sg13g2_sdf*/SCD'
+	$(MAKE) scan-shift test-scan-shift
+	$(MAKE) final
+	$(MAKE) layout-checks
+	$(MAKE) ring-flops test-ring-flops RING_PLACED=$(FLOW_BUILD)/9_final.def
+	$(MAKE) reset-x test-reset-x RESET_X_NETLIST=$(FLOW_BUILD)/9_final.v
+	$(MAKE) equivalence NETLIST=$(FLOW_BUILD)/9_final.v
 	$(MAKE) test-equivalence
+
+# placement, macros, supplies, routes and slack of the routed layout; signoff/pending lists
+# what may fail
+layout-checks: $(FLOW_BUILD)/9_final.def
+	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid,routing,slack --out build/signoff-layout
+
+# the whole sign-off on the routed layout, then the project's own checks
+signoff: vectors final
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/combiner
+	$(MAKE) check-floorplan scan-shift ring-flops reset-x RING_PLACED=$(FLOW_BUILD)/9_final.def \
+		RESET_X_NETLIST=$(FLOW_BUILD)/9_final.v
 
 clean:
 	rm -rf build/*

@@ -37,7 +37,7 @@ Port                Dir    Bits      Clock     Function
 ``scan_en``         in     1                   scan shift enable; 0 in functional mode
 ``scan_mode``       in     1                   test mode; 0 in functional mode
 ``scan_in``         in     16                  chain inputs (chain 15 on ``ring_clk``)
-``scan_out``        out    16                  chain outputs
+``scan_out``        out    16                  chain outputs; 0 when ``scan_mode`` is 0
 ==================  =====  ========  ========  ==================================================
 
 Group ports are on the west edge, the output stream on the east edge, the

@@ -366,10 +366,16 @@ Mode        Conditions
             tester, every clock gate open, reset synchronizers bypassed
 ==========  ===================================================================
 
-Full scan uses ``sg13g2_sdfrbpq_1`` in 16 chains: 15 on ``clk`` and one on
-``ring_clk``, balanced, stitched by location after a first placement. No
-chain ends on a synchronizer's first stage. The scan ports are declared in
-the RTL, with ``scan_out`` tied low until the chains are stitched.
+Every flop is on one of 16 scan chains: 15 on ``clk``, balanced to within
+one flop, and one on ``ring_clk``, stitched by location after global
+placement. A flop whose D pin is driven by another flop's Q on the same
+clock already shifts, so it stays a plain ``sg13g2_dfrbpq_1`` and follows
+that flop on its chain. This covers the 96 history lanes and about 1,300
+pipeline flops. Every other flop is ``sg13g2_sdfrbpq_1``. No chain mixes the
+clocks, so no lockup latch is needed, and no chain ends on a synchronizer's
+first stage. The scan ports are declared in the RTL with ``scan_out`` tied
+low. The stitched ``scan_out`` is gated by ``scan_mode``, so it reads 0
+outside test mode although a chain may end on a flop without reset.
 
 Clock gates are ``sg13g2_slgcp_1``, with SCE on ``scan_en``, where enables are
 real: the correlator accumulators and reference window, the ring's shift,
@@ -461,6 +467,24 @@ C2, below the centre line   corridor; stores of lines 3, 4, 5;     south
 S, on the south edge        banks of lines 3, 3, 4, 4, 5           north
 ==========================  =====================================  =========
 
+The outline was fixed at RTL freeze from the measured cell area. The
+synthesized netlist has 1.574 mm2 of standard cells, the scan swap adds
+0.104 mm2 (flops in shift-register segments stay plain), and timing-driven
+global placement adds about 4%. The core height is set so that these cells
+fill 62% of the core outside the macros at global placement.
+
+==========================  ====================================
+Dimension                   Value
+==========================  ====================================
+die                         3,513.60 x 1,984.50 um, 6.973 mm2,
+                            1.77:1
+core                        3,498.24 x 1,969.38 um at (7.68,
+                            7.56)
+core outside the macros     2.815 mm2
+utilization at global       61.4% (first full layout)
+placement
+==========================  ====================================
+
 Band A, between rows N and C1, holds lines 0 to 2, and band B, between C2 and
 S, lines 3 to 5. Each reference store faces its own line's band, because the
 lag loop has no cycle to spare for transport. Slot 1 of both centre rows is
@@ -519,11 +543,16 @@ group input, merge, resets  about 410                                          0
 total                       about 15,000                                       1.6 to 1.9 mm2
 ==========================  =============================  ==================  ===============
 
-The estimate straddles the room, so area is designed in: the history is a
+Trial synthesis at six lines gave 104,777 cells (18 of them macros),
+15,268 flops and 1.59 mm2 of standard cells, which is the requirement's
+size of about 105,000 cells. Six lines stay: five would still need the
+five-slot rows and would miss the 83.25 MS/s throughput.
+
+The estimate straddled the room, so area is designed in: the history is a
 plain shift register with fixed taps, the interpolator's constants are fixed,
 the correlator works at 8 bits, the coefficients are 9-bit and symmetric,
-and the table has 642 bits. The trial synthesis measures the area and the
-cell count and sets the number of lines.
+and the table has 642 bits. Shift registers need no scan multiplexer, so
+their flops stay plain on the chains.
 
 Timing
 ------

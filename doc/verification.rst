@@ -121,6 +121,31 @@ group 7 (the output latency). Assertions in the RTL check the lag latency
 reference sample) and that the coefficients are stable during every inverted
 firing.
 
+The project's own checks
+========================
+
+The sign-off command does not measure these targets, so short scripts of
+the project's own do. Each was seen to fail on a bad input kept beside it
+under tests/.
+
+==================  ==================================================================
+Check               What it holds
+==================  ==================================================================
+floorplan check     utilization by the plan's definition at global placement, keep-outs,
+                    pin sides, macro orientation, signal layers, every flop a scan flop
+                    or a shift-register follower
+scan shift          a shift through every chain from ``scan_in`` to ``scan_out`` of the
+                    stitched netlist, each after exactly its listed length
+ring flop count     the ring's flops by stage, under 2,000
+reset check         a four-state simulation of the RTL and a netlist from X: no output
+                    unknown after both resets, every ``out_*`` 0 while ``out_valid`` is 0
+clock report        insertion delay, skew and the SRAM clock lead at both corners
+equivalence         the last netlist of the flow against the RTL, with ``scan_en`` at 0
+==================  ==================================================================
+
+The output latency is held by the bench's own check and the lag latency by
+assertions in the RTL, in every run.
+
 Mutants that the ports cannot show
 ==================================
 

@@ -13,7 +13,8 @@ MACROS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 FUNC_SDC = $(addprefix constraints/func/,clocks.sdc mode.sdc environment.sdc group_ports.sdc \
 	serializer_ports.sdc ring_ports.sdc test_reset_ports.sdc crossings.sdc coefficients.sdc)
 # the layout leaves scan_en free, so shift paths are timed and repaired too
-FLOW_SDC = $(patsubst constraints/func/mode.sdc,constraints/flow/mode.sdc,$(FUNC_SDC))
+FLOW_SDC = $(patsubst constraints/func/mode.sdc,constraints/flow/mode.sdc,$(FUNC_SDC)) \
+	constraints/flow/scan_ports.sdc
 
 export DESIGN_TOP DESIGN_PARAMETERS RTL_FILES RTL_INCLUDE FLOW_BUILD FLOW_SDC FLOW_HOOKS
 export SDC_FILES = $(FLOW_SDC)

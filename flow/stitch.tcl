@@ -455,9 +455,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [odb::dbNet_create $block scan_out_gated_$chain]
     [$gate findITerm X] connect $net
 
+    # The port gets its own buffer here: with scan_mode held at 0 in the flow the gate's output is
+    # a constant, which the flow's port buffering passes over.
+    set port_box [$scan_out getBBox]
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_out_buffer_$chain]
+    $port_buffer setLocation [$port_box xMin] [$port_box yMin]
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block scan_out_port_$chain]
+    [$port_buffer findITerm X] connect $net
+
     set tie_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
+    $port_buffer setDoNotTouch 1
     if {$tie_net ne "NULL"} {
         incr removed [remove_unread $tie_net]
     }

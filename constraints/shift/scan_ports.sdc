@@ -3,8 +3,12 @@ source /opt/signoff/sdc.tcl
 # Chains 0 to 14 shift on clk and chain 15 on ring_clk, so each scan port is timed against the
 # clock of its own chain. scan_en and scan_mode are held by case analysis here and count
 # against clk.
-set clk_inputs [get_ports -regexp {scan_en|scan_mode|scan_in\[(1[0-4]|[0-9])\]}]
-set clk_outputs [get_ports -regexp {scan_out\[(1[0-4]|[0-9])\]}]
+set core_chains {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_chains $chain
+}
+set clk_inputs [get_ports [concat scan_en scan_mode [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]]]
+set clk_outputs [get_ports [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 18.0 $clk_inputs
 set_input_delay {*}$outside -min 0.5 $clk_inputs
