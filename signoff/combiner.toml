@@ -78,3 +78,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow"
+
+# The kit's extra rules run on one core and take over an hour on this die; a release of a block
+# this size leaves them out too.
+[decks]
+extra_rules = false

@@ -10,5 +10,5 @@ set_max_delay 9.0 -ignore_clock_latency -from [get_ports rst_n]
 # an asynchronous assertion has no hold check
 set_false_path -hold -from [get_ports rst_n]
 
-# Scan ports carry no data in this mode: scan_en and scan_mode are held at 0, so scan_in reaches
-# no enabled pin and scan_out is gated off. They get no delay here.
+# Scan ports carry no data in this mode: the mode file holds scan_en, scan_mode and scan_in, and
+# scan_out is gated off by scan_mode.
