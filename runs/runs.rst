@@ -30,6 +30,14 @@ Run  RTL     Stage       WNS (ns)     TNS (ns)    Hold (ns)   Overflow  DRC    A
              route
 7    23a61e  detailed    0.453        0           0.004       97        0      1,837,283
              route
+8    23a61e  detailed    0.425        0           0.032       102       0      1,858,205
+             route
+9    23a61e  placement   -0.141       -0.265      -0.345                       1,764,577
+9    23a61e  clock tree  0.546        0           0.030                        1,818,428
+9    23a61e  global      0.770        0           0.036       102              1,847,183
+             route
+9    23a61e  detailed    0.640        0           0.034       102       0      1,847,188
+             route
 ===  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
 
 Run 1 is trial 1 of the trial placement record. Run 2 is the same flow on the registered
@@ -45,3 +53,11 @@ passed (setup 0.297 ns, hold 0.025 ns).
 The hold figures at placement are with ideal clocks, which the SRAM clock lead is made to
 cure. The area of run 3 was not kept. Overflow is in tracks over the capacity that the layer adjustments leave, and DRC counts
 the router's violations after the final check.
+
+Run 8 (flow at d412fc6) gated ``scan_out`` by ``scan_mode`` and renamed the reset and
+scan-enable tree nets, whose names equalled their buffers' and broke the netlist that sign-off
+writes from the layout (902 nets without parasitics). Its whole sign-off run failed
+port_buffers on the 16 ``scan_out`` ports, sdc on ``scan_in`` input delays in func, and
+constrained in shift. Run 9 (flow at 3e9112d) mends all three. Its sign-off is recorded in
+the sign-off record. The flow's own drop estimate for run 9 is 0.43% on VDD and 0.65% on VSS
+at 143 mW.
