@@ -43,7 +43,8 @@ ci:
 	$(MAKE) final
 	$(MAKE) layout-checks
 	$(MAKE) ring-flops test-ring-flops RING_PLACED=$(FLOW_BUILD)/9_final.def
-	$(MAKE) reset-x test-reset-x RESET_X_NETLIST=$(FLOW_BUILD)/9_final.v
+	$(MAKE) reset-x RESET_X_NETLIST=$(FLOW_BUILD)/9_final.v
+	$(MAKE) test-reset-x
 	$(MAKE) equivalence NETLIST=$(FLOW_BUILD)/5_place.def
 	$(MAKE) test-equivalence
 

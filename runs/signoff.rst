@@ -1,0 +1,67 @@
+==================================
+Whole sign-off of the base revision
+==================================
+
+``signoff run signoff/combiner.toml --record`` on run 9 of the run table
+(RTL 23a61e3, flow 3e9112d): the routed layout, both modes, the slow,
+typical and fast corners, with the decks' extra rules left out as the
+configuration says. It took 34 minutes. The combiner is one flat
+level, so its sign-off timing is the flat timing. The verdict line and the
+checks, from the run's report:
+
+::
+
+    PASS  bench        15 of 15 items passed, 21 s
+    PASS  coverage     3 of 3 items passed, 28 s
+    PASS  crossings    7 of 7 items passed, 303 s
+    PASS  equiv        6 of 6 items passed, 342 s
+    PASS  mutants      2 of 2 items passed, 410 s
+    PASS  electrical   19 of 19 items passed, 410 s
+    PASS  slack        42 of 42 items passed, 436 s
+    PASS  gatesim      22 of 22 items passed, 626 s
+    PASS  clocks       16 of 16 items passed, 796 s
+    PASS  routing      6 of 6 items passed, 1267 s
+    PASS  ir           2 of 2 items passed, 1394 s
+    PASS  rtl          7 of 7 items passed, 1416 s
+    PASS  lvs          11 of 11 items passed, 2008 s
+    PASS  drc          3 of 3 items passed, 2039 s
+    SIGNOFF PASS combiner-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+================================  ====================================
+Figure                            Value
+================================  ====================================
+setup slack, func, slow corner    +0.194 ns
+setup slack, shift, slow corner   +7.47 ns
+hold slack, func and shift, fast  +0.031 ns
+clock skew, latency               0.160 ns, 2.60 ns
+port skew                         0.090 ns
+power, workload at 111 MHz        142.4 mW (31.6 mW in the SRAMs)
+static drop                       1.47 mV, 0.12%
+cells synthesized, placed         103,277, 121,120
+wire length                       5.94 m, no signal on TopMetal1 or 2
+================================  ====================================
+
+Two runs before this one failed and led to the last flow changes. The
+first full run (run 7) stopped the netlist checks, because tree nets had
+their buffers' names. The second (run 8) failed three checks:
+
+::
+
+    FAIL  electrical   fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], ...
+    FAIL  sdc          fail input_delay/func: scan_in[0], ...: no [[timing.port]] gives input_ns
+                       fail read/shift: constraints/shift/scan_ports.sdc:7: port 'scan_out\[(1[0-4]|[0-9])\]' not found
+    FAIL  constrained  fail input_delay/shift: 15 inputs have no set_input_delay: scan_in[0], ...
+
+The gated ``scan_out`` was a constant under the flow's case analysis, so the
+flow's port buffering passed it by: the stitching now gives each
+``scan_out`` its own buffer. The shift constraints named the chains' ports
+by a regular expression, which matched nothing, and now list them. In func,
+no limit gives the chain inputs a budget, and with an input delay sdc
+failed while without one constrained did. They carry nothing there, so func
+holds them at 0 by case analysis.
+
+Not covered by this run: the kit's extra DRC rules, and the equivalence
+check of the project's own flow on the routed netlist (no answer in an
+hour; see signoff/pending). The scan shift, ring flop count, reset and
+floorplan checks passed on the same layout in the CI run of the same
+commit.
