@@ -511,10 +511,10 @@ Power
 Metal1 rails under the cells, Metal5 horizontal straps over every SRAM at a
 40 um pitch (crossing each SRAM's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``
 pins), and TopMetal1 vertical straps, 5 um wide at a 100 um pitch, which are
-the block's supply pins and join the rails directly. Metal5 straps over the
-cells were left out, because the rails then took via stacks all along their
-length. TopMetal2 is left to the top level. The static drop limit is 3% of
-the supply on each rail, and the routed layout drops 0.12% in sign-off.
+the block's supply pins and reach the rails through via stacks where they
+cross. Metal5 straps over the cells were left out, because joining them to
+the rails put via stacks all along each rail. TopMetal2 is left to the top
+level. The static drop limit is 3% of the supply on each rail, and the routed layout drops 0.12% in sign-off.
 
 Budgets
 =======
