@@ -514,7 +514,8 @@ pins), and TopMetal1 vertical straps, 5 um wide at a 100 um pitch, which are
 the block's supply pins and reach the rails through via stacks where they
 cross. Metal5 straps over the cells were left out, because joining them to
 the rails put via stacks all along each rail. TopMetal2 is left to the top
-level. The static drop limit is 3% of the supply on each rail, and the routed layout drops 0.12% in sign-off.
+level. The static drop limit is 3% of the supply on each rail, and the
+routed layout drops 0.12% in sign-off.
 
 Budgets
 =======
