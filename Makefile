@@ -3,6 +3,7 @@ SIGNOFF ?= signoff
 CONFIG = signoff/combiner.toml
 
 include flow/flow.mk
+include flow/handoff.mk
 include tools/equivalence.mk
 include tools/scan.mk
 include tools/reset_x.mk

@@ -50,8 +50,24 @@ In mode ``shift`` the tester drives both clocks at 25 MHz with ``scan_en`` and
 Views
 =====
 
-``make final`` builds the routed database, its DEF, the routed Verilog
-netlist and the GDS in ``build/flow``, and ``make signoff`` runs the whole
-sign-off, whose folder holds the extracted parasitics of each corner. The
-constraints are ``constraints/func`` and ``constraints/shift``. A LEF
-abstract and Liberty timing views of the block are not built yet.
+``make handoff`` writes the hand-off views of the routed layout into
+``build/flow/handoff``:
+
+=================================  ====================================================
+File                               Content
+=================================  ====================================================
+``combiner.gds``                   the merged GDS
+``combiner.lef``                   abstract, 219 pins, obstruction on Metal1 to
+                                   TopMetal1 over the whole outline
+``combiner_{slow,typ,fast}.lib``   functional-mode timing models, each corner written
+                                   in a session of its own
+``combiner.v``                     routed netlist without fill
+``combiner_{slow,typ,fast}.spef``  the router's extraction with the platform's RC rules
+``combiner_func.sdc``,             the constraints of each mode as the timer reads them
+``combiner_shift.sdc``
+=================================  ====================================================
+
+The timing views cover the functional mode only, and leave out the
+crossing bounds between ``clk`` and ``ring_clk``. The SPEF files are one RC
+model, so sign-off's own extraction (in its folder after ``make signoff``)
+is the one to use for the corners.
