@@ -57,7 +57,8 @@ Open (each with its figure in signoff/pending or below):
   the placed, stitched netlist, and sign-off's equiv and rtl checks pass on
   the routed one.
 - The kit's extra DRC rules are left out of the sign-off run.
-- Hand-off views (block LEF, Liberty) and the clipping ECO are not built.
+- `make handoff` builds the hand-off views, but the Liberty views cover
+  the functional mode only. The clipping ECO is not built.
 - The estimator misses a known shift by 2/8 sample in 3 of 2,074 speckle
   windows and 7 of 1,088 burst windows (model test, expected failures).
 - Global routing leaves about 100 tracks of overflow at the mouths of the
