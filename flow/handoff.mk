@@ -38,7 +38,7 @@ $(FAST_VIEWS) &: $(FLOW_BUILD)/9_final.odb stage-inputs
 		$(LAYOUT) $(LAYOUT_LOG) $(FLOW_BUILD)/handoff_fast.log flow/handoff.tcl)
 
 # Each mode's constraints are written as the timer holds them at the slow corner, so the port
-# budgets name the reference registers of this layout and need no helper procs.
+# budgets name the reference registers of this layout and need none of the sign-off SDC procedures.
 $(HANDOFF)/$(DESIGN_TOP)_func.sdc: $(FLOW_BUILD)/9_final.odb stage-inputs
 	$(call stage,handoff_func_sdc,$(HANDOFF_INPUTS) $(FUNC_SDC) $(STDCELL_LIB) $(MACRO_LIBS),$@, \
 		$(LAYOUT_VERSION),mkdir -p $(HANDOFF) && $(VIEWS) VIEWS_CORNER=slow VIEWS_MODE=func \
