@@ -77,3 +77,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_pair_rate_msps"
 min = 83.25
+
+# outline fixed at RTL freeze: 3,513.60 x 1,984.50 um, 1.77:1, 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6972740
