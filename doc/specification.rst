@@ -513,8 +513,13 @@ Metal1 rails under the cells, Metal5 horizontal straps over every SRAM at a
 pins), and TopMetal1 vertical straps, 5 um wide at a 100 um pitch, which are
 the block's supply pins and reach the rails through via stacks where they
 cross. Metal5 straps over the cells were left out, because joining them to
-the rails put via stacks all along each rail. TopMetal2 is left to the top
-level. The static drop limit is 3% of the supply on each rail, and the
+the rails put via stacks all along each rail. No row piece is narrower
+than the 50 um between a VDD and a VSS strap, so the store gaps and the
+strips beside the west banks hold no rows. The grid would give such a piece a
+strap pair of its own, whose via stacks take Metal2 and Metal4 in the
+channels that carry the wires across the centre rows. The band link keeps
+its rows under a placement blockage, because the strap that they get also
+feeds the east ends of band A's rows. TopMetal2 is left to the top level. The static drop limit is 3% of the supply on each rail, and the
 routed layout drops 0.12% in sign-off.
 
 Budgets

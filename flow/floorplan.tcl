@@ -185,17 +185,20 @@ foreach {name x y orientation} $placements {
 # keep-outs
 # Cutting the rows makes the halos hard. The edge opposite the pins always faces another macro
 # or the core edge, so the pin side halo serves both horizontal edges.
-cut_rows -halo_width_x $halo_other_sides -halo_width_y $halo_pin_side -row_min_width 10
+# The grid feeds every row it finds, and a row piece that no strap of one net crosses gets a
+# strap pair of its own, with a via stack to Metal1 at each rail. Pieces of 15 um in the store
+# gaps and at their mouths got such pairs, which took 10 of the 22.68 um of Metal2 and Metal4
+# there, and the global route overflowed at the mouths. Pieces narrower than the 50 um between
+# a VDD and a VSS strap are therefore not kept. That also empties the gaps and the strips
+# beside the two west banks, the dead end beside the north-west bank included.
+cut_rows -halo_width_x $halo_other_sides -halo_width_y $halo_pin_side -row_min_width 50
 
-# The ring channel, the band link and the gaps between the stores carry wires only.
+# The band link carries wires only. It keeps its rows under a blockage, because the VDD strap
+# that the grid adds for them also feeds the east ends of band A's rows, 86 um past the last
+# regular VDD strap.
 set link_bottom $centre_south_bank_y
 set link_top [expr {$centre_north_y + $bank_height}]
 create_blockage -region [list [expr {[lindex $store_x 2] + $store_width}] $link_bottom $link_east $link_top]
-foreach x [lrange $store_x 0 1] {
-    create_blockage -region [list [expr {$x + $store_width}] $centre_south_store_y \
-        [expr {$x + $store_width + $store_gap}] [expr {$centre_north_y + $store_height}]]
-}
-create_blockage -region [list $core_left $core_bottom [lindex $slot_x 0] [expr {$core_bottom + $bank_height}]]
 
 # pins
 # Group, clock, reset and scan ports face the west corridor, the clock and reset next to the

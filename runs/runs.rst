@@ -38,6 +38,18 @@ Run  RTL     Stage       WNS (ns)     TNS (ns)    Hold (ns)   Overflow  DRC    A
              route
 9    23a61e  detailed    0.640        0           0.034       102       0      1,847,188
              route
+10   23a61e  global      0.783        0           0.038       63               1,831,608
+             route
+11   23a61e  detailed    0.701        0           0.032       30        0      1,831,613
+             route
+12   23a61e  global      0.684        0           0.039       35               1,827,128
+             route
+13   23a61e  placement   0.141        0           -0.342                       1,765,558
+13   23a61e  clock tree  0.809        0           0.030                        1,814,610
+13   23a61e  global      0.639        0           0.043       25               1,834,395
+             route
+13   23a61e  detailed    0.660        0           0.013       25        0      1,834,411
+             route
 ===  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
 
 Run 1 is trial 1 of the trial placement record. Run 2 is the same flow on the registered
@@ -61,3 +73,9 @@ port_buffers on the 16 ``scan_out`` ports, sdc on ``scan_in`` input delays in fu
 constrained in shift. Run 9 (flow at 3e9112d) mends all three. Its sign-off is recorded in
 the sign-off record. The flow's own drop estimate for run 9 is 0.43% on VDD and 0.65% on VSS
 at 143 mW.
+
+Runs 10 to 13 are recorded in the overflow record. They remove the grid's extra straps from the
+store gaps and their mouths, which cut the global-route overflow from 102 to 25 tracks. Run 13
+is the flow as it stands (floorplan with no row piece under 50 um, the band link's rows kept).
+Its flow drop estimate is 0.44% on VDD and 0.52% on VSS at 139 mW.
+
