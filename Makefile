@@ -54,11 +54,13 @@ ci:
 layout-checks: $(FLOW_BUILD)/9_final.def
 	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid,routing,slack --out build/signoff-layout
 
-# the whole sign-off on the routed layout, then the project's own checks
+# the whole sign-off on the routed layout, then the project's own checks on the same layout
+# (SIGNOFF_OPTIONS=--record renews runs/signoff.csv)
+SIGNOFF_OPTIONS ?=
 signoff: vectors final
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/combiner
-	$(MAKE) check-floorplan scan-shift ring-flops reset-x RING_PLACED=$(FLOW_BUILD)/9_final.def \
-		RESET_X_NETLIST=$(FLOW_BUILD)/9_final.v
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_OPTIONS) --out build/signoff/combiner
+	$(MAKE) check-floorplan scan-shift ring-flops reset-x SCAN_DEF=$(FLOW_BUILD)/9_final.def \
+		RING_PLACED=$(FLOW_BUILD)/9_final.def RESET_X_NETLIST=$(FLOW_BUILD)/9_final.v
 
 clean:
 	rm -rf build/*
