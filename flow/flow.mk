@@ -144,15 +144,15 @@ $(FLOW_BUILD)/10_power.figures: $(FLOW_BUILD)/9_final.odb stage-inputs
 		$(PLATFORM_VIEWS)/rcx_patterns.rules,$@,$(LAYOUT_VERSION), \
 		$(LAYOUT) $(LAYOUT_LOG) $(FLOW_BUILD)/10_power.log flow/power.tcl)
 
-# the pictures of the routed layout
+# the pictures of the routed layout: congestion, and the cells coloured by unit
 runs/congestion.png: $(FLOW_BUILD)/7_global_route_congestion.txt stage-inputs
 	$(call stage,congestion,$< flow/congestion.py,$@,klayout -v, \
 		klayout -zz -r flow/congestion.py -rd grid=$< -rd png=$@ > $(FLOW_BUILD)/congestion.log 2>&1)
 
-runs/layout.png: $(FLOW_BUILD)/9_final.gds stage-inputs
-	$(call stage,layout_picture,$< flow/layout_picture.py $(PLATFORM_VIEWS)/sg13g2.lyp,$@,klayout -v, \
-		klayout -zz -r flow/layout_picture.py -rd gds=$< -rd lyp=$(PLATFORM_VIEWS)/sg13g2.lyp -rd png=$@ \
-		> $(FLOW_BUILD)/layout_picture.log 2>&1)
+runs/layout.png: $(FLOW_BUILD)/9_final.def stage-inputs
+	$(call stage,layout_picture,$< flow/layout_picture.py $(STDCELL_LEF) $(MACRO_LEFS),$@,klayout -v, \
+		QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_picture.py -rd routed=$< \
+		-rd lefs="$(STDCELL_LEF) $(MACRO_LEFS)" -rd png=$@ > $(FLOW_BUILD)/layout_picture.log 2>&1)
 
 # the picture, coloured by unit, from the placed DEF
 runs/trial_placement.png: $(FLOW_BUILD)/5_place.def stage-inputs
