@@ -1,15 +1,23 @@
 # equivalence of a netlist with the RTL
-# NETLIST may be a Verilog netlist or a placed DEF. Left empty, the flow's last netlist is taken:
-# 5_place.v, else 5_place.def, else 1_synth.v.
+# NETLIST may be a Verilog netlist or a DEF. Left empty, the flow's last netlist is taken:
+# 9_final.def, else 5_place.def, else 1_synth.v.
 NETLIST ?=
+
+# With EQUIVALENCE_VIA set, that netlist is proved against the RTL and NETLIST is then proved
+# against it register by register. The routed netlist goes through the placed, stitched one,
+# because the cones that repair rebuilt after placement leave the RTL check without an answer.
+# The default netlist 9_final.def goes through 5_place.def.
+EQUIVALENCE_VIA ?=
 EQUIVALENCE_BUILD ?= build/equivalence
 EQUIVALENCE_STAGES ?= $(FLOW_BUILD)/synth_stages
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_WALL ?= 1200
 
 # Every clock is listed, so the checker cannot judge pulses or crossings between them and
-# control_rule is off in the job. Scan is proved off: scan_en is held at 0 and scan_out, which
-# the chains drive after stitching and the RTL ties to 0, is compared in neither design.
+# control_rule is off in the job against the RTL. That job proves scan off: scan_en is held at 0
+# and scan_out, which the chains drive after stitching and the RTL ties to 0, is compared in
+# neither design. The job against EQUIVALENCE_VIA holds no input and compares every port, and
+# control_rule is on there, since its registers are paired.
 EQUIVALENCE_CLOCKS = clk ring_clk
 EQUIVALENCE_HELD = scan_en=0
 EQUIVALENCE_REMOVED = scan_out
@@ -22,7 +30,7 @@ EQUIVALENCE_TIE ?=
 .PHONY: equivalence test-equivalence
 
 equivalence:
-	NETLIST=$(NETLIST) FLOW_BUILD=$(FLOW_BUILD) EQUIVALENCE_BUILD=$(EQUIVALENCE_BUILD) \
+	NETLIST=$(NETLIST) VIA_NETLIST=$(EQUIVALENCE_VIA) FLOW_BUILD=$(FLOW_BUILD) EQUIVALENCE_BUILD=$(EQUIVALENCE_BUILD) \
 	EQUIVALENCE_NAME=$(EQUIVALENCE_NAME) EQUIVALENCE_STAGES=$(EQUIVALENCE_STAGES) \
 	EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) EQUIVALENCE_WALL=$(EQUIVALENCE_WALL) \
 	CLOCKS="$(EQUIVALENCE_CLOCKS)" HELD_INPUTS="$(EQUIVALENCE_HELD)" REMOVED_PORTS="$(EQUIVALENCE_REMOVED)" \
@@ -35,4 +43,4 @@ equivalence:
 # a netlist with one gate changed must fail the check
 test-equivalence:
 	FLOW_BUILD=$(FLOW_BUILD) EQUIVALENCE_BUILD=$(EQUIVALENCE_BUILD) NETLIST=$(NETLIST) \
-		bash tests/equivalence/run.sh
+		EQUIVALENCE_VIA=$(EQUIVALENCE_VIA) bash tests/equivalence/run.sh

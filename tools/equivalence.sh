@@ -13,9 +13,11 @@ fail() {
 }
 
 # netlist, by default the last one of the flow
+# The routed netlist is proved through the placed one, which is proved against the RTL.
 netlist=${NETLIST:-}
+via=${VIA_NETLIST:-}
 if [ -z "$netlist" ]; then
-    for candidate in "$flow_build/5_place.v" "$flow_build/5_place.def" "$flow_build/1_synth.v"; do
+    for candidate in "$flow_build/9_final.def" "$flow_build/5_place.def" "$flow_build/1_synth.v"; do
         if [ -f "$candidate" ]; then
             netlist=$candidate
             break
@@ -25,14 +27,25 @@ if [ -z "$netlist" ]; then
     if [ -f "$flow_build/1_synth.v" ] && [ "$netlist" -ot "$flow_build/1_synth.v" ]; then
         fail "$netlist is older than $flow_build/1_synth.v: rerun the flow or give NETLIST"
     fi
+    if [ "$netlist" = "$flow_build/9_final.def" ] && [ -z "$via" ]; then
+        via=$flow_build/5_place.def
+    fi
 fi
 [ -f "$netlist" ] || fail "$netlist does not exist"
+if [ -n "$via" ]; then
+    [ -f "$via" ] || fail "$via does not exist"
+fi
+
+# The hashes are taken before the checks, which can outlast a rerun of the flow.
+declare -A hashes
+for file in "$netlist" ${via:+"$via"}; do
+    hashes[$file]=$(sha256sum "$file" | cut -d' ' -f1)
+done
 
 name=${EQUIVALENCE_NAME:-$(basename "${netlist%.*}")}
 work=$(realpath -m "${EQUIVALENCE_BUILD:-build/equivalence}")/$name
-rm -rf "$work/in" "$work/out" "$work/job.yaml" "$work/summary.txt" "$work/placed.v"
+rm -rf "$work/in" "$work/out" "$work/job.yaml" "$work/summary.txt" "$work/netlist.v" "$work/paired"
 mkdir -p "$work/in" "$work/out"
-echo "equivalence: $netlist against the RTL, in $work"
 
 # The checker refuses paths through symbolic links, so every input is given by its real path.
 liberty=()
@@ -41,15 +54,109 @@ for lib in $STDCELL_LIB $MACRO_LIBS; do
     liberty+=("$(realpath "$lib")")
 done
 
-# placed layouts are read as DEF and written out as Verilog
-if [ "${netlist##*.}" = def ]; then
-    PLACED_DEF=$netlist PLACED_NETLIST=$work/placed.v \
-        laypnr -threads "$threads" -no_splash -exit "$tools/../flow/netlist.tcl" > "$work/out/placed_netlist.log" 2>&1 \
-        || fail "no netlist written from $netlist, see $work/out/placed_netlist.log"
-    source_netlist=$work/placed.v
-else
-    source_netlist=$netlist
+# layouts are read as DEF and written out as Verilog
+verilog_of() {
+    local source=$1
+    local target=$2
+    if [ "${source##*.}" = def ]; then
+        PLACED_DEF=$source PLACED_NETLIST=$target \
+            laypnr -threads "$threads" -no_splash -exit "$tools/../flow/netlist.tcl" > "$target.log" 2>&1 \
+            || fail "no netlist written from $source, see $target.log"
+        echo "$target"
+    else
+        echo "$source"
+    fi
+}
+
+quote_list() {
+    local item
+    local joined=""
+    for item in "$@"; do
+        joined="$joined${joined:+, }'$item'"
+    done
+    echo "$joined"
+}
+
+read -r -a tied <<< "${TIED_PINS:-}"
+tie=()
+if [ ${#tied[@]} -gt 0 ]; then
+    tie=(-tie "${tied[@]}")
 fi
+
+# The budget ends the search, and the outer time-out only catches a checker that hangs past it.
+# Each check leaves its result in the summary.txt of its folder.
+check() {
+    local folder=$1
+    local golden=$2
+    local candidate=$3
+    local status
+    local result
+    (cd "$folder" && timeout $((wall + 300)) eqcheck --config job.yaml > out/eqcheck.out 2>&1)
+    status=$?
+    case $status in
+        0) result="equivalent" ;;
+        1) result="not equivalent" ;;
+        2) result="no answer" ;;
+        3) result="netlist refused" ;;
+        4) result="job, library or reference refused" ;;
+        5) result="checker could not run" ;;
+        124) result="timed out" ;;
+        *) result="checker ended with status $status" ;;
+    esac
+    {
+        echo "golden: $golden${hashes[$golden]:+, sha256 ${hashes[$golden]}}"
+        echo "netlist: $candidate"
+        echo "netlist sha256: ${hashes[$candidate]}"
+        echo "netlist copy: $(sed 's/^checker_netlist: //' "$folder/out/checker_netlist.log")"
+        echo "result: $result"
+        echo "exit status: $status"
+        if [ -f "$folder/out/report.json" ]; then
+            python3 - "$folder/out/report.json" <<'EOF'
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+counted = report.get("counted", {})
+resources = report.get("resources", {})
+differences = report.get("comparison", {}).get("differences", [])
+print(f"verdict: {report.get('verdict')}")
+print(f"claim: {report.get('claim')}")
+if report.get("why"):
+    print(f"why: {report['why']}")
+print(f"outputs compared: {counted.get('outputs_compared')}")
+print(f"box pins compared: {counted.get('box_pins_compared')}")
+print(f"registers: {counted.get('stores')}")
+print(f"instances dropped: {counted.get('instances_dropped')}")
+print(f"differences: {report.get('comparison', {}).get('differences_found')}")
+if differences:
+    print(f"first difference: {differences[0].get('golden')}")
+for difference in differences[:8]:
+    print(f"difference: {json.dumps(difference)[:300]}")
+print(f"checker wall time: {resources.get('wall_s', 0):.1f} s")
+print(f"checker cpu time: {resources.get('cpu_s', 0):.1f} s")
+print(f"checker peak memory: {resources.get('peak_rss_mb')} MB")
+print(f"threads: {resources.get('hardware_threads')}")
+EOF
+        else
+            echo "verdict: no report"
+        fi
+    } > "$folder/summary.txt"
+    if [ $status -eq 0 ] && ! grep -qx "verdict: EQUIVALENT" "$folder/summary.txt"; then
+        sed -i 's/^result: equivalent$/result: exit 0 without the verdict EQUIVALENT/' "$folder/summary.txt"
+        return 1
+    fi
+    return $status
+}
+
+# netlist against the RTL, or the placed netlist first when the netlist is proved through it
+if [ -n "$via" ]; then
+    echo "equivalence: $via against the RTL, then $netlist against $via, in $work"
+    rtl_netlist=$(verilog_of "$via" "$work/netlist.v") || exit 1
+else
+    echo "equivalence: $netlist against the RTL, in $work"
+    rtl_netlist=$(verilog_of "$netlist" "$work/netlist.v") || exit 1
+fi
+mv "$work/netlist.v.log" "$work/out/netlist.log" 2> /dev/null
 
 # reference from the RTL, without the scan outputs
 reference=(--top "$DESIGN_TOP" --threads "$threads" -o "$work/in/ref.v" --findings "$work/in/ref.findings")
@@ -72,13 +179,8 @@ if grep -q '^stop' "$work/in/ref.findings"; then
 fi
 
 # the netlist copy loses the same ports, and open pins are tied only where asked
-copy=(-remove $REMOVED_PORTS)
-read -r -a tied <<< "${TIED_PINS:-}"
-if [ ${#tied[@]} -gt 0 ]; then
-    copy+=(-tie "${tied[@]}")
-fi
-tclsh "$tools/checker_netlist.tcl" "$source_netlist" "$work/in/net.v" "${copy[@]}" > "$work/out/checker_netlist.log" 2>&1 \
-    || fail "$(cat "$work/out/checker_netlist.log")"
+tclsh "$tools/checker_netlist.tcl" "$rtl_netlist" "$work/in/net.v" -remove $REMOVED_PORTS "${tie[@]}" \
+    > "$work/out/checker_netlist.log" 2>&1 || fail "$(cat "$work/out/checker_netlist.log")"
 
 # stages of the synthesis run that wrote the netlist guide the search
 hints=""
@@ -88,15 +190,6 @@ if [ -n "${EQUIVALENCE_STAGES:-}" ]; then
     hints="'in/stages'"
 fi
 
-# job
-quote_list() {
-    local item
-    local joined=""
-    for item in "$@"; do
-        joined="$joined${joined:+, }'$item'"
-    done
-    echo "$joined"
-}
 constants=""
 for pair in $HELD_INPUTS; do
     constants="$constants${constants:+, }${pair%%=*}: ${pair#*=}"
@@ -110,64 +203,42 @@ sed -e "s|@TOP@|$DESIGN_TOP|g" \
     -e "s|@WALL@|$wall|" \
     "$tools/equivalence_job.yaml" > "$work/job.yaml"
 
-# The budget ends the search, and the outer time-out only catches a checker that hangs past it.
-(cd "$work" && timeout $((wall + 300)) eqcheck --config job.yaml > out/eqcheck.out 2>&1)
-status=$?
+check "$work" RTL "${via:-$netlist}"
+rtl_status=$?
+echo "reference findings: $(grep -oE '^(x|z|undriven|latch|full_case|parallel_case|init)\b' "$work/in/ref.findings" | sort | uniq -c | xargs)" >> "$work/summary.txt"
+cat "$work/summary.txt"
 
-case $status in
-    0) result="equivalent" ;;
-    1) result="not equivalent" ;;
-    2) result="no answer" ;;
-    3) result="netlist refused" ;;
-    4) result="job, library or reference refused" ;;
-    5) result="checker could not run" ;;
-    124) result="timed out" ;;
-    *) result="checker ended with status $status" ;;
-esac
+# netlist against the placed netlist
+# Registers are paired by name and scan_en is free, so the scan chains and scan_out are compared
+# too. The RTL check above holds scan_en at 0 and leaves scan_out out.
+paired_status=0
+if [ -n "$via" ]; then
+    paired=$work/paired
+    mkdir -p "$paired/in" "$paired/out"
+    tclsh "$tools/checker_netlist.tcl" "$rtl_netlist" "$paired/in/golden.v" "${tie[@]}" \
+        > "$paired/out/checker_golden.log" 2>&1 || fail "$(cat "$paired/out/checker_golden.log")"
+    netlist_verilog=$(verilog_of "$netlist" "$paired/netlist.v") || exit 1
+    mv "$paired/netlist.v.log" "$paired/out/netlist.log" 2> /dev/null
+    tclsh "$tools/checker_netlist.tcl" "$netlist_verilog" "$paired/in/net.v" "${tie[@]}" \
+        > "$paired/out/checker_netlist.log" 2>&1 || fail "$(cat "$paired/out/checker_netlist.log")"
+    sed -e "s|@TOP@|$DESIGN_TOP|g" \
+        -e "s|@LIBERTY@|$(quote_list "${liberty[@]}")|" \
+        -e "s|@CLOCKS@|$(quote_list $CLOCKS)|" \
+        -e "s|@THREADS@|$threads|" \
+        -e "s|@WALL@|$wall|" \
+        "$tools/equivalence_paired_job.yaml" > "$paired/job.yaml"
+    check "$paired" "$via" "$netlist"
+    paired_status=$?
+    echo
+    cat "$paired/summary.txt"
+fi
 
-# summary from the checker's report
-report=$work/out/report.json
-summary=$work/summary.txt
-{
-    echo "netlist: $netlist"
-    echo "netlist sha256: $(sha256sum "$netlist" | cut -d' ' -f1)"
-    echo "netlist copy: $(sed 's/^checker_netlist: //' "$work/out/checker_netlist.log")"
-    echo "reference findings: $(grep -oE '^(x|z|undriven|latch|full_case|parallel_case|init)\b' "$work/in/ref.findings" | sort | uniq -c | xargs)"
-    echo "result: $result"
-    echo "exit status: $status"
-    if [ -f "$report" ]; then
-        python3 - "$report" <<'EOF'
-import json
-import sys
-
-report = json.load(open(sys.argv[1]))
-counted = report.get("counted", {})
-resources = report.get("resources", {})
-differences = report.get("comparison", {}).get("differences", [])
-print(f"verdict: {report.get('verdict')}")
-print(f"claim: {report.get('claim')}")
-if report.get("why"):
-    print(f"why: {report['why']}")
-print(f"outputs compared: {counted.get('outputs_compared')}")
-print(f"box pins compared: {counted.get('box_pins_compared')}")
-print(f"registers: {counted.get('stores')}")
-print(f"differences: {report.get('comparison', {}).get('differences_found')}")
-if differences:
-    print(f"first difference: {differences[0].get('golden')}")
-for difference in differences[:8]:
-    print(f"difference: {json.dumps(difference)[:300]}")
-print(f"checker wall time: {resources.get('wall_s', 0):.1f} s")
-print(f"checker cpu time: {resources.get('cpu_s', 0):.1f} s")
-print(f"checker peak memory: {resources.get('peak_rss_mb')} MB")
-print(f"threads: {resources.get('hardware_threads')}")
-EOF
-    else
-        echo "verdict: no report"
-    fi
-    echo "total wall time: $((SECONDS - started)) s"
-} > "$summary"
-cat "$summary"
-
-[ $status -eq 0 ] || fail "$result, see $work/out/eqcheck.out"
-grep -qx "verdict: EQUIVALENT" "$summary" || fail "the checker exited 0 without an equivalent verdict in $report"
+echo "total wall time: $((SECONDS - started)) s"
+if [ $rtl_status -ne 0 ]; then
+    echo "equivalence: $(grep '^result:' "$work/summary.txt" | cut -c9-) against the RTL, see $work/out/eqcheck.out" >&2
+fi
+if [ $paired_status -ne 0 ]; then
+    echo "equivalence: $(grep '^result:' "$work/paired/summary.txt" | cut -c9-) against $via, see $work/paired/out/eqcheck.out" >&2
+fi
+[ $rtl_status -eq 0 ] && [ $paired_status -eq 0 ] || exit 1
 echo "equivalence: proved, $netlist"
