@@ -31,9 +31,8 @@ early: $(FLOW_BUILD)/5_place.def
 check-floorplan: $(FLOW_BUILD)/5_place.odb
 	$(CHECK_FLOORPLAN)
 
-# The equivalence check runs on the placed, stitched netlist: on the routed one it found no
-# difference but left 720 points undecided after an hour. Sign-off's equiv and rtl checks prove
-# the routed netlist in the whole run.
+# The routed netlist is proved through the placed, stitched netlist of the same run: the placed
+# one against the RTL, then the routed one against it with registers paired by name.
 ci:
 	$(MAKE) model-test
 	$(MAKE) bench
@@ -46,7 +45,7 @@ ci:
 	$(MAKE) ring-flops test-ring-flops RING_PLACED=$(FLOW_BUILD)/9_final.def
 	$(MAKE) reset-x RESET_X_NETLIST=$(FLOW_BUILD)/9_final.v
 	$(MAKE) test-reset-x
-	$(MAKE) equivalence NETLIST=$(FLOW_BUILD)/5_place.def
+	$(MAKE) equivalence NETLIST=$(FLOW_BUILD)/9_final.def EQUIVALENCE_VIA=$(FLOW_BUILD)/5_place.def
 	$(MAKE) test-equivalence
 
 # placement, macros, supplies, routes and slack of the routed layout; signoff/pending lists

@@ -140,7 +140,9 @@ ring flop count     the ring's flops by stage, under 2,000
 reset check         a four-state simulation of the RTL and a netlist from X: no output
                     unknown after both resets, every ``out_*`` 0 while ``out_valid`` is 0
 clock report        insertion delay, skew and the SRAM clock lead at both corners
-equivalence         the last netlist of the flow against the RTL, with ``scan_en`` at 0
+equivalence         the placed, stitched netlist against the RTL with ``scan_en`` at 0,
+                    then the routed netlist against it with registers paired by name
+                    and scan compared
 ==================  ==================================================================
 
 The output latency is held by the bench's own check and the lag latency by
