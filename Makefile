@@ -8,6 +8,7 @@ include tools/equivalence.mk
 include tools/scan.mk
 include tools/reset_x.mk
 include scripts/ring_flops.mk
+include eco/eco.mk
 
 .PHONY: all vectors model-test bench early check-floorplan layout-checks ci signoff clean
 

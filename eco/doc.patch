@@ -1,0 +1,304 @@
+diff -ruN a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst	2026-12-20 22:08:23.705689756 +0000
++++ b/doc/interface.rst	2026-12-20 22:08:23.717992536 +0000
+@@ -81,7 +81,8 @@
+ =====================  ==========================  ===========  =============  ==================
+ 0                      ``update_pending``          1            shift          0
+ 1                      ``table_loaded``            1            shift          0
+-2 to 3                 spare, captured as 0        2            shift          0
++2                      ``overflow``                1            shift          0
++3                      spare, captured as 0        1            shift          0
+ 4 + 9 *f* to           coefficient *f* = 8 (*p* -  9 each       all three      shift, active: 0
+ 4 + 9 *f* + 8          1) + *k* of phase *p*                                   update: none
+                        (1 to 4), tap *k* (0 to 7)
+@@ -108,7 +109,8 @@
+ ==================  ===============================================================
+ Input               Action
+ ==================  ===============================================================
+-``ring_capture``    bits 0 to 3 take ``update_pending``, ``table_loaded``, 0, 0;
++``ring_capture``    bits 0 to 3 take ``update_pending``, ``table_loaded``,
++                    ``overflow``, 0;
+                     the other bits hold; ``ring_shift`` is ignored in that edge
+ ``ring_shift``      shift by one place (when ``ring_capture`` is 0)
+ ``ring_update``     if ``update_pending`` is 0: the update stage takes bits 4 and
+@@ -129,8 +131,23 @@
+                     is waiting or its handshake has not finished
+ table_loaded        the core has copied a table since its last reset; crosses through
+                     two ``ring_clk`` flops
++overflow            an accumulate has clipped since the last core reset; crosses
++                    through two ``ring_clk`` flops (specification, section Overflow
++                    flag)
+ ==================  ===================================================================
+ 
++The two revisions differ only in bit 2 of the status field:
++
++=====  ==========================  ==========================
++Bit    Revision base               Revision eco
++=====  ==========================  ==========================
++0      ``update_pending``          ``update_pending``
++1      ``table_loaded``            ``table_loaded``
++2      spare, captured as 0        ``overflow``
++3      spare, captured as 0        spare, captured as 0
++4-645  table                       table
++=====  ==========================  ==========================
++
+ Requests that meet
+ ==================
+ 
+diff -ruN a/doc/specification.rst b/doc/specification.rst
+--- a/doc/specification.rst	2026-12-20 22:08:23.705747134 +0000
++++ b/doc/specification.rst	2026-12-20 22:08:29.521379924 +0000
+@@ -11,6 +11,11 @@
+ ``LINES`` (4 to 7, six as built). Each line has two two-port 1024x32 banks and
+ one two-port 512x32 reference store, 18 SRAMs in all at six lines.
+ 
++This is revision eco. It differs from the base revision in two points: both
++accumulator fields clip symmetrically to +32,767 and -32,767, and a sticky
++overflow flag is read through the register ring. Everything else, the layout
++of the ring included, is that of the base revision.
++
+ Ports, register fields and the order of colliding requests are given in the
+ combiner interface specification. This document gives the function, the
+ timing, the floorplan and the budgets.
+@@ -130,12 +135,15 @@
+ =================================  ============================  ============================
+ Contribution                       sum                           difference
+ =================================  ============================  ============================
+-first firing, first group          y                             y
+-first firing, other groups         sat16(sum + y)                sat16(diff + y)
+-inverted firing                    sat16(sum + y)                sat16(diff - y)
++first firing, first group          clip16(y)                     clip16(y)
++first firing, other groups         clip16(sum + y)               clip16(diff + y)
++inverted firing                    clip16(sum + y)               clip16(diff - y)
+ =================================  ============================  ============================
+ 
+-sat16 clamps to -32,768 and +32,767. The first group's contribution overwrites
++clip16 clamps the exact result symmetrically to -32,767 and +32,767, so a
++result of exactly -32,768 becomes -32,767 too. Stored, forwarded and output
++fields therefore never hold -32,768. The filtered sample y keeps its own
++sat16 and can be -32,768. The first group's contribution overwrites
+ whatever the address held, so the previous pair's results never survive into
+ the next one, even where that contribution is a dropped (zero) sample.
+ 
+@@ -146,6 +154,53 @@
+ result is exactly that of accumulates applied one after another in port
+ order.
+ 
++Overflow flag
++-------------
++
++The block has one sticky flag, ``overflow``, in the core domain. An
++accumulate with its write enabled is a clip event when the exact result *v*
++of either field lies outside -32,767 to +32,767. That covers an overflow of
++the add or the subtract in either direction, an exact result of -32,768, the
++first group's overwrite of a sample y = -32,768, and the difference of an
++inverted firing that subtracts y = -32,768 from 0. A result of exactly
+++32,767 or -32,767 is not a clip event. A dropped sample enters as zero and
++can never clip, because no stored field is -32,768.
++
++Each line registers its clip event with the write register, at the end of
++cycle *c* + 5 of a sample whose port cycle is *c*, as ``write_clipped``. The
++combiner ORs the six lines into ``overflow``, which is set at the end of cycle
++*c* + 6 and reads 1 from cycle *c* + 7. Only the core reset clears it. No ring
++operation clears it, because a clear from the ring would need a second
++handshake into the core domain, and a clear at the table copy would lose the
++clips between the host's capture and the next copy.
++
++``overflow`` reaches the ring domain through two ``ring_clk`` flops, reset by
++the ring reset, as ``table_loaded`` does, and ``ring_capture`` loads it into
++bit 2 of the status field. Edges after a ring reset are counted from the
++first accepted edge (section Resets), and edges after a core reset from the
++asynchronous fall of ``rst_n``. The bounds that a host can rely on are
++these, and the first row that applies gives the value:
++
++==============================================  ==========================================
++Capture at a ``ring_clk`` edge                  Bit 2
++==============================================  ==========================================
++the first accepted edge after a ring reset      0
++at least 3 ``ring_clk`` periods after the end   1
++of cycle *c* + 7 of a clipping sample, with no
++core reset since
++from the third edge after a core reset fell,    0
++and before the port cycle of the first
++clipping sample since
++the first and second edges after a core reset   0 if bit 2 read 0 when it fell
++fell
++otherwise                                       either value
++==============================================  ==========================================
++
++A core reset alone clears ``overflow`` at once, and the ring's copy follows
++within two ``ring_clk`` edges. A ring reset alone leaves ``overflow`` as it
++was and clears only the two synchronizer flops, so the second accepted edge
++after it may read either value and the third reads the kept flag.
++
+ Output
+ ------
+ 
+@@ -270,8 +325,9 @@
+ and, for all lines, the coefficients of phases 1 to 4. Its layout is in the
+ interface specification.
+ 
+-At six lines the three stages and the handshake take 1,945 flops, under the
+-2,000 bits that the ring may hold. Seven lines would take 2,122, so
++At six lines the three stages, the handshake and the status synchronizers
++take 1,947 flops, under the 2,000 bits that the ring may hold. Seven lines
++would take 2,124, so
+ ``LINES`` = 7 is outside that bound.
+ 
+ Table copy
+@@ -418,7 +474,7 @@
+        sums of four; SRAM read latched
+ 4      final sum, rounding, saturation; read        correlator, lags +1 to +8
+        register
+-5      forward and add; write register              peak search, first three levels
++5      forward, add and clip; write register        peak search, first three levels
+ 6      SRAM write; output hold                      peak search, last two levels;
+                                                     lag register
+ 7-10   transport, merge, output register            the sample whose port cycle was 5 writes
+@@ -431,7 +487,9 @@
+ is 5 cycles later.
+ 
+ The accumulate loop is one cycle: from the registered read data through the
+-forwarding multiplexer and both saturating adders to the write register. The
++forwarding multiplexer and both clipping adders to the write register. The
++test for an exact -32,768 compares the operands with the constant instead of
++waiting for the sum, so the clip decision runs beside the adders. The
+ forwarding selects are compared one cycle ahead from the address pipeline.
+ The loop's data path is budgeted at 6 ns, leaving room for the clipping
+ change.
+@@ -537,10 +595,10 @@
+ ==========================  =============================  ==================  ===============
+ Unit                        Flops                          Main logic          Estimate
+ ==========================  =============================  ==================  ===============
+-line unit (6)               1,040 history, 378 pipeline,   eight 16x9          0.16 mm2 each
++line unit (6)               1,040 history, 379 pipeline,   eight 16x9          0.16 mm2 each
+                             state and hold                       multipliers, adder
+                                                            tree, two
+-                                                           saturating adders
++                                                           clipping adders
+ motion estimator (6)        about 640                      interpolator, nine  about 0.10
+                                                            8x8 multiply-       mm2 each
+                                                            accumulators in
+diff -ruN a/doc/verification.rst b/doc/verification.rst
+--- a/doc/verification.rst	2026-12-20 22:08:23.705817506 +0000
++++ b/doc/verification.rst	2026-12-20 22:08:48.751245726 +0000
+@@ -73,6 +73,48 @@
+ ``steady_first`` and ``steady_cycles``, the window in which the bench counts
+ valid pairs for the throughput figure, which the scenario gives.
+ 
++In revision eco the expected ``ring_out`` of a ``.ring`` line may also be
++``x``, and the bench does not compare that cycle. The model writes ``x`` where
++``ring_out`` shows bit 2 of a capture (the overflow flag) that falls where the
++specification allows either value. The model applies the specification's
++visibility rules, with *c* the port cycle of the clipping accumulate and edges
++after a core reset counted from the asynchronous fall of ``rst_n``:
++
++==============================================  ==========================================
++Capture at a ``ring_clk`` edge                  Bit 2
++==============================================  ==========================================
++first accepted edge after a ring reset          0
++second accepted edge after a ring reset         0 where the rows below give 0, else
++                                                either
++at least 3 ring periods after the end of cycle  1
++*c* + 7 of a clip since the last core reset
++fell
++from the start of cycle *c* of the first clip   either
++since the last core reset fell, until the row
++above applies
++before that, from the third ring edge after     0
++the core reset fell
++first and second ring edges after the core      0 if the flag read 0 when it fell, else
++reset fell                                      either
++==============================================  ==========================================
++
++An accumulate whose bank contents or filtered sample the model does not know
++(an address that no first firing has written, or a lag taken from
++reference-store depths never written) makes the flag read either from its
++port cycle on, until a known clip has settled. No run has such an accumulate.
++
++``NAME.info`` gains ``unread_captures``, which every scenario writes: the
++captures whose bit 2 is overwritten by the next capture, or cleared by a ring
++reset, before it reaches ``ring_out``. The bench counts them again from the
++ring inputs and fails on a difference. The ``clipping`` scenario also writes
++``overflow_zero_reads``, ``overflow_one_reads`` and ``overflow_either_reads``,
++the reads that it was built to see as 0, 1 and either. The bench counts the
++model's expectation at each read and fails on a difference, so a model that
++left the flag unchecked could not pass. ``tests/cases/make_vectors.sh`` takes
++the output folder as its argument (``build/vectors`` by default), and ``make
++eco-vectors`` gives it ``build/eco/vectors``, which is also the bench's
++default folder in revision eco.
++
+ Runs
+ ====
+ 
+@@ -85,7 +127,7 @@
+                     the activity for power
+ ``accumulate``      equal delays in each line, so that eight accumulates hit one
+                     address in consecutive cycles, and full-scale inputs that
+-                    saturate both fields at both ends
++                    clip both fields at both ends
+ ``lag_tracking``    the inverted firing is the first one negated and shifted by a
+                     known profile (zero, then a ramp of 1/8-sample steps); after
+                     the profile, one window of line 5 in which lag -2 wins by 1
+@@ -112,6 +154,16 @@
+ ``starts``          ``grp_start`` off the rotation boundary, two first-firing
+                     starts during a copy 8, 11 and 15 cycles apart, with the status
+                     captured in every ring cycle of the last handshake
++``clipping``        one pair on a table with equal delays in every line, in which
++                    the addresses from 24 on take 21 patterns that drive both
++                    fields to both limits: an exact -32,768, overflows by one
++                    (+32,768 and -32,769) and by far, the first group's overwrite
++                    of a -32,768 sample, the inverted difference 0 - (-32,768),
++                    and results of exactly +32,767 and -32,767 that must not
++                    clip; then each line and each field clipping alone after its
++                    own core reset, a 40-cycle core reset and a ring reset in
++                    mid-traffic with the flag set, and a clip while the ring is
++                    in reset
+ ==================  ==============================================================
+ 
+ The bench checks, besides the comparison with the model, that every valid
+@@ -121,6 +173,26 @@
+ reference sample) and that the coefficients are stable during every inverted
+ firing.
+ 
++The ``clipping`` run reads the flag 36 times, each time by a capture and two
++shifts, and every read is compared: 18 read 0, 17 read 1 and 1 either. The
++flag reads 0 in mid-traffic before the first clip and 1 after it. In each of
++the twelve single-line, single-field cases it reads 0 after the core reset and
++after a result of exactly +32,767 or -32,767, and 1 after one step past it in
++the chosen field. The 40-cycle core reset is read at its first ring edge
++(either), at its fourth (0) and in the first ring cycle after ``rst_n`` rises
++(0). The first sample accepted after that reset is a first-group -32,768,
++which clips when it is accumulated four rotations later. The ring reset alone
++reads 0 at the first accepted edge after it and the kept flag at its fourth,
++both for a flag set before the ring reset and for a clip that comes while the
++ring is in reset.
++
++Bit 2 is compared in the other runs too, wherever a capture reaches
++``ring_out``. ``core_reset`` and ``ring_update`` shift two more bits after a
++capture that was not read out before (the table that ``ring_update`` loads is
++unchanged by that). In ``starts`` the status is captured in every ring cycle
++of the last handshake, so 23 of its 24 captures are overwritten before bit 2
++reaches ``ring_out`` and only the last is compared.
++
+ The project's own checks
+ ========================
+ 
+@@ -155,7 +227,7 @@
+ make them visible at the ports, for the reasons below, so they stay listed as
+ survivors and have no test.
+ 
+-Mutants 2, 96 and 106 remove the reset of a flop whose next value is 0 while
++Mutants 1, 96 and 106 remove the reset of a flop whose next value is 0 while
+ the core reset is asserted, because it is built only from flops that the reset
+ clears. The core reset always spans at least two rising edges of ``clk``
+ (the synchronizer releases it at the second edge after ``rst_n`` rises), so the
+@@ -164,7 +236,7 @@
+ ======  ====================================================  ==========================================
+ Mutant  Flop without reset                                    Next value during reset
+ ======  ====================================================  ==========================================
+-2       ``gen_line[1].u_estimator.fetch_bytes``               0, since ``first_depth`` needs
++1       ``gen_line[1].u_estimator.fetch_bytes``               0, since ``first_depth`` needs
+                                                               ``line_running`` and ``step`` needs
+                                                               ``priming`` or ``second_pass``
+ 96      ``gen_line[1].u_estimator.window_complete``           0, since it needs ``second_pass``
