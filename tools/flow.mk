@@ -13,3 +13,8 @@ FLOW_HOOKS = tools/hooks
 # simulation and equivalence
 SIMULATOR = poppy sim
 EQUIVALENCE = eqcheck --config
+
+# proof of the ECO's restructured cones against the base's
+CONE_PROOF = python3 tools/eco_cones_proof.py
+CONE_PROOF_FILES = tools/eco_cones_proof.py tools/eco_cones_job.yaml
+CONE_PROOF_VERSION = eqcheck --version
