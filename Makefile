@@ -9,8 +9,11 @@ include tools/scan.mk
 include tools/reset_x.mk
 include scripts/ring_flops.mk
 include eco/eco.mk
+include flow/eco.mk
+include scripts/macro_placement.mk
 
-.PHONY: all vectors model-test bench early check-floorplan layout-checks ci signoff clean
+.PHONY: all vectors model-test bench early check-floorplan layout-checks eco-layout-checks base-checks eco-checks \
+	ci signoff clean
 
 all: trial
 
@@ -54,13 +57,32 @@ ci:
 layout-checks: $(FLOW_BUILD)/9_final.def
 	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid,routing,slack --out build/signoff-layout
 
-# the whole sign-off on the routed layout, then the project's own checks on the same layout
-# (SIGNOFF_OPTIONS=--record renews runs/signoff.csv)
-SIGNOFF_OPTIONS ?=
-signoff: vectors final
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_OPTIONS) --out build/signoff/combiner
+# the ECO layout: frozen items, placement, macros, supplies, routes and slack
+eco-layout-checks: $(ECO_BUILD)/9_final.def
+	$(SIGNOFF) run $(ECO_CONFIG) --only frozen,placement,macros,grid,routing,slack --out build/signoff-eco-layout
+
+# the project's own checks on the routed layout of each revision
+base-checks: $(FLOW_BUILD)/9_final.def
 	$(MAKE) check-floorplan scan-shift ring-flops reset-x SCAN_DEF=$(FLOW_BUILD)/9_final.def \
 		RING_PLACED=$(FLOW_BUILD)/9_final.def RESET_X_NETLIST=$(FLOW_BUILD)/9_final.v
+
+eco-checks: $(ECO_BUILD)/9_final.def
+	$(MAKE) eco-scan-shift eco-macros
+	$(MAKE) ring-flops RING_NETLIST=$(ECO_BUILD)/1_synth.v RING_PLACED=$(ECO_BUILD)/9_final.def
+	$(MAKE) reset-x RTL_FILES="$(ECO_RTL_FILES)" RESET_X_NETLIST=$(ECO_BUILD)/9_final.v \
+		RESET_X_BUILD=build/checks/eco_reset_x
+
+# The whole sign-off of both revisions from their routed layouts, then the project's own checks
+# on the same layouts. Every part runs, and the target fails if any part failed.
+# (SIGNOFF_OPTIONS=--record renews runs/signoff.csv)
+SIGNOFF_OPTIONS ?=
+signoff: vectors final eco-vectors eco-final
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_OPTIONS) --out build/signoff/combiner || status=1; \
+	$(MAKE) base-checks || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_OPTIONS) --out build/signoff/combiner-eco || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,79 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/eco_common.tcl
+set_thread_count $::env(ECO_THREADS)
+
+read_db $build_dir/5_place.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+# changed nets
+set nets {}
+set file [open $build_dir/5_place_nets.txt]
+while {[gets $file line] >= 0} {
+    if {[string match "#*" $line]} continue
+    set net [$block findNet [lindex $line 1]]
+    if {$net eq "NULL"} {
+        error "route: [lindex $line 1] is not in the layout"
+    }
+    lappend nets $net
+}
+close $file
+
+# global route of the changed nets
+# Their old wires go, and each net is taken off one pin and put back on, which marks it for
+# the incremental route.
+global_route -start_incremental
+set destroyed 0
+foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+global_route -end_incremental
+puts "route: [llength $nets] nets routed again, $destroyed of them had wires"
+
+# detailed route
+set drc_report $build_dir/8_route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_signal_layer \
+    -top_routing_layer $top_signal_layer -verbose 1
+set antennas [check_antennas -report_file $build_dir/8_route_antennas.rpt]
+puts "route: $antennas antenna violations after detailed route"
+
+# Diodes need room in the rows, so the new fillers make way for them, and the changed nets are
+# routed again.
+if {$antennas > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_placement
+    filler_placement -prefix ECO_FILLER_ {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_signal_layer \
+        -top_routing_layer $top_signal_layer -verbose 1
+    set antennas [check_antennas -report_file $build_dir/8_route_antennas.rpt]
+    puts "route: $antennas antenna violations after the second detailed route"
+}
+
+check_placement -verbose
+set violations 0
+if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+}
+puts "route: $violations router violations, $antennas antenna violations"
+
+save_stage 8_route
+write_figures 8_route [list nets_rerouted [llength $nets] router_violations $violations antenna_violations $antennas]
