@@ -11,6 +11,7 @@ include scripts/ring_flops.mk
 include eco/eco.mk
 include flow/eco.mk
 include scripts/macro_placement.mk
+include scripts/pin_order.mk
 
 .PHONY: all vectors model-test bench early check-floorplan layout-checks eco-layout-checks base-checks eco-checks \
 	ci signoff clean
@@ -67,7 +68,7 @@ base-checks: $(FLOW_BUILD)/9_final.def
 		RING_PLACED=$(FLOW_BUILD)/9_final.def RESET_X_NETLIST=$(FLOW_BUILD)/9_final.v
 
 eco-checks: $(ECO_BUILD)/9_final.def
-	$(MAKE) eco-scan-shift eco-macros
+	$(MAKE) eco-scan-shift eco-macros check-pin-order
 	$(MAKE) ring-flops RING_NETLIST=$(ECO_BUILD)/1_synth.v RING_PLACED=$(ECO_BUILD)/9_final.def
 	$(MAKE) reset-x RTL_FILES="$(ECO_RTL_FILES)" RESET_X_NETLIST=$(ECO_BUILD)/9_final.v \
 		RESET_X_BUILD=build/checks/eco_reset_x

@@ -5,69 +5,325 @@ Integration notes
 The combiner is one flat hard block, ``combiner``, of 3,513.60 x 1,984.50 um.
 Its ports and register ring are given in the combiner interface
 specification, and its function and budgets in the combiner specification.
+It is delivered in two revisions with the same outline, pins, SRAM placement
+and clock tree:
 
-Pins and supplies
-=================
+========  =====================================  ====================================
+Revision  Layout                                 Function
+========  =====================================  ====================================
+base      run 13 of the run table                accumulators saturate at -32,768
+                                                 and +32,767
+eco       the ECO run, on the database of        both fields clip to -32,767 and
+          run 13                                 +32,767, and a sticky overflow flag
+                                                 is read in ring bit 2
+========  =====================================  ====================================
 
-==============================  ======  =====================================================
-Pins                            Edge    Notes
-==============================  ======  =====================================================
-``grp_*``                       west    from the far tiles, 4.5 ns of the 9.009 ns period
-                                        outside the block
-``clk``, ``rst_n``, scan ports  west    near the centre of the edge
-``out_*``                       east    to the adjacent serializer, 3.6 ns outside
-``ring_*``, ``ring_clk``,       south   18 ns of the 40 ns ring period outside
-``ring_rst_n``
-==============================  ======  =====================================================
+At the boundary the revisions differ only in ring bit 2, the chain lengths
+and the timing of their views. The figures below come from the flow's own
+reports of each layout unless a sign-off run is named.
 
-Signal pins are on Metal2 to Metal5, and no signal of the block uses a layer
-above Metal5. The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1
-straps, 5 um wide at a 100 um pitch, running north-south over the whole
-block. TopMetal2 is free for the top level, which joins the straps from
-above. The block's own static drop is about 0.7% at 143 mW (the flow's
-estimate on the routed layout), so the top level may use most of the 3%
-budget. Where the drops add, the share of each level must be agreed.
+Pins
+====
+
+Signal pins are placed on the die edge: group, clock, reset and scan ports
+on the west edge, the serializer outputs on the east edge, and the ring on
+the south edge. West and east pins are on Metal3 and south pins on Metal2,
+at a pitch of two tracks. The pin placer ordered the bits for wire length,
+so the bits of most buses are not in bit order. Every pin is listed in the
+section Pin order, which is generated from the routed layout of run 13.
+``make check-pin-order`` fails when that list differs from the layout, or
+when the pins or the outline of the ECO run differ from those of run 13.
+Both checks pass on run 13 and the ECO run, so the list serves both
+revisions.
+
+No signal of the block uses a layer above Metal5.
+
+Supplies
+========
+
+``VDD`` and ``VSS`` are the block's TopMetal1 straps, which run north-south
+and are listed under Supply straps in the section Pin order. The straps of
+the two nets alternate 50 um apart. A short ``VDD`` strap over the band link
+feeds the rows there and the east ends of band A's rows. Every strap is a
+pin and must be connected.
+
+The top joins the block from TopMetal2, which the block leaves free. Its
+TopMetal2 straps run east-west over the block at the top's own pitch, and
+each one lands with TopVia2 on every TopMetal1 strap of its net that it
+crosses. Every strap must get at least one landing. The short ``VDD`` strap
+spans only y = 751.59 to 1,229.13 um, so a ``VDD`` strap of the top must
+cross that span.
+
+The static drop limit of 3% of 1.08 V per rail (32.4 mV) is shared between
+the levels, because their drops add. The block takes 1% (10.8 mV), counted
+from its TopMetal1 straps to the cells, and the top takes 2% (21.6 mV), from
+its supply to the TopMetal1 straps. The block's own drop in run 13 is 0.44%
+on ``VDD`` and 0.52% on ``VSS`` at 139 mW (the flow's estimate, with the
+straps held at the supply along their length). The ECO run has no drop
+analysis of its own.
+
+The top's share includes TopVia2 and the run along each TopMetal1 strap
+between landings. At 139 mW each rail carries 129 mA, about 3.7 mA per strap
+or 1.9 uA per um of strap. TopMetal1 has 0.021 ohm per square, 4.2 mohm per
+um on a 5 um strap, and TopVia2 2.2 ohm per cut. These estimates from run 13
+give:
+
+==========================================  ==========  =============
+Case                                        Drop (mV)   Share of 1.08 V
+==========================================  ==========  =============
+along a strap, landings 500 um apart        0.25        0.02%
+along a strap, one landing at its centre    3.8         0.35%
+four cuts at each of four landings          0.5         0.05%
+==========================================  ==========  =============
+
+The rest of the 21.6 mV is left to the top's own grid.
 
 Clocks and resets
 =================
 
-``clk`` reaches the line flops about 2.2 ns (slow) and 1.0 ns (fast) after
-the pin, and the SRAM clock pins about 0.95 ns (slow) and 0.37 ns (fast)
-ahead of the line flops. ``ring_clk`` reaches its flops about 2.4 ns (slow)
-and 1.1 ns (fast) after the pin. The port budgets count from the mean clock
-arrival at the registers, so the top level's budgets apply at the pins as
-given. Both resets are asserted asynchronously and released inside the
-block; ``ring_rst_n`` must stay low for at least 240 ns.
+``clk`` runs at 9.009 ns in mode ``func`` and at 40 ns in mode ``shift``.
+``ring_clk`` runs at 40 ns in both modes. The two clocks are asynchronous to
+each other, and every crossing between them is bounded inside the block.
+There is no other clock and no clock output.
 
-Test
+The insertion delays from the clock pin to the sinks are the mean of the
+early and late rising edge, with the smallest and largest in brackets. They
+come from the flow's clock report of each layout, with one extraction for
+both corners.
+
+======================  ========  ======  =======================  =======================
+Sinks                   Layout    Pins    Slow (ns)                Fast (ns)
+======================  ========  ======  =======================  =======================
+``clk`` registers       run 13    13,811  2.279 (2.191 to 2.366)   1.029 (1.004 to 1.063)
+\                       ECO run   13,818  2.283 (2.193 to 2.386)   1.031 (1.004 to 1.065)
+SRAM clock pins         run 13    36      1.263 (1.204 to 1.316)   0.595 (0.575 to 0.611)
+\                       ECO run   36      1.265 (1.207 to 1.317)   0.596 (0.577 to 0.612)
+``ring_clk`` registers  run 13    1,295   2.276 (2.230 to 2.365)   0.998 (0.982 to 1.021)
+\                       ECO run   1,297   2.287 (2.241 to 2.497)   1.003 (0.987 to 1.099)
+======================  ========  ======  =======================  =======================
+
+The port budgets count from the mean clock arrival at the block's registers.
+The top therefore balances its clock tree to the block's registers, taking
+the register figures above as the latency behind each clock pin, and the
+budgets then apply at the pins as given.
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, each
+active low. The top must follow these rules:
+
+* Each reset may be asserted at any time and alone. Assertion is
+  asynchronous.
+* Release is synchronized in the block. A domain leaves reset at the second
+  rising edge of its clock after the pin rises, and the first transfer is
+  accepted at the edge after that, so the clock must run through the
+  release.
+* ``ring_rst_n`` must stay low for at least 240 ns.
+* The reset pins need no timing against either clock in mode ``func``,
+  because the block bounds the path to its synchronizers itself. In mode
+  ``shift`` the synchronizers are bypassed, and the pins are timed like data
+  inputs (``rst_n`` against ``clk``, ``ring_rst_n`` against ``ring_clk``).
+* In functional use ``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0.
+
+Port budgets
+============
+
+A budget is the delay outside the block, from the mean clock arrival at the
+block's registers. Inputs are timed with an ``sg13g2_buf_2`` driver. The
+``ring_*`` inputs are ``ring_in``, ``ring_shift``, ``ring_capture`` and
+``ring_update``, and chain *i* has the ports ``scan_in[i]`` and
+``scan_out[i]``.
+
+=========================================  ============  ============  ============  ======
+Ports                                      Clock         Input max /   Output max /  Load
+                                                         min (ns)      min (ns)
+=========================================  ============  ============  ============  ======
+Mode ``func``
+-------------------------------------------------------------------------------------------
+``grp_*``                                  ``clk``       4.5 / 0.5                   10 fF
+``out_*``                                  ``clk``                     3.6 / 0.0     20 fF
+``ring_*`` inputs                          ``ring_clk``  18.0 / 0.5                  20 fF
+``ring_out``                               ``ring_clk``                18.0 / 0.0    20 fF
+``rst_n``, ``ring_rst_n``                                asynchronous                20 fF
+``scan_en``, ``scan_mode``, ``scan_in``                  held at 0                   20 fF
+``scan_out``                                                           reads 0       20 fF
+Mode ``shift``, both clocks at 40 ns
+-------------------------------------------------------------------------------------------
+``grp_*``, ``rst_n``                       ``clk``       18.0 / 0.5                  20 fF
+``out_*``                                  ``clk``                     18.0 / 0.0    20 fF
+``ring_*`` inputs, ``ring_rst_n``          ``ring_clk``  18.0 / 0.5                  20 fF
+``ring_out``                               ``ring_clk``                18.0 / 0.0    20 fF
+``scan_en``, ``scan_mode``, chains 0-14    ``clk``       18.0 / 0.5    18.0 / 0.0    20 fF
+chain 15                                   ``ring_clk``  18.0 / 0.5    18.0 / 0.0    20 fF
+=========================================  ============  ============  ============  ======
+
+In mode ``shift`` the block's constraints hold ``scan_en`` and ``scan_mode``
+at 1, so their budget is timed but a change of either port is not.
+
+Register ring
+=============
+
+The shift stage is 646 bits long in both revisions (292 + 59 x 6), and ring
+bits 4 to 645 are the table, laid out as the combiner interface
+specification gives in section Register ring. The status field is bits 0 to
+3, which ``ring_capture`` loads:
+
+=====  ============================  ============================
+Bit    Base                          ECO
+=====  ============================  ============================
+0      ``update_pending``            ``update_pending``
+1      ``table_loaded``              ``table_loaded``
+2      spare, captured as 0          ``overflow``
+3      spare, captured as 0          spare, captured as 0
+=====  ============================  ============================
+
+``overflow`` is described in section Overflow flag of the ECO revision's
+specification. The ring takes 1,945 flops in the base revision and 1,947 in
+the ECO revision, which adds the two ``ring_clk`` flops that carry the flag.
+
+Scan
 ====
 
-Sixteen scan chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on
-``clk`` (about 930 flops each) and chain 15 on ``ring_clk`` (1,295 flops).
-In mode ``shift`` the tester drives both clocks at 25 MHz with ``scan_en`` and
-``scan_mode`` at 1. ``scan_out`` reads 0 while ``scan_mode`` is 0.
+Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 shift
+on ``clk`` and chain 15 on ``ring_clk``. In mode ``shift`` the tester drives
+both clocks at 25 MHz with ``scan_en`` and ``scan_mode`` at 1, and
+``scan_out`` reads 0 while ``scan_mode`` is 0. Chain lengths, from the
+stitching report of each layout:
+
+===========  ==============  ==============
+Chain        Run 13 (flops)  ECO run (flops)
+===========  ==============  ==============
+0            921             922
+1            921             921
+2            921             922
+3 to 7       921             921
+8            921             922
+9, 10        921             921
+11 to 14     920             921
+15           1,295           1,297
+total        15,106          15,115
+===========  ==============  ==============
+
+The ECO run adds nine flops: the six lines' ``write_clipped`` and
+``overflow`` on chains 0, 2, 8 and 11 to 14, and the two flops that carry
+the flag into the ring domain on chain 15. A full load takes 1,295
+``ring_clk`` cycles in the base revision and 1,297 in the ECO revision, and
+the ``clk`` chains are full after 921 and 922 cycles.
+
+Keep-outs
+=========
+
+The abstract obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1
+over the whole outline, from (0, 0) to (3,513.60, 1,984.50) um, in both
+revisions. The top must not route over the block on those layers. TopMetal2
+and TopVia2 are free, and the top's TopMetal2 signals and straps may cross
+the block. Signal pins are reached from outside the outline on their own
+layer.
 
 Views
 =====
 
-``make handoff`` writes the hand-off views of the routed layout into
-``build/flow/handoff``:
+``make handoff-base`` writes the views of run 13 into
+``build/flow/handoff``, and ``make handoff-eco`` those of the ECO run into
+``build/eco/flow/handoff``. ``make handoff`` writes both.
 
-=================================  ====================================================
-File                               Content
-=================================  ====================================================
-``combiner.gds``                   the merged GDS
-``combiner.lef``                   abstract, 219 pins, obstruction on Metal1 to
-                                   TopMetal1 over the whole outline
-``combiner_{slow,typ,fast}.lib``   functional-mode timing models, each corner written
-                                   in a session of its own
-``combiner.v``                     routed netlist without fill
-``combiner_{slow,typ,fast}.spef``  the router's extraction with the platform's RC rules
-``combiner_func.sdc``,             the constraints of each mode as the timer reads them
-``combiner_shift.sdc``
-=================================  ====================================================
+==================================  ====================================================
+File                                Content
+==================================  ====================================================
+``combiner.gds``                    the merged GDS
+``combiner.lef``                    abstract, 219 pins, with the obstructions above
+``combiner_{slow,typ,fast}.lib``    functional-mode timing models, each corner written
+                                    in a session of its own
+``combiner_shift_{slow,fast}.lib``  shift-mode timing models of the scan ports
+``combiner.v``                      routed netlist without fill
+``combiner_{slow,typ,fast}.spef``   the router's extraction with the platform's RC rules
+``combiner_{func,shift}.sdc``       the constraints of each mode as the timer reads them
+==================================  ====================================================
 
-The timing views cover the functional mode only, and leave out the
-crossing bounds between ``clk`` and ``ring_clk``. The SPEF files are one RC
-model, so sign-off's own extraction (in its folder after ``make signoff``)
-is the one to use for the corners.
+The functional timing views leave out the crossing bounds between ``clk``
+and ``ring_clk``. The SPEF files are one RC model, so sign-off's own
+extraction (in its folder after ``make signoff``) is the one to use for the
+corners. The abstracts of run 13 and the ECO run are the same.
+
+Scan shift at the top
+=====================
+
+In mode ``shift`` the top times the scan ports with the block's shift views,
+``combiner_shift_slow.lib`` for setup and ``combiner_shift_fast.lib`` for
+hold, each read in a session of its own in place of the functional view of
+its corner. ``make handoff`` writes them beside the other views, in
+``build/flow/handoff`` for the base revision and in ``build/eco/flow/handoff``
+for the ECO revision. The functional views hold ``scan_in``, ``scan_en`` and
+``scan_mode`` at 0, so they have no scan arcs.
+
+Each shift view is a timing model of the routed block under its own shift
+constraints (both clocks at 40 ns, ``scan_en`` and ``scan_mode`` at 1 by case
+analysis, reset synchronizers bypassed) with the SPEF of its corner. The
+arcs count from the block's clock pins and contain the block's clock trees,
+so the top propagates its clocks to ``clk`` and ``ring_clk`` and sets no
+latency for the block. With ideal clocks a timer takes the block's clock
+tree (2.10 ns on ``clk`` at the slow corner) off these arcs. ``combiner_shift.sdc`` records the block's own
+constraints in this mode and is not read at the top.
+
+The top's shift constraints must:
+
+* create a 40 ns clock at the source of ``clk`` and another at the source of
+  ``ring_clk``, asynchronous to each other,
+* set ``scan_en`` and ``scan_mode`` to 1 by case analysis where the top
+  drives them,
+* time ``scan_in[i]`` and ``scan_out[i]`` of chains 0 to 14 against ``clk``,
+  and those of chain 15 against ``ring_clk``.
+
+The views of run 13 and of the ECO run give the following arcs at the
+tables' smallest input slew and load.
+
+==============================  ============  ==============  ==============  ==============  ==============
+Arc                             Clock pin     Slow, run 13    Slow, ECO run   Fast, run 13    Fast, ECO run
+                                              (ns)            (ns)            (ns)            (ns)
+==============================  ============  ==============  ==============  ==============  ==============
+``scan_in[0..14]`` setup        ``clk``       -1.55 to 0.25   -1.55 to 0.25   -0.72 to 0.04   -0.72 to 0.04
+``scan_in[0..14]`` hold         ``clk``       0.20 to 1.86    0.20 to 1.86    0.16 to 0.85    0.16 to 0.85
+``scan_out[0..14]`` from clock  ``clk``       2.94 to 4.55    2.94 to 4.62    1.29 to 1.98    1.29 to 2.00
+``scan_in[15]`` setup           ``ring_clk``  -1.23 to -1.20  -1.24 to -1.21  -0.59 to -0.57  -0.59 to -0.58
+``scan_in[15]`` hold            ``ring_clk``  1.51 to 1.56    1.52 to 1.57    0.70 to 0.73    0.71 to 0.73
+``scan_out[15]`` from clock     ``ring_clk``  3.78 to 3.99    3.80 to 4.02    1.69 to 1.78    1.70 to 1.79
+==============================  ============  ==============  ==============  ==============  ==============
+
+Against the 40 ns period the setup and clock-to-output figures leave most of
+the cycle to the top. The hold figures must be covered by the top's own
+delay to ``scan_in``, counted from the clock edge at the block's pin.
+
+The views have the following limits:
+
+* ``scan_en`` and ``scan_mode`` have no arcs in any view, because both
+  signed-off modes hold them constant. The layout times ``scan_en`` inside
+  the block against ``clk`` at 9.009 ns with 4.05 ns outside, but that is a
+  flow constraint and not a signed-off figure. A top that switches
+  ``scan_en`` while the clocks run must time the change itself, flat on the
+  block's netlist and SPEF.
+* The model writer leaves out path exceptions given with ``-to`` or
+  ``-through``, which drops the crossing bounds between ``clk`` and
+  ``ring_clk``. No chain mixes the clocks, so the scan arcs do not depend on
+  them.
+* Each view matched the 217 signal ports of the layout, in both revisions.
+  A timer read both views of run 9 in a wrapper that holds only the block,
+  and with propagated clocks it gave the largest figures of that layout's
+  table. The wrapper was not run again on run 13 or the ECO run, and no
+  view has been read by the real top or compared with sign-off's shift
+  timing.
+
+Not covered
+===========
+
+* The insertion delays, the block's drop and the views come from the flow
+  and the view script on each layout. The whole sign-off runs of run 13 and
+  the ECO run are not quoted here.
+* The ECO run has no drop analysis of its own, and no top grid has been
+  analysed with the block. The top's figures under Supplies are estimates
+  by hand from the power of run 13.
+* The pin order check reads the pins of the routed DEF. The GDS pins are not
+  compared with it, and the abstract's pins are compared with the layout
+  only by name and layer, when the views are written.
+
+Pin order
+=========
+
+.. include:: pin_order.rst

@@ -1,6 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] views.tcl]
 
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 set out_dir $::env(VIEWS_OUT)
 set work_dir $::env(VIEWS_WORK)
 set top $::env(DESIGN_TOP)
@@ -53,18 +54,18 @@ proc read_text {path} {
     return $text
 }
 
-if {[info exists ::env(VIEWS_MODE)]} {
+if {$::env(VIEWS_STEP) eq "constraints"} {
     # constraints of one mode, as the timer resolves them on this layout
     foreach sdc $::env(VIEWS_SDC) {
         read_sdc $sdc
     }
     set_propagated_clock [all_clocks]
-    write_sdc -digits 4 $out_dir/${top}_$::env(VIEWS_MODE).sdc
+    write_sdc -digits 4 $out_dir/${top}_${mode}.sdc
 } else {
-    # functional constraints
+    # constraints of the timing view
     # The timing view is written without set_driving_cell, because the model would count the
     # driver into every arc of its port and the top sets its own drivers.
-    set view_sdc $work_dir/handoff_${corner}.sdc
+    set view_sdc $work_dir/handoff_${mode}_${corner}.sdc
     set file [open $view_sdc w]
     foreach sdc $::env(VIEWS_SDC) {
         foreach line [split [read_text $sdc] \n] {
@@ -78,10 +79,14 @@ if {[info exists ::env(VIEWS_MODE)]} {
     set_propagated_clock [all_clocks]
 
     # parasitics
-    # The platform's rules hold a single model, so the three corners get the same wires.
-    extract_parasitics -ext_model_file $platform_views/rcx_patterns.rules
-    write_spef $out_dir/${top}_${corner}.spef
-    read_spef $out_dir/${top}_${corner}.spef
+    # The platform's rules hold a single model, so the three corners get the same wires. The shift
+    # views read the SPEF that the functional session of their corner wrote.
+    set spef $out_dir/${top}_${corner}.spef
+    if {$mode eq "func"} {
+        extract_parasitics -ext_model_file $platform_views/rcx_patterns.rules
+        write_spef $spef
+    }
+    read_spef $spef
 
     # ports and the layers of their shapes
     set ports {}
@@ -96,27 +101,28 @@ if {[info exists ::env(VIEWS_MODE)]} {
     }
 
     # timing view
-    set lib $out_dir/${top}_${corner}.lib
-    write_timing_model -library_name ${top}_${corner} -cell_name $top $lib
+    set name [expr {$mode eq "func" ? "${top}_${corner}" : "${top}_${mode}_${corner}"}]
+    set lib $out_dir/$name.lib
+    write_timing_model -library_name $name -cell_name $top $lib
     set found {}
     set pin ""
     foreach line [split [read_text $lib] \n] {
-        if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
-            set pin $name
+        if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin_name]} {
+            set pin $pin_name
         } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*(\w+)} $line -> direction]} {
             dict set found $pin $direction
             set pin ""
         }
     }
     set expected {}
-    dict for {name port} $ports {
+    dict for {port_name port} $ports {
         if {[lindex $port 1] eq "SIGNAL"} {
-            dict set expected $name [lindex $port 0]
+            dict set expected $port_name [lindex $port 0]
         }
     }
-    compare_ports "timing view of the $corner corner" $expected $found
+    compare_ports "$mode timing view of the $corner corner" $expected $found
 
-    if {$corner eq "slow"} {
+    if {$mode eq "func" && $corner eq "slow"} {
         # abstract
         set lef $out_dir/$top.lef
         write_abstract_lef -bloat_occupied_layers $lef
@@ -132,7 +138,7 @@ if {[info exists ::env(VIEWS_MODE)]} {
                 set pin ""
             }
         }
-        set expected [dict map {name port} $ports {lindex $port 2}]
+        set expected [dict map {port_name port} $ports {lindex $port 2}]
         compare_ports "abstract" $expected $found
 
         # netlist without fill and decap cells
