@@ -433,8 +433,10 @@ is 5 cycles later.
 The accumulate loop is one cycle: from the registered read data through the
 forwarding multiplexer and both saturating adders to the write register. The
 forwarding selects are compared one cycle ahead from the address pipeline.
-The loop's data path is budgeted at 6 ns, leaving room for the clipping
-change.
+In run 13 the loop takes 6.80 ns of the 9.009 ns period with the setup
+time and the uncertainty (1.940 ns of slack in the flow's extraction), which
+leaves room for the clipping change. The plan's budget of 6 ns for the data
+path was not met, and timing closes with that slack all the same.
 
 Latencies
 ---------

@@ -1,7 +1,20 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-20 22:08:23.705689756 +0000
-+++ b/doc/interface.rst	2026-12-20 22:08:23.717992536 +0000
-@@ -81,7 +81,8 @@
+--- a/doc/interface.rst	2026-12-20 22:37:23.543073394 +0000
++++ b/doc/interface.rst	2026-12-20 22:37:56.670229819 +0000
+@@ -23,8 +23,10 @@
+ ``grp_valid``       in     8         clk       bit *g*: ``grp_sum_g`` holds a sample; 0 enters as zero
+ ``grp_start``       in     1         clk       this cycle is slot 0 of a firing's first rotation
+ ``grp_inverted``    in     1         clk       with ``grp_start``: 0 first firing, 1 inverted firing
+-``out_sum``         out    16        clk       sum field (harmonic), two's complement
+-``out_diff``        out    16        clk       difference field (fundamental), two's complement
++``out_sum``         out    16        clk       sum field (harmonic), two's complement,
++                                               -32,767 to +32,767
++``out_diff``        out    16        clk       difference field (fundamental), two's complement,
++                                               -32,767 to +32,767
+ ``out_line``        out    3         clk       line of the pair
+ ``out_valid``       out    1         clk       a pair is present; when 0, every ``out_*`` bit is 0
+ ``ring_clk``        in     1                   ring clock, 40 ns, asynchronous to ``clk``
+@@ -81,7 +83,8 @@
  =====================  ==========================  ===========  =============  ==================
  0                      ``update_pending``          1            shift          0
  1                      ``table_loaded``            1            shift          0
@@ -11,7 +24,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  4 + 9 *f* to           coefficient *f* = 8 (*p* -  9 each       all three      shift, active: 0
  4 + 9 *f* + 8          1) + *k* of phase *p*                                   update: none
                         (1 to 4), tap *k* (0 to 7)
-@@ -108,7 +109,8 @@
+@@ -108,7 +111,8 @@
  ==================  ===============================================================
  Input               Action
  ==================  ===============================================================
@@ -21,7 +34,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
                      the other bits hold; ``ring_shift`` is ignored in that edge
  ``ring_shift``      shift by one place (when ``ring_capture`` is 0)
  ``ring_update``     if ``update_pending`` is 0: the update stage takes bits 4 and
-@@ -129,8 +131,23 @@
+@@ -129,8 +133,23 @@
                      is waiting or its handshake has not finished
  table_loaded        the core has copied a table since its last reset; crosses through
                      two ``ring_clk`` flops
@@ -45,9 +58,25 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Requests that meet
  ==================
  
+@@ -167,6 +186,15 @@
+ or update while its domain is in reset
+ the same in the first cycle after the     accepted; the domain leaves reset at the second rising edge
+ domain leaves reset                       of its clock after the pin rises, and the next edge samples
++a clip and a ``ring_capture`` close       the capture reads 1 if it comes at least 3 ``ring_clk``
++together                                  periods after cycle *c* + 7 of the clipping sample, 0 if it
++                                          comes before the sample's port cycle, and either value
++                                          between (specification, section Overflow flag)
++a clip in flight at a core reset          the reset clears the pipelines and ``overflow``; a write
++                                          that the reset stops sets nothing
++ring reset with ``overflow`` set          ``overflow`` is kept; captures at the first and second
++                                          accepted edges read 0 in bit 2, and from the third the
++                                          kept flag
+ ========================================  =============================================================
+ 
+ Timing at the ports
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-20 22:08:23.705747134 +0000
-+++ b/doc/specification.rst	2026-12-20 22:08:29.521379924 +0000
+--- a/doc/specification.rst	2026-12-20 22:37:43.469271737 +0000
++++ b/doc/specification.rst	2026-12-20 22:37:48.109296557 +0000
 @@ -11,6 +11,11 @@
  ``LINES`` (4 to 7, six as built). Each line has two two-port 1024x32 banks and
  one two-port 512x32 reference store, 18 SRAMs in all at six lines.
@@ -60,7 +89,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Ports, register fields and the order of colliding requests are given in the
  combiner interface specification. This document gives the function, the
  timing, the floorplan and the budgets.
-@@ -130,12 +135,15 @@
+@@ -130,12 +135,16 @@
  =================================  ============================  ============================
  Contribution                       sum                           difference
  =================================  ============================  ============================
@@ -74,13 +103,14 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
 -sat16 clamps to -32,768 and +32,767. The first group's contribution overwrites
 +clip16 clamps the exact result symmetrically to -32,767 and +32,767, so a
-+result of exactly -32,768 becomes -32,767 too. Stored, forwarded and output
-+fields therefore never hold -32,768. The filtered sample y keeps its own
++result of exactly -32,768 becomes -32,767 too. Results written to the banks,
++forwarded results and the output fields ``out_sum`` and ``out_diff``
++therefore never hold -32,768. The filtered sample y keeps its own
 +sat16 and can be -32,768. The first group's contribution overwrites
  whatever the address held, so the previous pair's results never survive into
  the next one, even where that contribution is a dropped (zero) sample.
  
-@@ -146,6 +154,53 @@
+@@ -146,6 +155,66 @@
  result is exactly that of accumulates applied one after another in port
  order.
  
@@ -94,7 +124,9 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +first group's overwrite of a sample y = -32,768, and the difference of an
 +inverted firing that subtracts y = -32,768 from 0. A result of exactly
 ++32,767 or -32,767 is not a clip event. A dropped sample enters as zero and
-+can never clip, because no stored field is -32,768.
++cannot clip on an address that a first firing has written since power-up,
++because no result written there is -32,768. An address that no first firing
++has written holds an undefined word, which may clip.
 +
 +Each line registers its clip event with the write register, at the end of
 +cycle *c* + 5 of a sample whose port cycle is *c*, as ``write_clipped``. The
@@ -108,33 +140,44 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +the ring reset, as ``table_loaded`` does, and ``ring_capture`` loads it into
 +bit 2 of the status field. Edges after a ring reset are counted from the
 +first accepted edge (section Resets), and edges after a core reset from the
-+asynchronous fall of ``rst_n``. The bounds that a host can rely on are
-+these, and the first row that applies gives the value:
++asynchronous fall of ``rst_n`` (edge 1 is the first ``ring_clk`` edge after
++the fall). A capture at an edge loads the second synchronizer flop as it was
++before that edge, which holds ``overflow`` as the first flop sampled it two
++edges earlier. The bounds that a host can rely on are these, and the first
++row that applies gives the value:
 +
 +==============================================  ==========================================
 +Capture at a ``ring_clk`` edge                  Bit 2
 +==============================================  ==========================================
-+the first accepted edge after a ring reset      0
++the first and second accepted edges after a     0
++ring reset
 +at least 3 ``ring_clk`` periods after the end   1
 +of cycle *c* + 7 of a clipping sample, with no
 +core reset since
-+from the third edge after a core reset fell,    0
-+and before the port cycle of the first
-+clipping sample since
-+the first and second edges after a core reset   0 if bit 2 read 0 when it fell
-+fell
++edges 1 to 3 after a core reset fell            0 if ``overflow`` was 0 when it fell
++from edge 4 after a core reset fell, and        0
++before the port cycle of the first clipping
++sample since
 +otherwise                                       either value
 +==============================================  ==========================================
 +
 +A core reset alone clears ``overflow`` at once, and the ring's copy follows
-+within two ``ring_clk`` edges. A ring reset alone leaves ``overflow`` as it
-+was and clears only the two synchronizer flops, so the second accepted edge
-+after it may read either value and the third reads the kept flag.
++within three ``ring_clk`` edges, the first of which may still sample the
++flag as it was. A ring reset alone leaves ``overflow`` as it was and clears
++only the two synchronizer flops, which stay at 0 through the edge at which
++the ring domain leaves reset, so the third accepted edge after it reads the
++kept flag.
++
++Because only the core reset clears the flag, a host that wants to know
++whether clipping has stopped, for example after loading a table with a lower
++gain, must reset the core. That clears the active table and idles the lines,
++so the host then reloads the table through the ring (a full shift of 646
++bits, then ``ring_update``) and waits for a first-firing start.
 +
  Output
  ------
  
-@@ -270,8 +325,9 @@
+@@ -270,8 +339,9 @@
  and, for all lines, the coefficients of phases 1 to 4. Its layout is in the
  interface specification.
  
@@ -146,7 +189,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  ``LINES`` = 7 is outside that bound.
  
  Table copy
-@@ -418,7 +474,7 @@
+@@ -418,7 +488,7 @@
         sums of four; SRAM read latched
  4      final sum, rounding, saturation; read        correlator, lags +1 to +8
         register
@@ -155,18 +198,26 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  6      SRAM write; output hold                      peak search, last two levels;
                                                      lag register
  7-10   transport, merge, output register            the sample whose port cycle was 5 writes
-@@ -431,7 +487,9 @@
+@@ -431,12 +501,13 @@
  is 5 cycles later.
  
  The accumulate loop is one cycle: from the registered read data through the
 -forwarding multiplexer and both saturating adders to the write register. The
 +forwarding multiplexer and both clipping adders to the write register. The
-+test for an exact -32,768 compares the operands with the constant instead of
-+waiting for the sum, so the clip decision runs beside the adders. The
  forwarding selects are compared one cycle ahead from the address pipeline.
- The loop's data path is budgeted at 6 ns, leaving room for the clipping
- change.
-@@ -537,10 +595,10 @@
+-In run 13 the loop takes 6.80 ns of the 9.009 ns period with the setup
+-time and the uncertainty (1.940 ns of slack in the flow's extraction), which
+-leaves room for the clipping change. The plan's budget of 6 ns for the data
+-path was not met, and timing closes with that slack all the same.
++The test for an exact -32,768 is a carry-free test of *a* + *b* = -32,768 on
++the adder's operands, so the clip decision runs beside the adders instead of
++waiting for the sum. In the ECO run the loop takes 7.42 ns of the 9.009 ns
++period with the setup time and the uncertainty, and closes with 1.315 ns of
++slack in the flow's extraction, against 1.940 ns in run 13.
+ 
+ Latencies
+ ---------
+@@ -539,10 +610,10 @@
  ==========================  =============================  ==================  ===============
  Unit                        Flops                          Main logic          Estimate
  ==========================  =============================  ==================  ===============
@@ -180,8 +231,8 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
                                                             8x8 multiply-       mm2 each
                                                             accumulators in
 diff -ruN a/doc/verification.rst b/doc/verification.rst
---- a/doc/verification.rst	2026-12-20 22:08:23.705817506 +0000
-+++ b/doc/verification.rst	2026-12-20 22:08:48.751245726 +0000
+--- a/doc/verification.rst	2026-12-20 22:37:23.551073394 +0000
++++ b/doc/verification.rst	2026-12-20 22:37:23.588418338 +0000
 @@ -73,6 +73,48 @@
  ``steady_first`` and ``steady_cycles``, the window in which the bench counts
  valid pairs for the throughput figure, which the scenario gives.
