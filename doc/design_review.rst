@@ -5,7 +5,10 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it. Each row is a fault that was shown with a failing case, the fix that the
 specification carries, and the run or check that covers it. Rows 1 to 11 come
-from the first review of the plan and rows 12 to 17 from a second one.
+from the first review of the plan and rows 12 to 17 from a second one. Rows 18
+to 27 come from a review of revision eco's plan (its specification and the
+plan of the layout ECO); their fixes are in the ECO revision's documents
+unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +145,81 @@ from the first review of the plan and rows 12 to 17 from a second one.
      - high
      - Lines are idle after a core reset until a first-firing start.
      - Run ``core_reset`` (inverted start while idle).
+   * - 18
+     - Overflow flag after a core reset: the flag is 1 and ``rst_n`` falls
+       just before a ``ring_clk`` edge, so the first synchronizer flop still
+       takes 1 there and a capture two edges later reads 1, where the table
+       promised 0 from the third edge.
+     - medium
+     - Edges 1 to 3 after the fall read 0 only if the flag was 0 when it
+       fell; 0 is promised from edge 4.
+     - Model tests of the flag windows; every capture of every run compares
+       bit 2.
+   * - 19
+     - Ring reset with the flag set: both synchronizer flops are held at 0
+       through the release edge, so the second accepted edge reads 0, where
+       the table allowed either value (and so a one-flop synchronizer would
+       have passed).
+     - medium
+     - The first and second accepted edges after a ring reset read 0.
+     - Run ``clipping`` (ring reset alone with the flag set); model test.
+   * - 20
+     - Only the core reset clears the flag, so after one early clip a host
+       cannot see whether clipping has stopped without stopping imaging.
+     - medium
+     - None in the design: a clear from the ring needs a second handshake
+       into the core domain, and a clear at the table copy would lose the
+       clips between the host's capture and the copy. The specification
+       gives the host's re-arm sequence.
+     - The specification, section Overflow flag.
+   * - 21
+     - The ECO run record named no outcome of the equivalence proof or of
+       the revision's sign-off.
+     - medium
+     - The record gives both, and what was not run.
+     - The ECO run record.
+   * - 22
+     - The rule for the new flops' clock pins, "nearest leaf of its clock",
+       does not exclude a leaf behind a clock gate; the overflow synchronizer
+       on a gated ``ring_clk`` leaf would only advance on shifts and captures.
+     - medium
+     - Each new flop joins a leaf below the same root (port or clock gate)
+       that the synthesized netlist gives it. The nine leaves chosen all trace
+       to their clock ports with no gate between.
+     - The trace of the nine clock pins in the ECO run record.
+   * - 23
+     - "A dropped sample can never clip" is false on an address that no first
+       firing has written since power-up, which may hold 0x8000.
+     - low
+     - The statement is limited to written addresses.
+     - The specification, section Overflow flag.
+   * - 24
+     - An exact -32,768 from -16,384 + -16,384: a test that compares the
+       operands with the constant would miss it and store -32,768 with no
+       flag.
+     - low
+     - The specification describes the carry-free test of *a* + *b* =
+       -32,768 on the operands.
+     - Run ``clipping`` (exact -32,768 from operands that are not -32,768).
+   * - 25
+     - The accumulate loop's data path with setup and uncertainty takes 6.80
+       ns in run 13 and 7.42 ns in the ECO run, against a budget of 6 ns in
+       the plan.
+     - low
+     - The specification states the measured figures; both revisions close
+       timing (base specification too).
+     - Sign-off of both revisions.
+   * - 26
+     - The ECO record's counts of cells added, removed and resized did not
+       add up (repair cells against buffers added and removed).
+     - low
+     - The record gives the full account.
+     - The ECO run record.
+   * - 27
+     - The interface did not say that ``out_sum`` and ``out_diff`` never carry
+       -32,768 in revision eco, and had no rows for a clip against a
+       capture, a clip in flight at a core reset, or a ring reset with the
+       flag set.
+     - low
+     - The interface gives the range and the three rows.
+     - Runs ``clipping`` and ``accumulate``.
