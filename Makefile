@@ -43,9 +43,10 @@ ci:
 	$(MAKE) bench
 	$(MAKE) trial
 	$(MAKE) early
-	$(MAKE) check-floorplan test-floorplan-check
+	$(MAKE) check-floorplan
 	$(MAKE) scan-shift test-scan-shift
 	$(MAKE) final
+	$(MAKE) test-floorplan-check
 	$(MAKE) layout-checks
 	$(MAKE) ring-flops test-ring-flops RING_PLACED=$(FLOW_BUILD)/9_final.def
 	$(MAKE) reset-x RESET_X_NETLIST=$(FLOW_BUILD)/9_final.v
@@ -64,10 +65,11 @@ eco-layout-checks: $(ECO_BUILD)/9_final.def
 
 # the project's own checks on the routed layout of each revision
 base-checks: $(FLOW_BUILD)/9_final.def
-	$(MAKE) check-floorplan scan-shift ring-flops reset-x SCAN_DEF=$(FLOW_BUILD)/9_final.def \
+	$(MAKE) check-floorplan scan-shift ring-flops reset-x CHECK_DEF=$(FLOW_BUILD)/9_final.def SCAN_DEF=$(FLOW_BUILD)/9_final.def \
 		RING_PLACED=$(FLOW_BUILD)/9_final.def RESET_X_NETLIST=$(FLOW_BUILD)/9_final.v
 
 eco-checks: $(ECO_BUILD)/9_final.def
+	$(MAKE) check-floorplan CHECK_DEF=$(ECO_BUILD)/9_final.def
 	$(MAKE) eco-scan-shift eco-macros check-pin-order
 	$(MAKE) ring-flops RING_NETLIST=$(ECO_BUILD)/1_synth.v RING_PLACED=$(ECO_BUILD)/9_final.def
 	$(MAKE) reset-x RTL_FILES="$(ECO_RTL_FILES)" RESET_X_NETLIST=$(ECO_BUILD)/9_final.v \

@@ -56,7 +56,9 @@ define stage
 endef
 
 # the floorplan and scan check, on the placed layout
-CHECK_FLOORPLAN = CHECK_DEF=$(FLOW_BUILD)/5_place.def CHECK_GLOBAL_DEF=$(FLOW_BUILD)/5_1_global_place.def \
+CHECK_DEF ?= $(FLOW_BUILD)/5_place.def
+CHECK_GLOBAL_DEF ?= $(FLOW_BUILD)/5_1_global_place.def
+CHECK_FLOORPLAN = CHECK_DEF=$(CHECK_DEF) CHECK_GLOBAL_DEF=$(CHECK_GLOBAL_DEF) \
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
 .PHONY: synth floorplan place clock global-route route final trial test-floorplan-check stage-inputs
@@ -160,5 +162,5 @@ runs/trial_placement.png: $(FLOW_BUILD)/5_place.def stage-inputs
 		mkdir -p runs && klayout -zz -r flow/picture.py -rd placed=$< -rd png=$@ \
 		-rd lefs="$(STDCELL_LEF) $(MACRO_LEFS)" > $(FLOW_BUILD)/picture.log 2>&1)
 
-test-floorplan-check: $(FLOW_BUILD)/5_place.odb
+test-floorplan-check: $(FLOW_BUILD)/5_place.odb $(FLOW_BUILD)/9_final.odb
 	FLOW_BUILD=$(FLOW_BUILD) bash tests/floorplan_check/run.sh

@@ -1,5 +1,5 @@
 # openroad -no_init -exit scripts/check_floorplan.tcl
-# CHECK_DEF is the placed layout, CHECK_GLOBAL_DEF the same design at global placement.
+# CHECK_DEF is the placed or routed layout, CHECK_GLOBAL_DEF the same design at global placement.
 
 set flow_dir [file join [file dirname [file normalize [info script]]] .. flow]
 source $flow_dir/settings.tcl
@@ -9,6 +9,7 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
+read_liberty [lindex $slow_libs 0]
 read_def $::env(CHECK_DEF)
 
 set db [ord::get_db]
@@ -36,7 +37,6 @@ proc verdict {name problems detail} {
 proc um {value} { expr {$value / $::dbu} }
 
 set die [$block getDieArea]
-set core [$block getCoreArea]
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -50,9 +50,35 @@ if {![llength $macros] || ![llength $cells]} {
     error "check_floorplan: $::env(CHECK_DEF) holds [llength $macros] macros and [llength $cells] cells"
 }
 
+# core
+# A DEF holds no core area, and the database takes the box of the rows for it. The rows beside
+# the banks of rows N and S are cut, so that box ends at the banks, and the core is taken as the
+# box of the rows and the macros instead. Rows N and S stand on the north and south core edges.
+set boxes {}
+foreach row [$block getRows] {
+    lappend boxes [$row getBBox]
+}
+if {![llength $boxes]} {
+    error "check_floorplan: $::env(CHECK_DEF) has no rows"
+}
+foreach inst $macros {
+    lappend boxes [$inst getBBox]
+}
+lassign [list [$die xMax] [$die yMax] [$die xMin] [$die yMin]] x1 y1 x2 y2
+foreach box $boxes {
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+}
+if {$x1 < [$die xMin] || $y1 < [$die yMin] || $x2 > [$die xMax] || $y2 > [$die yMax]} {
+    error "check_floorplan: rows or macros of $::env(CHECK_DEF) reach outside the die"
+}
+set core [odb::new_Rect $x1 $y1 $x2 $y2]
+
 # utilization at global placement
 # Cells without fill and decap, over the core outside the macros, from the COMPONENTS section
-# of the global placement DEF.
+# of the global placement DEF. An ECO layout has none of its own and is given the base's.
 set macro_area 0.0
 foreach inst $macros {
     set box [$inst getBBox]
@@ -91,8 +117,8 @@ if {[llength $unknown]} {
     if {$utilization > $utilization_limit} {
         lappend problems [format "%.1f%% is over the limit of %.1f%%" $utilization $utilization_limit]
     }
-    verdict utilization $problems [format "%d cells, %.0f um2 over %.0f um2 outside the macros: %.1f%% (limit %.1f%%)" \
-        $counted $cell_area $free_area $utilization $utilization_limit]
+    verdict utilization $problems [format "%d cells, %.0f um2 over %.0f um2 of a %.2f x %.2f um core outside the macros: %.1f%% (limit %.1f%%)" \
+        $counted $cell_area $free_area [um [$core dx]] [um [$core dy]] $utilization $utilization_limit]
 }
 
 # keep-outs
@@ -271,9 +297,34 @@ verdict routing-layers $problems "signals on $bottom_signal_layer to $top_signal
 
 # scan flops
 # A flop is a scan flop, or a plain flop that shifts behind another flop: its D is that flop's
-# Q through buffers at most, both have the same clock source, no other plain flop follows the
+# Q through repeaters at most, both have the same clock source, no other plain flop follows the
 # same Q, and the chain of plain flops leads back to a scan flop. The scan enable of every
 # scan flop and clock gate comes from the scan_en port.
+# A repeater is a cell of one input and one output whose Liberty function is that input or its
+# inverse. Hold repair puts delay cells between the flops of a shift register, and they count.
+set repeaters [dict create]
+foreach cell [get_lib_cells */*] {
+    set inputs {}
+    set outputs {}
+    foreach port [get_lib_pins -of_objects $cell] {
+        switch [get_property $port direction] {
+            input { lappend inputs [get_property $port name] }
+            output { lappend outputs [$port function] }
+        }
+    }
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
+    set input [lindex $inputs 0]
+    set function [lindex $outputs 0]
+    if {$function eq $input} {
+        dict set repeaters [get_property $cell name] [list $input 0]
+    } elseif {$function eq "!$input"} {
+        dict set repeaters [get_property $cell name] [list $input 1]
+    }
+}
+if {![dict size $repeaters]} {
+    error "check_floorplan: the cell library has no buffer or inverter"
+}
+
 proc trace_back {net} {
     set inverted 0
     for {set step 0} {$step < 64} {incr step} {
@@ -289,12 +340,12 @@ proc trace_back {net} {
         }
         if {$driver eq ""} { return {} }
         set master_name [[[$driver getInst] getMaster] getName]
-        if {[regexp {^sg13g2_inv_\d+$} $master_name]} {
-            set inverted [expr {!$inverted}]
-        } elseif {![regexp {^sg13g2_buf_\d+$} $master_name]} {
+        if {![dict exists $::repeaters $master_name]} {
             return [list pin $driver $inverted]
         }
-        set net [[[$driver getInst] findITerm A] getNet]
+        lassign [dict get $::repeaters $master_name] input inverting
+        set inverted [expr {$inverted ^ $inverting}]
+        set net [[[$driver getInst] findITerm $input] getNet]
     }
     return {}
 }
@@ -338,7 +389,15 @@ foreach inst $cells {
         lassign $source kind driver inverted
         if {$kind ne "pin" || [[$driver getMTerm] getName] ne "Q" || $inverted
                 || ![string match sg13g2_*dfrbpq_* [[[$driver getInst] getMaster] getName]]} {
-            lappend problems "[$inst getName] is a $master_name whose D is not the Q of a flop"
+            switch $kind {
+                pin { set origin "[[$driver getInst] getName]/[[$driver getMTerm] getName] ([[[$driver getInst] getMaster] getName])" }
+                port { set origin "port $driver" }
+                default { set origin "no driver" }
+            }
+            if {$inverted} {
+                append origin ", inverted"
+            }
+            lappend problems "[$inst getName] is a $master_name whose D is not the Q of a flop but $origin"
             continue
         }
         set predecessor [$driver getInst]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a bad copy of a placed DEF, or of a global placement DEF, for one floorplan check.
+"""Writes a bad copy of a placed or routed DEF, or of a global placement DEF, for one floorplan check.
 
 bad_inputs.py CASE SOURCE TARGET, where CASE is one of the names in CASES.
 """
@@ -71,6 +71,56 @@ def logic_before_plain_flop(text):
     return re.sub(rf" \( {name} SC[DE] \)", "", text)
 
 
+def chain_from_logic(text):
+    """The first of two or more buffers or delay cells before a plain flop is fed by a logic gate."""
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS")
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+) ", text[start:end], re.M))
+    nets_start = text.index("\nNETS ")
+    nets_end = text.index("\nEND NETS")
+    driver = {}
+    net_of = {}
+    for entry in re.split(r"\n\s*- ", text[nets_start:nets_end])[1:]:
+        net = entry.split(None, 1)[0]
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split(" + ", 1)[0]):
+            if inst not in masters:
+                continue
+            net_of[inst, pin] = net
+            if pin in ("X", "Y", "Q"):
+                driver[net] = inst, pin
+
+    def repeater(inst):
+        return re.match(r"sg13g2_(buf|dlygate4sd\d)_\d+$", masters[inst])
+
+    def flop(inst):
+        return re.match(r"sg13g2_s?dfrbpq_\d+$", masters[inst])
+
+    # a chain with a delay cell where the layout has one
+    chains = []
+    for inst, master in masters.items():
+        if not re.match(r"sg13g2_dfrbpq_\d+$", master):
+            continue
+        chain = []
+        source = driver.get(net_of.get((inst, "D")))
+        while source and repeater(source[0]):
+            chain.append(source[0])
+            source = driver.get(net_of.get((source[0], "A")))
+        if len(chain) >= 2 and source and flop(source[0]) and source[1] == "Q":
+            chains.append(chain)
+    delayed = [chain for chain in chains if any("dlygate" in masters[inst] for inst in chain)]
+    chosen = (delayed or chains or [[None]])[0][-1]
+    logic = next((net for net, (inst, pin) in driver.items()
+                  if re.match(r"sg13g2_(nand|nor|and|or|xor|xnor|a2|o2)", masters[inst])), None)
+    if chosen is None or logic is None:
+        return text
+    pin = f" ( {chosen} A )"
+    at = text.index(pin, nets_start)
+    text = text[:at] + text[at + len(pin):]
+    entry = re.compile(rf"\n\s*- {re.escape(logic)} ")
+    found = entry.search(text, nets_start)
+    return text[: found.end() - 1] + pin + text[found.end() - 1:]
+
+
 def overfull(text):
     """Every cell of the global placement is there twenty times."""
     start = text.index("\nCOMPONENTS ")
@@ -88,6 +138,7 @@ CASES = {
     "pin_on_top_metal": (pin_on_top_metal, "routing-layers"),
     "open_scan_enable": (open_scan_enable, "scan-flops"),
     "logic_before_plain_flop": (logic_before_plain_flop, "scan-flops"),
+    "chain_from_logic": (chain_from_logic, "scan-flops"),
     "overfull": (overfull, "utilization"),
 }
 
