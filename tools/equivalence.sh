@@ -132,6 +132,8 @@ if differences:
     print(f"first difference: {differences[0].get('golden')}")
 for difference in differences[:8]:
     print(f"difference: {json.dumps(difference)[:300]}")
+for suspect in report.get("diagnosis", {}).get("suspects", [])[:8]:
+    print(f"suspect: {suspect.get('cell')} ({suspect.get('type')})")
 print(f"checker wall time: {resources.get('wall_s', 0):.1f} s")
 print(f"checker cpu time: {resources.get('cpu_s', 0):.1f} s")
 print(f"checker peak memory: {resources.get('peak_rss_mb')} MB")
@@ -190,10 +192,16 @@ if [ -n "${EQUIVALENCE_STAGES:-}" ]; then
     hints="'in/stages'"
 fi
 
-constants=""
-for pair in $HELD_INPUTS; do
-    constants="$constants${constants:+, }${pair%%=*}: ${pair#*=}"
-done
+constants_of() {
+    local pair
+    local joined=""
+    for pair in "$@"; do
+        joined="$joined${joined:+, }${pair%%=*}: ${pair#*=}"
+    done
+    echo "$joined"
+}
+
+constants=$(constants_of $HELD_INPUTS)
 sed -e "s|@TOP@|$DESIGN_TOP|g" \
     -e "s|@LIBERTY@|$(quote_list "${liberty[@]}")|" \
     -e "s|@CLOCKS@|$(quote_list $CLOCKS)|" \
@@ -208,22 +216,30 @@ rtl_status=$?
 echo "reference findings: $(grep -oE '^(x|z|undriven|latch|full_case|parallel_case|init)\b' "$work/in/ref.findings" | sort | uniq -c | xargs)" >> "$work/summary.txt"
 cat "$work/summary.txt"
 
-# netlist against the placed netlist
-# Registers are paired by name and scan_en is free, so the scan chains and scan_out are compared
-# too. The RTL check above holds scan_en at 0 and leaves scan_out out.
+# netlist against the netlist it is proved through
+# Registers are paired by name. Between the placed and routed netlists scan_en is free, so the
+# scan chains and scan_out are compared too. A netlist without chains, such as a synthesized one,
+# needs PAIRED_HELD and PAIRED_REMOVED as in the check against the RTL.
 paired_status=0
 if [ -n "$via" ]; then
     paired=$work/paired
     mkdir -p "$paired/in" "$paired/out"
-    tclsh "$tools/checker_netlist.tcl" "$rtl_netlist" "$paired/in/golden.v" "${tie[@]}" \
+    tclsh "$tools/checker_netlist.tcl" "$rtl_netlist" "$paired/in/golden.v" -remove ${PAIRED_REMOVED:-} "${tie[@]}" \
         > "$paired/out/checker_golden.log" 2>&1 || fail "$(cat "$paired/out/checker_golden.log")"
     netlist_verilog=$(verilog_of "$netlist" "$paired/netlist.v") || exit 1
     mv "$paired/netlist.v.log" "$paired/out/netlist.log" 2> /dev/null
-    tclsh "$tools/checker_netlist.tcl" "$netlist_verilog" "$paired/in/net.v" "${tie[@]}" \
+    tclsh "$tools/checker_netlist.tcl" "$netlist_verilog" "$paired/in/net.v" -remove ${PAIRED_REMOVED:-} "${tie[@]}" \
         > "$paired/out/checker_netlist.log" 2>&1 || fail "$(cat "$paired/out/checker_netlist.log")"
+    paired_constants=$(constants_of ${PAIRED_HELD:-})
+    if [ -n "$paired_constants" ]; then
+        held="s|@CONSTANTS@|$paired_constants|"
+    else
+        held="/@CONSTANTS@/d"
+    fi
     sed -e "s|@TOP@|$DESIGN_TOP|g" \
         -e "s|@LIBERTY@|$(quote_list "${liberty[@]}")|" \
         -e "s|@CLOCKS@|$(quote_list $CLOCKS)|" \
+        -e "$held" \
         -e "s|@THREADS@|$threads|" \
         -e "s|@WALL@|$wall|" \
         "$tools/equivalence_paired_job.yaml" > "$paired/job.yaml"
