@@ -31,11 +31,11 @@ $(ECO_BUILD)/1_synth.v: eco-source stage-inputs
 # changed cones, copied into the routed database
 ECO_CONES = CONE_PROOF="$(CONE_PROOF)" PROOF_THREADS=$(ECO_THREADS) $(PYTHON) scripts/eco_cones.py
 PATCH_OUTPUTS = $(addprefix $(ECO_BUILD)/,2_patch.odb 2_patch.def 2_patch_cones.txt 2_patch_nets.txt 2_patch.figures)
-$(PATCH_OUTPUTS) &: $(ECO_START) $(ECO_START:.odb=.def) $(FLOW_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v stage-inputs
-	$(call eco_stage,2_patch,$(ECO_START) $(ECO_START:.odb=.def) $(FLOW_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v scripts/eco_cones.py \
-		$(CONE_PROOF_FILES) flow/eco_patch.tcl flow/eco_common.tcl $(FLOW_SCRIPTS) $(LAYOUT_VIEWS),$(PATCH_OUTPUTS), \
-		$(LAYOUT_VERSION); $(CONE_PROOF_VERSION), \
-		$(ECO_CONES) $(FLOW_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_START:.odb=.def) \
+$(PATCH_OUTPUTS) &: $(ECO_START) $(ECO_START:.odb=.def) $(ECO_START:.odb=.v) $(FLOW_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v stage-inputs
+	$(call eco_stage,2_patch,$(ECO_START) $(ECO_START:.odb=.def) $(ECO_START:.odb=.v) $(FLOW_BUILD)/1_synth.v \
+		$(ECO_BUILD)/1_synth.v scripts/eco_cones.py $(CONE_PROOF_FILES) flow/eco_patch.tcl flow/eco_common.tcl \
+		$(FLOW_SCRIPTS) $(LAYOUT_VIEWS),$(PATCH_OUTPUTS),$(LAYOUT_VERSION); $(CONE_PROOF_VERSION), \
+		$(ECO_CONES) $(FLOW_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_START:.odb=.v) $(ECO_START:.odb=.def) \
 		$(ECO_BUILD)/2_patch_cones.txt $(STDCELL_LIB) $(STDCELL_LEF) $(MACRO_LEFS) > $(ECO_BUILD)/2_patch_cones.log 2>&1 && \
 		$(ECO_LAYOUT) $(ECO_BUILD)/2_patch.log flow/eco_patch.tcl)
 

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""usage: eco_cones.py BASE_NETLIST PATCHED_NETLIST LAYOUT_DEF PATCH_FILE LIBERTY LEF...
+"""usage: eco_cones.py BASE_NETLIST PATCHED_NETLIST LAYOUT_NETLIST LAYOUT_DEF PATCH_FILE LIBERTY LEF...
 
 Writes the cones of the patched netlist that differ from the base's as cells and connections
-for flow/eco_patch.tcl.
+for flow/eco_patch.tcl. LAYOUT_NETLIST is the netlist written from the routed database that
+LAYOUT_DEF comes from.
 """
 
 import collections
@@ -21,6 +22,8 @@ BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 CLOCK_PINS = {"CLK"}
 RESET_PINS = {"RESET_B"}
+SCAN_PINS = {"SCD", "SCE"}
+DELAY = re.compile(r"^sg13g2_dlygate")
 
 
 def fail(message):
@@ -433,13 +436,15 @@ class Cones:
 
 class Logic:
     """The combinational logic of one netlist between its boundary cells, by Liberty function.
-    Boundary outputs, ports and undriven nets are inputs, named alike in both netlists."""
+    Boundary outputs, ports and undriven nets are inputs, named alike in both netlists. The
+    layout names its repair cells freely, so it passes its own test of a boundary cell."""
 
-    def __init__(self, netlist, directions, blocks, tables):
+    def __init__(self, netlist, directions, blocks, tables, bounds=None):
         self.netlist = netlist
         self.directions = directions
         self.blocks = blocks
         self.tables = tables
+        self.bounds = bounds or (lambda name, master: boundary(name, master, blocks))
 
     def node(self, net):
         """('input', name), ('const', value) or ('gate', cell, input nets, rows)."""
@@ -454,7 +459,7 @@ class Logic:
         master, pins = self.netlist.cells[name]
         if master in TIE:
             return ("const", int(TIE[master]))
-        if boundary(name, master, self.blocks):
+        if self.bounds(name, master):
             return ("input", f"pin {name} {pin}")
         if master not in self.tables or pin not in self.tables[master]:
             fail(f"{name} is a {master}, whose output {pin} has no function in the Liberty file")
@@ -625,6 +630,16 @@ def read_def_cells(path):
     return cells
 
 
+def check_layout_netlist(layout, layout_cells, directions, def_path):
+    """The netlist must hold the cells of the DEF, with the same masters."""
+    for name, (master, _) in layout.cells.items():
+        if layout_cells.get(name) != master:
+            fail(f"{layout.path} has {name} as a {master}, {def_path} as a {layout_cells.get(name, 'missing cell')}")
+    for name, master in layout_cells.items():
+        if name not in layout.cells and "OUTPUT" in directions.get(master, {}).values():
+            fail(f"{name} ({master}) of {def_path} is missing from {layout.path}")
+
+
 def endpoints(netlist, directions, blocks):
     """Input pins of boundary cells and output ports, with their nets."""
     found = {}
@@ -653,10 +668,10 @@ def quote(word):
 
 
 def main():
-    if len(sys.argv) < 7:
-        fail("usage: eco_cones.py BASE_NETLIST PATCHED_NETLIST LAYOUT_DEF PATCH_FILE LIBERTY LEF...")
-    base_path, patched_path, def_path, patch_path, liberty_path = sys.argv[1:6]
-    directions, blocks = read_lef_pins(sys.argv[6:])
+    if len(sys.argv) < 8:
+        fail("usage: eco_cones.py BASE_NETLIST PATCHED_NETLIST LAYOUT_NETLIST LAYOUT_DEF PATCH_FILE LIBERTY LEF...")
+    base_path, patched_path, layout_path, def_path, patch_path, liberty_path = sys.argv[1:7]
+    directions, blocks = read_lef_pins(sys.argv[7:])
     tables = {cell: {pin: truth_table(function) for pin, function in pins.items()}
               for cell, pins in read_functions(liberty_path).items()
               if cell in directions and not any("IQ" in function for function in pins.values())}
@@ -753,46 +768,60 @@ def main():
     for name in removed_cells:
         print(f"{'removed':>8}  {'':>10}  {'':>8}  {'':<4} {name} ({base.cells[name][0]})")
 
-    # reuse of the base's logic
-    # A net of a changed cone that the base computes as well, at the output of a cell that the
-    # layout still holds, is taken from that cell, so that only the logic of the change is new.
-    # Candidates come from the base cones of the registers in the same modules, by simulation,
-    # and each is proved.
+    # reuse of the layout's logic
+    # A net of a changed cone that the routed layout already computes is taken from the cell
+    # that drives it there, so that only the logic of the change is new. Candidates are searched
+    # and proved in the layout's own netlist rather than by name in the base synthesis, because
+    # repair moves inverters and a net can keep its name but carry the complement of its
+    # synthesized value. They come from the layout's cones of the registers in the same modules.
     targets = [patched_ends[key] for key in changed]
     for name in new_cells:
         master, pins = patched.cells[name]
         targets += [net for pin, net in pins.items() if directions[master][pin] == "INPUT"]
     prefixes = {name.rpartition(".")[0] for name, _ in changed} | {name.rpartition(".")[0] for name in new_cells}
     prefixes.discard("")
-    layout_cells = read_def_cells(def_path)
+
+    layout = Netlist(layout_path, directions)
+    layout.connect(directions)
+    check_layout_netlist(layout, read_def_cells(def_path), directions, def_path)
+    base_bounds = {name for name, (master, _) in base.cells.items() if boundary(name, master, blocks)}
+    missing = sorted(base_bounds - set(layout.cells))
+    if missing:
+        fail(f"{len(missing)} registers, macros or named cells of the base are not in the layout, such as {missing[0]}")
+
+    def layout_bounds(name, master):
+        return name in base_bounds or master in blocks or master not in tables
+
+    layout_logic = Logic(layout, directions, blocks, tables, layout_bounds)
+    patched_logic = Logic(patched, directions, blocks, tables)
     reused = {}
     if targets:
-        base_logic = Logic(base, directions, blocks, tables)
-        patched_logic = Logic(patched, directions, blocks, tables)
         width = 1024
         full = (1 << width) - 1
         patched_values = patched_logic.simulate(patched_logic.cone(targets), random_values(2, width), width)
-        base_order = base_logic.cone([net for (name, _), net in base_ends.items()
-                                      if name != "port" and name.rpartition(".")[0] in prefixes])
-        base_values = base_logic.simulate(base_order, random_values(2, width), width)
+        starts = []
+        for name, (master, pins) in layout.cells.items():
+            if not layout_bounds(name, master) or master in TIE or name.rpartition(".")[0] not in prefixes:
+                continue
+            starts += [net for pin, net in pins.items() if directions[master].get(pin) == "INPUT"
+                       and pin not in CLOCK_PINS | RESET_PINS | SCAN_PINS]
+        layout_order = layout_logic.cone(starts)
+        layout_values = layout_logic.simulate(layout_order, random_values(2, width), width)
         by_value = {}
-        for net, node in base_order:
-            if node[0] != "gate" or BUFFER.match(base.cells[node[1]][0]):
-                continue
-            if family(layout_cells.get(node[1], "")) != family(base.cells[node[1]][0]):
-                continue
-            by_value.setdefault(base_values[net], (net, node[1]))
+        for net, node in layout_order:
+            master = layout.cells[node[1]][0] if node[0] == "gate" else ""
+            if node[0] == "gate" and not BUFFER.match(master) and not DELAY.match(master):
+                by_value.setdefault(layout_values[net], net)
         candidates = []
         for net, node in patched_logic.cone(targets):
             if node[0] == "gate" and patched_values[net] not in (0, full) and patched_values[net] in by_value:
-                candidates.append((by_value[patched_values[net]][0], net))
+                candidates.append((by_value[patched_values[net]], net))
         if candidates:
-            proved = prove_equal(base_logic, patched_logic, candidates, work_folder + "_reuse", liberty_path)
-            for index, (base_net, patched_net) in enumerate(candidates):
+            proved = prove_equal(layout_logic, patched_logic, candidates, work_folder + "_reuse", liberty_path)
+            for index, (layout_net, patched_net) in enumerate(candidates):
                 if index in proved:
-                    name, pin = base.driver[base_net]
-                    reused[patched_net] = (name, pin)
-        print(f"eco_cones: {len(candidates)} nets of the changed cones found in the base by simulation, "
+                    reused[patched_net] = layout.driver[layout_net]
+        print(f"eco_cones: {len(candidates)} nets of the changed cones found in the layout by simulation, "
               f"{len(reused)} proved and taken from the layout's cells")
 
     # patch
@@ -801,6 +830,7 @@ def main():
     lines = ["# written by scripts/eco_cones.py from " + base_path + " and " + patched_path]
     gates = {}
     nets = set()
+    read_in_layout = {}
 
     def reference(net):
         net, driver = patched_cones.source(net)
@@ -809,14 +839,18 @@ def main():
         if driver[0] == "const":
             return ["tie", driver[1]]
         if driver[0] == "port":
+            read_in_layout[("port", driver[1])] = net
             return ["port", driver[1]]
         if net in reused:
+            read_in_layout[("pin",) + tuple(reused[net])] = net
             return ["pin"] + list(reused[net])
         name, pin = driver
         master = patched.cells[name][0]
         if master in TIE:
             return ["tie", TIE[master]]
         if boundary(name, master, blocks):
+            if name not in new_cells:
+                read_in_layout[("pin", name, pin)] = net
             return ["pin", name, pin]
         if name not in gates:
             gates[name] = master
@@ -845,6 +879,43 @@ def main():
                 connections.append(["connect", "eco_" + name, pin] + reference(net))
             elif directions[master][pin] == "OUTPUT":
                 connections.append(["connect", "eco_" + name, pin, "net", "eco_" + net])
+
+    # nets that the patch reads in the layout
+    # Each one, reused or at a register, macro or port, is proved to carry in the layout the
+    # value that the patched netlist gives it. The patch connects an input port behind its
+    # port buffer, if it has one, so both nets are proved.
+    pairs = []
+    counts = collections.Counter()
+    reused_pins = set(reused.values())
+    for words, patched_net in sorted(read_in_layout.items()):
+        if words[0] == "port":
+            layout_net = layout.resolve(words[1])
+            pairs.append((layout_net, patched_net))
+            loads = layout.loads.get(layout_net, [])
+            if len(loads) == 1 and BUFFER.match(layout.cells[loads[0][0]][0]) and "X" in layout.cells[loads[0][0]][1]:
+                pairs.append((layout.cells[loads[0][0]][1]["X"], patched_net))
+            counts["ports"] += 1
+            continue
+        name, pin = words[1:]
+        if name not in layout.cells:
+            fail(f"the patch reads {name}/{pin}, which is not in {layout_path}")
+        master, pins = layout.cells[name]
+        if directions[master].get(pin) != "OUTPUT":
+            fail(f"the patch reads {name}/{pin}, which is no output of {master}")
+        counts["reused nets" if (name, pin) in reused_pins else "register and macro pins"] += 1
+        if pin in pins:
+            pairs.append((pins[pin], patched_net))
+        elif not layout_bounds(name, master) or patched_logic.node(patched_net) != ("input", f"pin {name} {pin}"):
+            fail(f"the patch reads {name}/{pin}, which is open in {layout_path}")
+    if pairs:
+        proved = prove_equal(layout_logic, patched_logic, pairs, work_folder + "_layout", liberty_path)
+        wrong = [pair for index, pair in enumerate(pairs) if index not in proved]
+        for layout_net, patched_net in wrong[:20]:
+            print(f"eco_cones: layout net {layout_net} is not proved equal to {patched_net} of {patched_path}")
+        if wrong:
+            fail(f"{len(wrong)} of {len(pairs)} layout nets that the patch reads are not proved to carry their patched value")
+    print(f"eco_cones: {len(pairs)} layout nets that the patch reads proved to carry their patched value: " +
+          ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())))
 
     for name in removed_cells:
         lines.append(" ".join(["remove", quote(name)]))
