@@ -38,21 +38,28 @@ check-floorplan: $(FLOW_BUILD)/5_place.odb
 
 # The routed netlist is proved through the placed, stitched netlist of the same run: the placed
 # one against the RTL, then the routed one against it with registers paired by name.
+# Revision eco follows the base: its bench beside the base's, its layout ECO on the routed
+# base, then its layout checks beside the base's.
 ci:
-	$(MAKE) model-test
-	$(MAKE) bench
+	$(MAKE) model-test eco-model-test
+	$(MAKE) -j2 bench eco-bench
 	$(MAKE) trial
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift test-scan-shift
 	$(MAKE) final
+	$(MAKE) eco-final
+	$(MAKE) -j2 layout-checks eco-layout-checks
 	$(MAKE) test-floorplan-check
-	$(MAKE) layout-checks
 	$(MAKE) ring-flops test-ring-flops RING_PLACED=$(FLOW_BUILD)/9_final.def
 	$(MAKE) reset-x RESET_X_NETLIST=$(FLOW_BUILD)/9_final.v
 	$(MAKE) test-reset-x
 	$(MAKE) equivalence NETLIST=$(FLOW_BUILD)/9_final.def EQUIVALENCE_VIA=$(FLOW_BUILD)/5_place.def
 	$(MAKE) test-equivalence
+	$(MAKE) eco-checks
+	$(MAKE) eco-equivalence
+	$(MAKE) test-eco-equivalence
+	$(MAKE) test-macro-placement test-pin-order
 
 # placement, macros, supplies, routes and slack of the routed layout; signoff/pending lists
 # what may fail
