@@ -1,6 +1,6 @@
 diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
---- a/tb/combiner_tb.sv	2026-12-20 21:20:46.000000000 +0000
-+++ b/tb/combiner_tb.sv	2026-12-20 21:31:49.001400187 +0000
+--- a/tb/combiner_tb.sv	2026-12-20 23:04:33.241565238 +0000
++++ b/tb/combiner_tb.sv	2026-12-20 23:04:33.249749254 +0000
 @@ -73,13 +73,15 @@
    );
  
@@ -113,8 +113,8 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
        rate = steady_pairs * 1000.0 / (steady_cycles * PeriodNs);
 diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 --- a/tests/cases/clipping.py	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/clipping.py	2026-12-20 21:48:04.511915635 +0000
-@@ -0,0 +1,235 @@
++++ b/tests/cases/clipping.py	2026-12-20 23:04:33.253248014 +0000
+@@ -0,0 +1,265 @@
 +import sys
 +from collections import Counter
 +
@@ -132,12 +132,15 @@ diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 +# the flag is set at the end of port cycle c + 6 and read 3 ring periods after cycle c + 7
 +FLAG_CYCLES = 7
 +FLAG_RING_EDGES = 3
++# the first three ring edges after rst_n falls may still pass the flag from before the fall
++FALL_EDGES = 3
 +CORE_RESET_CYCLES = 4
 +LONG_RESET_CYCLES = 40
 +EQUAL_DELAYS = [0, 5, 9, 14, 3, 11]
 +REFERENCE = 7
 +
-+# first-firing groups 0 to 6 and inverted groups 0 to 6 of one address; group 7 is the quiet reference
++# First-firing groups 0 to 6 and inverted groups 0 to 7 of one address. Group 7 is the reference and
++# stays 0 in the first firing, so every correlation is 0 and every lag stays 0.
 +BLOCKS = [
 +    ([-16384, -16384], []),
 +    ([32767, 1], []),
@@ -160,6 +163,11 @@ diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 +    ([32767, 100, -200], []),
 +    ([-32768, -100, 300], []),
 +    ([-32768, 0, 0, 0, 0, 0, 32767], [-32768]),
++    # An exact -32,768 from two other operands in the last accumulate of the address. Any later
++    # accumulate would clip a stored -32,768 as an operand, and hide a design that tests only the
++    # operands against it.
++    ([-30000], [0] * 7 + [-2768]),
++    ([-30000], [0] * 7 + [2768]),
 +]
 +
 +
@@ -222,9 +230,13 @@ diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 +    return ring_edge(ring_cycle) // CORE_PERIOD_PS + 1
 +
 +
++def fall_edge(fall_cycle, number):
++    # ring edge number 1, 2, ... after the reset pin falls in core cycle fall_cycle
++    return ring_cycle_from(CORE_PERIOD_PS * (fall_cycle - 1) + 2000) + number - 1
++
++
 +def cleared(fall_cycle):
-+    # third ring edge after the reset pin falls in core cycle fall_cycle
-+    return ring_cycle_from(CORE_PERIOD_PS * (fall_cycle - 1) + 2000) + FLAG_RING_EDGES - 1
++    return fall_edge(fall_cycle, FALL_EDGES + 1)
 +
 +
 +class Flag:
@@ -298,15 +310,14 @@ diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 +            one_field_case(scenario, flag, line, field, high=(line + index) % 2 == 0)
 +
 +    # A long core reset in mid-traffic with the flag set: either value at the first ring edge, 0 from
-+    # the third edge on and in the first ring cycle after rst_n rises. The first sample after the
++    # the fourth edge on and in the first ring cycle after rst_n rises. The first sample after the
 +    # reset is a first-group -32,768, which clips when it is accumulated four rotations later.
 +    start = core.length + 1
 +    core.start(start, False, Chosen({}))
 +    reset = start + 50
 +    first_after = core.reset(reset, LONG_RESET_CYCLES)
-+    edge = ring_cycle_from(CORE_PERIOD_PS * (reset - 1) + 2000)
-+    flag.read(edge, None)
-+    flag.read(edge + FLAG_RING_EDGES, 0)
++    flag.read(fall_edge(reset, 1), None)
++    flag.read(cleared(reset), 0)
 +    flag.read(ring_cycle_from(CORE_PERIOD_PS * (first_after - 3) + 2000), 0)
 +    start = first_after
 +    first = Chosen({(0, 0, 0): -32768, (3, 5, 2): 20000, (3, 6, 2): 12767})
@@ -325,10 +336,16 @@ diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 +    flag.read(accepted, 0)
 +    flag.read(accepted + 3, 1)
 +
++    # the second accepted edge after a ring reset still captures the synchronizer's reset value
++    ring.idle(1)
++    accepted = ring.reset()
++    flag.read(accepted + 1, 0)
++    flag.read(accepted + 4, 1)
++
 +    # a clip while the ring is in reset, after a core reset has cleared the flag
 +    reset = core_cycle_after(ring.cycle + 1)
 +    start = core.reset(reset, CORE_RESET_CYCLES)
-+    flag.read(cleared(reset) + 1, 0)
++    flag.read(cleared(reset), 0)
 +    ring.idle(1)
 +    ring_reset_start = ring.cycle + 1
 +    first = Chosen({(4, 3, 0): -20000, (4, 4, 0): -12768})
@@ -340,6 +357,19 @@ diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 +        raise SystemExit("clipping: the clip does not fall inside the ring reset")
 +    flag.read(accepted, 0)
 +    flag.read(accepted + 3, 1)
++
++    # With the flag set when rst_n falls, the third ring edge may still read it. A clip whose sample
++    # is at the ports in cycle c never sets the flag when rst_n falls in cycle c + 6, because the
++    # reset reaches the write stage first, so the edges after that fall read 0.
++    reset = core_cycle_after(ring.cycle + 1)
++    start = core.reset(reset, CORE_RESET_CYCLES)
++    flag.read(fall_edge(reset, FALL_EDGES), None)
++    core.start(start, False, Chosen({(2, 0, 0): -32768}))
++    clip = accumulate_cycle(start, 2, 0, 0)
++    reset = clip + FLAG_CYCLES - 1
++    core.reset(reset, CORE_RESET_CYCLES)
++    flag.read(fall_edge(reset, 2), 0)
++    core.extend(core_cycle_after(ring.cycle + 1))
 +    ring.idle(1)
 +
 +    scenario.info["overflow_zero_reads"] = flag.expected[0]
@@ -351,8 +381,8 @@ diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 +if __name__ == "__main__":
 +    sys.exit(main())
 diff -ruN a/tests/cases/core_reset.py b/tests/cases/core_reset.py
---- a/tests/cases/core_reset.py	2026-12-20 21:20:46.000000000 +0000
-+++ b/tests/cases/core_reset.py	2026-12-20 21:30:47.731297232 +0000
+--- a/tests/cases/core_reset.py	2026-12-20 23:04:33.245085699 +0000
++++ b/tests/cases/core_reset.py	2026-12-20 23:04:33.254641247 +0000
 @@ -56,6 +56,7 @@
      ring.idle_until_core(start + HANDSHAKE_CYCLES)
      ring.step(capture=1)
@@ -362,8 +392,8 @@ diff -ruN a/tests/cases/core_reset.py b/tests/cases/core_reset.py
      first, _ = quiet_firings(scenario.random, next_table)
      core.start(start, False, first)
 diff -ruN a/tests/cases/make_vectors.sh b/tests/cases/make_vectors.sh
---- a/tests/cases/make_vectors.sh	2026-12-20 21:20:46.000000000 +0000
-+++ b/tests/cases/make_vectors.sh	2026-12-20 21:31:21.040309234 +0000
+--- a/tests/cases/make_vectors.sh	2026-12-20 23:04:33.245377005 +0000
++++ b/tests/cases/make_vectors.sh	2026-12-20 23:04:33.253542757 +0000
 @@ -2,12 +2,13 @@
  set -euo pipefail
  
@@ -382,8 +412,8 @@ diff -ruN a/tests/cases/make_vectors.sh b/tests/cases/make_vectors.sh
 -"$python" "$root/model/vectors.py" "$stimulus" "$root/build/vectors" $runs
 +"$python" "$root/model/vectors.py" "$stimulus" "$vectors" $runs
 diff -ruN a/tests/cases/ring_update.py b/tests/cases/ring_update.py
---- a/tests/cases/ring_update.py	2026-12-20 21:20:46.000000000 +0000
-+++ b/tests/cases/ring_update.py	2026-12-20 21:30:47.733244153 +0000
+--- a/tests/cases/ring_update.py	2026-12-20 23:04:33.245490719 +0000
++++ b/tests/cases/ring_update.py	2026-12-20 23:04:33.253886001 +0000
 @@ -44,13 +44,15 @@
      start = end
      end = observe(scenario, start, table)
@@ -415,8 +445,8 @@ diff -ruN a/tests/cases/ring_update.py b/tests/cases/ring_update.py
          if lead > 0:
              table = ring.update_stage
 diff -ruN a/tests/cases/starts.py b/tests/cases/starts.py
---- a/tests/cases/starts.py	2026-12-20 21:20:46.000000000 +0000
-+++ b/tests/cases/starts.py	2026-12-20 21:30:47.733594830 +0000
+--- a/tests/cases/starts.py	2026-12-20 23:04:33.245582050 +0000
++++ b/tests/cases/starts.py	2026-12-20 23:04:33.254065658 +0000
 @@ -67,6 +67,7 @@
      scenario.pair(start, FIRST_ROTATIONS, INVERTED_ROTATIONS, first, inverted)
      while ring.cycle < first_ring_cycle_in(start + HANDSHAKE_CYCLES):
@@ -426,8 +456,8 @@ diff -ruN a/tests/cases/starts.py b/tests/cases/starts.py
  
  
 diff -ruN a/tests/cases/stimulus/ring.py b/tests/cases/stimulus/ring.py
---- a/tests/cases/stimulus/ring.py	2026-12-20 21:20:46.000000000 +0000
-+++ b/tests/cases/stimulus/ring.py	2026-12-20 21:30:29.738872066 +0000
+--- a/tests/cases/stimulus/ring.py	2026-12-20 23:04:33.246033246 +0000
++++ b/tests/cases/stimulus/ring.py	2026-12-20 23:04:33.254212623 +0000
 @@ -11,6 +11,10 @@
          self.stage = [None] * RING_LENGTH
          self.update_stage = None
@@ -478,8 +508,8 @@ diff -ruN a/tests/cases/stimulus/ring.py b/tests/cases/stimulus/ring.py
          for _ in range(cycles):
              self.step()
 diff -ruN a/tests/cases/stimulus/scenario.py b/tests/cases/stimulus/scenario.py
---- a/tests/cases/stimulus/scenario.py	2026-12-20 21:20:46.000000000 +0000
-+++ b/tests/cases/stimulus/scenario.py	2026-12-20 21:30:29.739408602 +0000
+--- a/tests/cases/stimulus/scenario.py	2026-12-20 23:04:33.246090513 +0000
++++ b/tests/cases/stimulus/scenario.py	2026-12-20 23:04:33.254403922 +0000
 @@ -66,8 +66,9 @@
              for row in self.ring.rows:
                  ring.write(" ".join(f"{field:x}" for field in row) + "\n")

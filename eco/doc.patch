@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-20 22:37:23.543073394 +0000
-+++ b/doc/interface.rst	2026-12-20 22:37:56.670229819 +0000
+--- a/doc/interface.rst	2026-12-20 23:21:38.452559145 +0000
++++ b/doc/interface.rst	2026-12-20 23:21:38.485493091 +0000
 @@ -23,8 +23,10 @@
  ``grp_valid``       in     8         clk       bit *g*: ``grp_sum_g`` holds a sample; 0 enters as zero
  ``grp_start``       in     1         clk       this cycle is slot 0 of a firing's first rotation
@@ -75,8 +75,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Timing at the ports
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-20 22:37:43.469271737 +0000
-+++ b/doc/specification.rst	2026-12-20 22:37:48.109296557 +0000
+--- a/doc/specification.rst	2026-12-20 23:21:38.448911425 +0000
++++ b/doc/specification.rst	2026-12-20 23:21:38.719153703 +0000
 @@ -11,6 +11,11 @@
  ``LINES`` (4 to 7, six as built). Each line has two two-port 1024x32 banks and
  one two-port 512x32 reference store, 18 SRAMs in all at six lines.
@@ -110,7 +110,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  whatever the address held, so the previous pair's results never survive into
  the next one, even where that contribution is a dropped (zero) sample.
  
-@@ -146,6 +155,66 @@
+@@ -146,6 +155,68 @@
  result is exactly that of accumulates applied one after another in port
  order.
  
@@ -154,7 +154,9 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +at least 3 ``ring_clk`` periods after the end   1
 +of cycle *c* + 7 of a clipping sample, with no
 +core reset since
-+edges 1 to 3 after a core reset fell            0 if ``overflow`` was 0 when it fell
++edges 1 to 3 after a core reset fell            0 if ``overflow`` was 0 when that reset
++                                                fell and when every other core reset fell
++                                                whose edges 1 to 3 include this edge
 +from edge 4 after a core reset fell, and        0
 +before the port cycle of the first clipping
 +sample since
@@ -177,7 +179,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Output
  ------
  
-@@ -270,8 +339,9 @@
+@@ -270,8 +341,9 @@
  and, for all lines, the coefficients of phases 1 to 4. Its layout is in the
  interface specification.
  
@@ -189,7 +191,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  ``LINES`` = 7 is outside that bound.
  
  Table copy
-@@ -418,7 +488,7 @@
+@@ -418,7 +490,7 @@
         sums of four; SRAM read latched
  4      final sum, rounding, saturation; read        correlator, lags +1 to +8
         register
@@ -198,7 +200,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  6      SRAM write; output hold                      peak search, last two levels;
                                                      lag register
  7-10   transport, merge, output register            the sample whose port cycle was 5 writes
-@@ -431,12 +501,13 @@
+@@ -431,12 +503,13 @@
  is 5 cycles later.
  
  The accumulate loop is one cycle: from the registered read data through the
@@ -217,7 +219,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Latencies
  ---------
-@@ -539,10 +610,10 @@
+@@ -539,10 +612,10 @@
  ==========================  =============================  ==================  ===============
  Unit                        Flops                          Main logic          Estimate
  ==========================  =============================  ==================  ===============
@@ -231,36 +233,47 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
                                                             8x8 multiply-       mm2 each
                                                             accumulators in
 diff -ruN a/doc/verification.rst b/doc/verification.rst
---- a/doc/verification.rst	2026-12-20 22:37:23.551073394 +0000
-+++ b/doc/verification.rst	2026-12-20 22:37:23.588418338 +0000
-@@ -73,6 +73,48 @@
+--- a/doc/verification.rst	2026-12-20 23:21:38.459187494 +0000
++++ b/doc/verification.rst	2026-12-20 23:21:38.722247577 +0000
+@@ -73,6 +73,59 @@
  ``steady_first`` and ``steady_cycles``, the window in which the bench counts
  valid pairs for the throughput figure, which the scenario gives.
  
 +In revision eco the expected ``ring_out`` of a ``.ring`` line may also be
 +``x``, and the bench does not compare that cycle. The model writes ``x`` where
 +``ring_out`` shows bit 2 of a capture (the overflow flag) that falls where the
-+specification allows either value. The model applies the specification's
-+visibility rules, with *c* the port cycle of the clipping accumulate and edges
-+after a core reset counted from the asynchronous fall of ``rst_n``:
++specification allows either value. The model applies the visibility rules of
++the specification (section Overflow flag), with *c* the port cycle of the
++clipping accumulate, edges after a ring reset counted from the first accepted
++edge, and edges after a core reset from the asynchronous fall of ``rst_n``.
++The first row that applies gives the value:
 +
 +==============================================  ==========================================
 +Capture at a ``ring_clk`` edge                  Bit 2
 +==============================================  ==========================================
-+first accepted edge after a ring reset          0
-+second accepted edge after a ring reset         0 where the rows below give 0, else
-+                                                either
++first or second accepted edge after a ring      0
++reset
 +at least 3 ring periods after the end of cycle  1
 +*c* + 7 of a clip since the last core reset
 +fell
-+from the start of cycle *c* of the first clip   either
-+since the last core reset fell, until the row
-+above applies
-+before that, from the third ring edge after     0
-+the core reset fell
-+first and second ring edges after the core      0 if the flag read 0 when it fell, else
-+reset fell                                      either
++edges 1 to 3 after a core reset fell            0 if ``overflow`` was 0 when that reset
++                                                fell and when every other core reset fell
++                                                whose edges 1 to 3 include this edge, else
++                                                either
++from edge 4 after the last core reset fell,     0
++before the start of cycle *c* of the first
++clip since
++otherwise                                       either
 +==============================================  ==========================================
++
++``overflow`` was 1 when ``rst_n`` fell if a clip since the previous core reset
++ended its cycle *c* + 6 before the fall. A clip whose sample is at the ports
++in cycle *c* never sets the flag when ``rst_n`` falls in cycle *c* + 6 or
++earlier, because the reset reaches the write stage first. Before the first
++core reset the flag is unknown. A second fall within three ring edges of
++another can find ``overflow`` already cleared while the first synchronizer
++flop still holds the flag sampled before the earlier fall, which is why the
++third row asks for every such fall.
 +
 +An accumulate whose bank contents or filtered sample the model does not know
 +(an address that no first firing has written, or a lag taken from
@@ -282,7 +295,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  Runs
  ====
  
-@@ -85,7 +127,7 @@
+@@ -85,7 +138,7 @@
                      the activity for power
  ``accumulate``      equal delays in each line, so that eight accumulates hit one
                      address in consecutive cycles, and full-scale inputs that
@@ -291,29 +304,32 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  ``lag_tracking``    the inverted firing is the first one negated and shifted by a
                      known profile (zero, then a ramp of 1/8-sample steps); after
                      the profile, one window of line 5 in which lag -2 wins by 1
-@@ -112,6 +154,16 @@
+@@ -112,6 +165,19 @@
  ``starts``          ``grp_start`` off the rotation boundary, two first-firing
                      starts during a copy 8, 11 and 15 cycles apart, with the status
                      captured in every ring cycle of the last handshake
 +``clipping``        one pair on a table with equal delays in every line, in which
-+                    the addresses from 24 on take 21 patterns that drive both
-+                    fields to both limits: an exact -32,768, overflows by one
++                    the addresses from 24 on take 23 patterns that drive both
++                    fields to both limits: an exact -32,768 (also from two
++                    operands that are not -32,768, in both fields, and as the
++                    last accumulate of an address), overflows by one
 +                    (+32,768 and -32,769) and by far, the first group's overwrite
 +                    of a -32,768 sample, the inverted difference 0 - (-32,768),
 +                    and results of exactly +32,767 and -32,767 that must not
 +                    clip; then each line and each field clipping alone after its
-+                    own core reset, a 40-cycle core reset and a ring reset in
-+                    mid-traffic with the flag set, and a clip while the ring is
-+                    in reset
++                    own core reset, a 40-cycle core reset, two ring resets in
++                    mid-traffic with the flag set, a clip while the ring is in
++                    reset, and captures within three ring edges of two more core
++                    resets
  ==================  ==============================================================
  
  The bench checks, besides the comparison with the model, that every valid
-@@ -121,6 +173,26 @@
+@@ -121,6 +187,31 @@
  reference sample) and that the coefficients are stable during every inverted
  firing.
  
-+The ``clipping`` run reads the flag 36 times, each time by a capture and two
-+shifts, and every read is compared: 18 read 0, 17 read 1 and 1 either. The
++The ``clipping`` run reads the flag 40 times, each time by a capture and two
++shifts, and every read is compared: 20 read 0, 18 read 1 and 2 either. The
 +flag reads 0 in mid-traffic before the first clip and 1 after it. In each of
 +the twelve single-line, single-field cases it reads 0 after the core reset and
 +after a result of exactly +32,767 or -32,767, and 1 after one step past it in
@@ -323,7 +339,12 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
 +which clips when it is accumulated four rotations later. The ring reset alone
 +reads 0 at the first accepted edge after it and the kept flag at its fourth,
 +both for a flag set before the ring reset and for a clip that comes while the
-+ring is in reset.
++ring is in reset. A second ring reset reads 0 at the second accepted edge
++after it and the kept flag at its fifth. A core reset that falls with the flag
++set is read at its third ring edge (either). A clip whose sample is at the
++ports six cycles before ``rst_n`` falls never sets the flag, and the second
++ring edge after that fall reads 0. With the last-accumulate patterns, a design
++that decides the exact -32,768 from its operands fails the run.
 +
 +Bit 2 is compared in the other runs too, wherever a capture reaches
 +``ring_out``. ``core_reset`` and ``ring_update`` shift two more bits after a
@@ -335,7 +356,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  The project's own checks
  ========================
  
-@@ -155,7 +227,7 @@
+@@ -155,7 +246,7 @@
  make them visible at the ports, for the reasons below, so they stay listed as
  survivors and have no test.
  
@@ -344,7 +365,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  the core reset is asserted, because it is built only from flops that the reset
  clears. The core reset always spans at least two rising edges of ``clk``
  (the synchronizer releases it at the second edge after ``rst_n`` rises), so the
-@@ -164,7 +236,7 @@
+@@ -164,7 +255,7 @@
  ======  ====================================================  ==========================================
  Mutant  Flop without reset                                    Next value during reset
  ======  ====================================================  ==========================================

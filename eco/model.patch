@@ -1,22 +1,26 @@
 diff -ruN a/model/combiner_model.py b/model/combiner_model.py
---- a/model/combiner_model.py	2026-12-20 21:20:46.000000000 +0000
-+++ b/model/combiner_model.py	2026-12-20 21:26:39.201408287 +0000
+--- a/model/combiner_model.py	2026-12-20 23:04:33.241237243 +0000
++++ b/model/combiner_model.py	2026-12-20 23:04:33.249220573 +0000
 @@ -1,3 +1,4 @@
 +import bisect
  from collections import deque
  
  CLOCK_PERIOD = 9009
-@@ -13,6 +14,9 @@
+@@ -13,6 +14,13 @@
  OUTPUT_LATENCY = 10
  LAG_LATENCY = 5
  COPY_CYCLES = 16
 +# the flag is set at the end of port cycle c + 6 and a capture reads it 3 ring periods after cycle c + 7
 +FLAG_CYCLES = 7
 +FLAG_RING_EDGES = 3
++# the first three ring edges after rst_n falls may still pass the flag from before the fall
++FALL_EDGES = 3
++# the first two accepted edges after a ring reset capture the synchronizer's reset value
++RELEASE_EDGES = 2
  RING_RESET_CYCLES = 6
  RESET_SHADOW = 8
  
-@@ -59,6 +63,14 @@
+@@ -59,6 +67,14 @@
      return value
  
  
@@ -31,7 +35,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
  def signed(value, bits):
      value &= (1 << bits) - 1
      return value - (1 << bits) if value >> (bits - 1) else value
-@@ -68,6 +80,33 @@
+@@ -68,6 +84,33 @@
      return 292 + 59 * lines
  
  
@@ -65,7 +69,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
  class LineTable:
      __slots__ = ("delays", "reference", "first", "last", "dmax")
  
-@@ -214,6 +253,7 @@
+@@ -214,6 +257,7 @@
          self.bank_written = bytearray(DEPTHS)
          self.estimator = Estimator()
          self.lag_trace = []
@@ -73,7 +77,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
          self.recent_bank = [(-HISTORY, 0)] * 16
          self.recent_store = [(-HISTORY, 0)] * 16
          self.clear()
-@@ -288,21 +328,28 @@
+@@ -288,21 +332,28 @@
          return sat16(total >> 7)
  
      def accumulate(self, cycle, group, address, value, defined):
@@ -112,7 +116,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
      def sample(self, cycle, group, value, coefficient_sets):
          if group == 0:
              if self.pending_start is not None:
-@@ -363,9 +410,14 @@
+@@ -363,9 +414,14 @@
          self.rs1 = 0
          self.rs2 = 0
          self.cleared = False
@@ -127,7 +131,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
          self.rs1 = 0
          self.rs2 = 0
          if self.cleared:
-@@ -388,6 +440,7 @@
+@@ -388,6 +444,7 @@
          reset_pin, start, inverted, valid, sums = row
          active = self.rs2
          if reset_pin:
@@ -135,7 +139,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
              self.rs2 = self.rs1
              self.rs1 = 1
          if not active:
-@@ -447,9 +500,12 @@
+@@ -447,9 +504,12 @@
          self.length = ring_length(lines)
          self.top = 1 << (self.length - 1)
          self.update = 0
@@ -148,7 +152,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
          self.rs1 = 0
          self.rs2 = 0
          self.shift = 0
-@@ -461,19 +517,24 @@
+@@ -461,19 +521,24 @@
  
      def edge(self, row, acknowledge, table_loaded):
          reset_pin, shift, capture, update, data = row
@@ -173,7 +177,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
          if update and not pending:
              self.update = before >> 4
              self.request = 1
-@@ -491,14 +552,63 @@
+@@ -491,14 +556,83 @@
  
      @property
      def out(self):
@@ -189,6 +193,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
 +
 +    def __init__(self, reset_falls, clips):
 +        self.falls = sorted(reset_falls)
++        self.clips = clips
 +        self.cycles = [clip.cycle for clip in clips]
 +        self.known_cycles = [clip.cycle for clip in clips if clip.known]
 +
@@ -203,6 +208,20 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
 +        index = bisect.bisect_left(cycles, time // CLOCK_PERIOD + 2)
 +        return cycles[index] if index < len(cycles) else None
 +
++    def flag_at_fall(self, index):
++        # the core flag as rst_n falls: 0, 1, or None after power-up or a clip of unknown outcome
++        if index == 0:
++            return None
++        previous, fall = self.falls[index - 1], self.falls[index]
++        flag = 0
++        for clip in self.clips[bisect.bisect_left(self.cycles, previous // CLOCK_PERIOD + 2):]:
++            if CLOCK_PERIOD * (clip.cycle + FLAG_CYCLES - 1) >= fall:
++                break
++            if clip.known:
++                return 1
++            flag = None
++        return flag
++
 +    def value(self, time):
 +        index = bisect.bisect_left(self.falls, time) - 1
 +        if index < 0:
@@ -211,21 +230,26 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
 +        known = self.first_after(self.known_cycles, fall)
 +        if known is not None and time >= CLOCK_PERIOD * (known + FLAG_CYCLES) + FLAG_RING_EDGES * RING_PERIOD:
 +            return 1
++
++        # A fall shortly after an earlier one can find the core flag already cleared while the first
++        # synchronizer flop still holds the flag from before the earlier fall, so every fall whose
++        # first edges include this one must have found the flag at 0.
++        recent = index
++        while recent >= 0 and self.edges_between(self.falls[recent], time) <= FALL_EDGES:
++            recent -= 1
++        if recent < index:
++            return 0 if all(self.flag_at_fall(each) == 0 for each in range(recent + 1, index + 1)) else None
++
 +        first = self.first_after(self.cycles, fall)
 +        if first is not None and CLOCK_PERIOD * (first - 1) <= time:
 +            return None
-+        if self.edges_between(fall, time) >= FLAG_RING_EDGES:
-+            return 0
-+        return 0 if self.value(fall) == 0 else None
++        return 0
 +
 +    def captured(self, capture):
-+        # the synchronizer restarts at 0 with the ring and passes the flag after two edges
-+        if capture.accepted == 1:
++        # both synchronizer flops hold 0 through the edge at which the ring leaves reset
++        if capture.accepted <= RELEASE_EDGES:
 +            return 0
-+        value = self.value(RING_OFFSET + RING_PERIOD * capture.edge)
-+        if capture.accepted == 2 and value != 0:
-+            return None
-+        return value
++        return self.value(RING_OFFSET + RING_PERIOD * capture.edge)
  
  
  class Result:
@@ -239,7 +263,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
  
  
  def check_rows(core_rows, ring_rows):
-@@ -573,7 +683,10 @@
+@@ -573,7 +707,10 @@
  
      lags = [entry for line in core.lines for entry in line.lag_trace]
      lags.sort(key=lambda entry: (entry[1], entry[0]))
@@ -252,8 +276,8 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
  
  def normalize_core(row):
 diff -ruN a/model/vectors.py b/model/vectors.py
---- a/model/vectors.py	2026-12-20 21:20:46.000000000 +0000
-+++ b/model/vectors.py	2026-12-20 21:26:42.169809632 +0000
+--- a/model/vectors.py	2026-12-20 23:04:33.241407572 +0000
++++ b/model/vectors.py	2026-12-20 23:04:33.249328776 +0000
 @@ -71,7 +71,9 @@
  
  
@@ -266,8 +290,8 @@ diff -ruN a/model/vectors.py b/model/vectors.py
  
  def convert(in_dir, out_dir, name, lines=6, lag_trace=False):
 diff -ruN a/tests/model/model_expect.py b/tests/model/model_expect.py
---- a/tests/model/model_expect.py	2026-12-20 21:20:46.000000000 +0000
-+++ b/tests/model/model_expect.py	2026-12-20 21:27:10.706418587 +0000
+--- a/tests/model/model_expect.py	2026-12-20 23:04:33.244588417 +0000
++++ b/tests/model/model_expect.py	2026-12-20 23:04:33.252652778 +0000
 @@ -1,6 +1,6 @@
  import math
  
@@ -298,8 +322,8 @@ diff -ruN a/tests/model/model_expect.py b/tests/model/model_expect.py
      return outputs
 diff -ruN a/tests/model/test_model_clipping.py b/tests/model/test_model_clipping.py
 --- a/tests/model/test_model_clipping.py	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/model/test_model_clipping.py	2026-12-20 21:28:46.969971949 +0000
-@@ -0,0 +1,232 @@
++++ b/tests/model/test_model_clipping.py	2026-12-20 23:04:33.252556849 +0000
+@@ -0,0 +1,370 @@
 +import pytest
 +
 +import combiner_model
@@ -310,8 +334,9 @@ diff -ruN a/tests/model/test_model_clipping.py b/tests/model/test_model_clipping
 +LINES = 6
 +ROTATIONS = 48
 +
-+# first-firing groups 0 to 6, inverted groups 0 to 6, the pair left at the address, and the fields
-+# that clip in each firing
++# First-firing groups 0 to 6, inverted groups 0 to 7, the pair left at the address, and the fields
++# that clip in each firing. Group 7 is the reference and stays 0 in the first firing, so every lag
++# stays 0.
 +BLOCKS = [
 +    ([-16384, -16384], [], (-32767, -32767), {"sum", "difference"}, set()),
 +    ([32767, 1], [], (32767, 32767), {"sum", "difference"}, set()),
@@ -333,6 +358,8 @@ diff -ruN a/tests/model/test_model_clipping.py b/tests/model/test_model_clipping
 +    ([-30000], [-2767], (-32767, -27233), set(), set()),
 +    ([32767, 100, -200], [], (32567, 32567), {"sum", "difference"}, set()),
 +    ([-32768, -100, 300], [], (-32467, -32467), {"sum", "difference"}, set()),
++    ([-30000], [0] * 7 + [-2768], (-32767, -27232), set(), {"sum"}),
++    ([-30000], [0] * 7 + [2768], (-27232, -32767), set(), {"difference"}),
 +]
 +
 +
@@ -454,7 +481,7 @@ diff -ruN a/tests/model/test_model_clipping.py b/tests/model/test_model_clipping
 +    settled = ring_cycle_from(CLOCK_PERIOD * (clip + 7) + 3 * RING_PERIOD)
 +    expected[read_flag(stimulus, settled)] = 1
 +
-+    # core reset alone for 40 cycles: either value at the first ring edge, 0 from the third on and in
++    # core reset alone for 40 cycles: either value at the first ring edge, 0 from the fourth on and in
 +    # the first ring cycle after rst_n rises
 +    stimulus.run(700 - stimulus.cycle)
 +    fall = CLOCK_PERIOD * 699 + 2000
@@ -523,6 +550,141 @@ diff -ruN a/tests/model/test_model_clipping.py b/tests/model/test_model_clipping
 +        check_overflow_flag()
 +
 +
++# flag windows after each reset
++
++CLIP_AFTER_START = 32
++
++
++def clipping_start(stimulus, cycles):
++    # The first group of line 0 carries -32,768 at depth 0, which is accumulated in cycle start + 32.
++    # The start waits until the ring has left its own reset well behind.
++    stimulus.idle(200 - stimulus.cycle)
++    return stimulus.firing(FIRST, cycles, flag_data({(0, 0): {0: -32768}}))
++
++
++def fall_time(cycle):
++    return CLOCK_PERIOD * (cycle - 1) + 2000
++
++
++def ring_release_scenario():
++    stimulus = Stimulus(LINES)
++    stimulus.core_reset()
++    stimulus.ring_reset()
++    clip = clipping_start(stimulus, 8 * 80) + CLIP_AFTER_START
++    expected = {read_flag(stimulus, ring_cycle_from(CLOCK_PERIOD * (clip + 7) + 3 * RING_PERIOD)): 1}
++
++    # the two release edges, one accepted edge, then a capture at the second accepted edge
++    stimulus.ring_idle(1)
++    stimulus.ring_reset()
++    stimulus.ring_idle(3)
++    expected[read_flag(stimulus, stimulus.ring_cycle)] = 0
++    expected[read_flag(stimulus, stimulus.ring_cycle)] = 1
++    stimulus.ring_idle(1)
++    return stimulus.finish(), expected
++
++
++def check_ring_release():
++    (core, ring), expected = ring_release_scenario()
++    result = simulate(core, ring)
++    assert {cycle: result.ring[cycle - 1] for cycle in expected} == expected
++
++
++def test_second_accepted_edge_after_a_ring_reset_reads_0():
++    check_ring_release()
++
++
++def test_second_accepted_edge_fails_when_only_the_first_reads_0(monkeypatch):
++    monkeypatch.setattr(combiner_model, "RELEASE_EDGES", 1)
++    with pytest.raises(AssertionError):
++        check_ring_release()
++
++
++def core_fall_scenario(delay, edge):
++    # a clip in port cycle c, rst_n falling in cycle c + delay, and a capture at that fall's ring edge
++    stimulus = Stimulus(LINES)
++    stimulus.core_reset()
++    stimulus.ring_reset()
++    clip = clipping_start(stimulus, CLIP_AFTER_START + delay) + CLIP_AFTER_START
++    fall = fall_time(stimulus.cycle)
++    stimulus.core_reset(40)
++    capture = read_flag(stimulus, ring_cycle_from(fall) + edge - 1)
++    stimulus.ring_idle(1)
++    stimulus.run(8 * 8)
++    core, ring = stimulus.finish()
++    result = simulate(core, ring)
++    assert [each.cycle for each in result.clips] == [clip]
++    return result.ring[capture - 1]
++
++
++# The flag is set at the end of cycle c + 6, so a fall in cycle c + 7 finds it at 1 and a fall in
++# cycle c + 6 stops the clip in the write stage. The first synchronizer flop can still take a 1 at
++# the first edge after the fall, which the third edge captures.
++FALL_CASES = [
++    (7, 1, None), (7, 2, None), (7, 3, None), (7, 4, 0),
++    (40, 3, None), (40, 4, 0),
++    (6, 1, 0), (6, 2, 0), (6, 3, 0),
++    (2, 1, 0), (2, 2, 0),
++]
++
++
++@pytest.mark.parametrize("delay, edge, value", FALL_CASES)
++def test_edges_after_a_core_reset(delay, edge, value):
++    assert core_fall_scenario(delay, edge) == value
++
++
++def test_third_edge_fails_when_it_reads_0(monkeypatch):
++    monkeypatch.setattr(combiner_model, "FALL_EDGES", 2)
++    with pytest.raises(AssertionError):
++        test_edges_after_a_core_reset(40, 3, None)
++
++
++def test_edges_after_a_reset_fail_when_a_clip_before_the_fall_counts(monkeypatch):
++    # the bit that a capture could read at the fall, rather than the core flag
++    monkeypatch.setattr(combiner_model, "FLAG_CYCLES", 1)
++    with pytest.raises(AssertionError):
++        test_edges_after_a_core_reset(6, 1, 0)
++
++
++def chained_fall_scenario():
++    # rst_n low for one cycle with the flag set, then low again three cycles later, both falls before
++    # one ring edge
++    stimulus = Stimulus(LINES)
++    stimulus.core_reset()
++    stimulus.ring_reset()
++    clip = clipping_start(stimulus, 8 * 10) + CLIP_AFTER_START
++    while ring_cycle_from(fall_time(stimulus.cycle)) != ring_cycle_from(fall_time(stimulus.cycle + 3)):
++        stimulus.run(1)
++    earlier = fall_time(stimulus.cycle)
++    stimulus.core_reset(1, release=False)
++    stimulus.idle(2)
++    later = fall_time(stimulus.cycle)
++    stimulus.core_reset(40)
++    edge = ring_cycle_from(later)
++    capture = read_flag(stimulus, edge)
++    stimulus.ring_idle(1)
++    core, ring = stimulus.finish()
++    result = simulate(core, ring)
++    assert CLOCK_PERIOD * (clip + 7) < earlier
++    assert result.overflow.falls[-2:] == [earlier, later]
++    return result.ring[capture - 1]
++
++
++def test_a_second_fall_keeps_the_window_of_the_first():
++    # the capture reads the first flop as it sampled the set flag before both falls
++    assert chained_fall_scenario() is None
++
++
++def test_a_second_fall_fails_when_only_the_last_fall_counts(monkeypatch):
++    original = combiner_model.Overflow.flag_at_fall
++
++    def flag_at_fall(overflow, index):
++        return 0 if index < len(overflow.falls) - 1 else original(overflow, index)
++
++    monkeypatch.setattr(combiner_model.Overflow, "flag_at_fall", flag_at_fall)
++    with pytest.raises(AssertionError):
++        test_a_second_fall_keeps_the_window_of_the_first()
++
++
 +def test_unknown_bank_contents_read_either_value():
 +    # a clip of unknown outcome leaves either value until a known clip has passed its window
 +    unknown = combiner_model.Clip(100, 0, 0, 0, 0, 0, False)
@@ -533,8 +695,8 @@ diff -ruN a/tests/model/test_model_clipping.py b/tests/model/test_model_clipping
 +    assert overflow.value(CLOCK_PERIOD * 307 + 3 * RING_PERIOD - 1) is None
 +    assert overflow.value(CLOCK_PERIOD * 307 + 3 * RING_PERIOD) == 1
 diff -ruN a/tests/model/test_model_ports.py b/tests/model/test_model_ports.py
---- a/tests/model/test_model_ports.py	2026-12-20 21:20:46.000000000 +0000
-+++ b/tests/model/test_model_ports.py	2026-12-20 21:27:10.706833165 +0000
+--- a/tests/model/test_model_ports.py	2026-12-20 23:04:33.244745651 +0000
++++ b/tests/model/test_model_ports.py	2026-12-20 23:04:33.252938534 +0000
 @@ -99,9 +99,9 @@
          check_every_address_once()
  
@@ -587,8 +749,8 @@ diff -ruN a/tests/model/test_model_ports.py b/tests/model/test_model_ports.py
  
  # dropped sample of the first group
 diff -ruN a/tests/model/test_model_vectors.py b/tests/model/test_model_vectors.py
---- a/tests/model/test_model_vectors.py	2026-12-20 21:20:46.000000000 +0000
-+++ b/tests/model/test_model_vectors.py	2026-12-20 21:27:10.707067835 +0000
+--- a/tests/model/test_model_vectors.py	2026-12-20 23:04:33.244815352 +0000
++++ b/tests/model/test_model_vectors.py	2026-12-20 23:04:33.252884844 +0000
 @@ -69,7 +69,7 @@
      assert valid > 0
  
