@@ -70,14 +70,34 @@ proc touch {net} {
 # Each new flop joins the nearest leaf net of its clock below the same root (the port or the
 # clock gate that the RTL asks for), where the leaf has room under the fanout limit. No clock
 # buffer is added.
+# The leaf's buffer is frozen and cannot be sized up, so the flop then moves to the middle of
+# the leaf's other sinks. Left where the patch put it, the overflow synchronizer stretched its
+# ring_clk leaf over 1.1 mm and the clock pin's slew reached 238 ps against 150.
 set clock_report {}
 foreach name $new_flops {
     set inst [$block findInst $name]
     set root [reference_net [dict get $clock_of $name]]
     set leaf [nearest_leaf $root $inst CLK $max_fanout]
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [centre [$iterm getInst]] sink_x sink_y
+        incr sum_x $sink_x
+        incr sum_y $sink_y
+        incr sinks
+    }
+    lassign [centre $inst] old_x old_y
+    set box [$inst getBBox]
+    set x [expr {$sum_x / $sinks - [$box getDX] / 2}]
+    set y [expr {$sum_y / $sinks - [$box getDY] / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
     [$inst findITerm CLK] connect $leaf
     touch $leaf
-    lappend clock_report [list $name [$leaf getName] [llength [$leaf getITerms]]]
+    set moved [expr {(abs($x + [$box getDX] / 2 - $old_x) + abs($y + [$box getDY] / 2 - $old_y)) / [$block getDbUnitsPerMicron]}]
+    lappend clock_report [list $name [$leaf getName] [llength [$leaf getITerms]] [format %.0f $moved]]
 }
 
 # swap
@@ -378,8 +398,8 @@ foreach name [dict keys $touched] {
 close $file
 
 foreach line $clock_report {
-    lassign $line name leaf loads
-    puts [format "scan: %-60s clock leaf %s, %d pins" $name $leaf $loads]
+    lassign $line name leaf loads moved
+    puts [format "scan: %-60s clock leaf %s, %d pins, moved %s um to its sinks" $name $leaf $loads $moved]
 }
 foreach line $insert_report {
     puts "scan: $line"
