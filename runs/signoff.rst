@@ -1,6 +1,60 @@
-==================================
-Whole sign-off of the base revision
-==================================
+==========
+Sign-off
+==========
+
+Base revision from a clean checkout (run 13)
+============================================
+
+``make signoff SIGNOFF_OPTIONS=--record`` in a fresh clone of commit 36df22d with an empty
+``build/``: the flow from synthesis to GDS (run 13 of the run table), then the whole sign-off
+of both modes at the slow, typical and fast corners, with the decks' extra rules left out as
+the configuration says. It started at 21:51 and ended at 22:26 (34 min 37 s), with the flow
+taking under two minutes of it. The verdict and the checks, from the run's report::
+
+    PASS  bench        15 of 15 items passed, 37 s
+    PASS  coverage     3 of 3 items passed, 45 s
+    PASS  equiv        6 of 6 items passed, 404 s
+    PASS  electrical   19 of 19 items passed, 520 s
+    PASS  slack        42 of 42 items passed, 535 s
+    PASS  mutants      2 of 2 items passed, 583 s
+    PASS  gatesim      22 of 22 items passed, 590 s
+    PASS  clocks       16 of 16 items passed, 860 s
+    PASS  power        4 of 4 items passed, 934 s
+    PASS  routing      6 of 6 items passed, 1168 s
+    PASS  ir           2 of 2 items passed, 1236 s
+    PASS  rtl          7 of 7 items passed, 1322 s
+    PASS  lvs          11 of 11 items passed, 1753 s
+    PASS  drc          3 of 3 items passed, 1766 s
+    SIGNOFF PASS combiner-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+================================  =========================================================
+Figure                            Value
+================================  =========================================================
+setup slack, func, slow corner    +0.483 ns, ``u_filter.weight[48]`` to
+                                  ``u_filter.partial[1][24]`` of line 1
+setup slack, shift, slow corner   +7.43 ns
+hold slack, func and shift, fast  +0.024 ns, ``history[843]`` to ``history[859]`` of line 3
+port skew, func, slow             0.044 ns (``clk``), 0.065 ns (``ring_clk``)
+clock arrival, func               2.50 ns slow, 1.14 ns fast (``clk``)
+power, workload at 111 MHz        140.8 mW (31.5 mW in the SRAMs, 17.4 mW in the clock)
+static drop                       0.91 mV on VDD (0.076%), 0.88 mV on VSS (0.074%)
+cells synthesized                 103,277 (100,570 logic cells, 15,106 registers)
+wire length                       5.83 m, no signal on TopMetal1 or 2
+================================  =========================================================
+
+The run renewed the base rows of ``signoff.csv``. Against run 9, setup gained 0.29 ns and
+hold lost 7 ps, power fell by 1.6 mW and the wire by 1.7%, after the floorplan change of the
+overflow record.
+
+The project's own checks then stopped at the first one: the floorplan and scan check failed
+its utilization and macro-orientation rules on run 13, because it read the core outside the
+macros from the rows, which the floorplan change removed from the channels. The check was
+mended (its own commit) and passes on this layout; the scan shift, ring flop count and reset
+checks were run on the same layout in the session and pass. The whole ``make signoff`` of the
+release, below, runs them all in one go.
+
+Base revision, run 9
+====================
 
 ``signoff run signoff/combiner.toml --record`` on run 9 of the run table
 (RTL 23a61e3, flow 3e9112d): the routed layout, both modes, the slow,

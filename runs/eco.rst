@@ -1,0 +1,133 @@
+===================
+ECO of revision eco
+===================
+
+Revision eco clips both accumulator fields to +32,767 and -32,767 and adds a sticky overflow
+flag on ring status bit 2 (the ECO revision's specification, sections Accumulate and Overflow
+flag). The change was made as a layout ECO on the final routed database of run 13, which it
+reads and never writes, with the flow in ``flow/eco.mk``. This record is the ECO run: the
+patched RTL at the commit that adds ``eco/rtl.patch``, on run 13's database.
+
+Patch
+=====
+
+Synthesis of the patched RTL uses the base's script and settings. It restructures logic far
+from the change: of 51,170 cone ends, 4,798 differ in their gates, and copying them as they
+stand would have meant about 84,000 cells. Each cone that differs is therefore simulated with
+1,024 random patterns against the base's cone, with registers, macros and ports matched by
+name, and then proved equal or different. 4,785 cones were proved equal (restructured only)
+and 13 differ:
+
+=====================================================  =======  ==========  =============
+Cone end                                               Cones    Base gates  Patched gates
+=====================================================  =======  ==========  =============
+``write_data[0]`` and ``write_data[16]`` of each line  12       1,845       2,345
+``u_register_ring.shift_status[2]``                    1        2           3
+=====================================================  =======  ==========  =============
+
+Clipping changes only the lowest bit of each field (-32,768 is 0x8000 and -32,767 is 0x8001),
+so the other 180 ``write_data`` bits keep the base logic. Nine flops are new: ``write_clipped``
+of each line, ``overflow``, and the two stages of ``u_register_ring.u_overflow_sync``. Where a
+net of a changed cone is proved equal to a gate output that is still in the layout, that gate is
+used, so only 716 gates are copied. The search for such nets runs on the netlist written from
+the base's routed database, and every layout net that the patch reads is proved, before the
+patch is written, to carry the value that the patched netlist expects: 1,267 reused nets were
+found, and 596 nets read by the patch (479 reused nets, 115 register and macro outputs and the
+two clock ports) were proved. 18 gates that no cone reads any more were swept.
+
+The new flops take the base's scan rule (a head becomes a scan flop, a follower stays plain)
+and join the nearest chain of their clock, by an exact assignment of flops to chains. Each
+clock pin joins the nearest existing leaf net below the same root (the clock port, or the clock
+gate that the synthesized netlist gives the flop), which then drives at most eight pins. No
+clock buffer was added, moved or removed. Traced in the routed ECO layout, all nine clock pins
+reach their ports with no clock gate between:
+
+=========================================================  ==========================
+Flop                                                       Leaf net
+=========================================================  ==========================
+``write_clipped`` of lines 0 to 5                          ``clknet_leaf_878_clk``,
+                                                           ``_1106_``, ``_1170_``,
+                                                           ``_1417_``, ``_1259_``,
+                                                           ``_1665_``
+``overflow``                                               ``clknet_leaf_1291_clk``
+``u_register_ring.u_overflow_sync`` (both stages)          ``clknet_leaf_4_ring_clk``
+=========================================================  ==========================
+
+Figures
+=======
+
+======================================  ===========================================
+Figure                                  ECO run
+======================================  ===========================================
+cells added                             791: 716 cone gates, 9 flops, 15 scan
+                                        isolation buffers, 51 cells of the
+                                        placement repair (buffers and resized
+                                        copies of new gates, net of the 11 new
+                                        cells that the repair removed)
+cells removed                           18 dead gates; 200,382 fill cells taken
+                                        out and 197,916 put back
+base cells resized                      0
+base cells moved                        0 (limit 400)
+nets rerouted                           1,393 (583 had wires)
+scan chains                             922 x 3, 921 x 12, 1,297 (base 921 x 11,
+                                        920 x 4, 1,295)
+clock                                   9 new sinks on existing leaf nets
+======================================  ===========================================
+
+The accumulate loop (``read_data_*`` to ``write_data``) before and after, at the slow corner:
+
+============================================  ===========  ==========
+Loop slack (ns)                               Base         ECO
+============================================  ===========  ==========
+placement estimate, after legalising          2.033        -0.009
+placement estimate, after repair                           1.017
+flow extraction, routed                       1.940        1.389
+============================================  ===========  ==========
+
+The miss after legalising ran from ``add_select`` into ``write_data[16]``. It was repaired
+with every base cell and net held: repair buffered and resized only new cells. The whole
+layout's setup in the flow's timing is +0.660 ns (base +0.660) and its hold +0.011 ns at the
+fast corner (base +0.013).
+
+The incremental global route left an overflow of 4 tracks and rerouted round it. Detailed
+routing started at 327 violations and ended at 0, with 2 antenna jumpers and no antenna
+violation.
+
+Checks
+======
+
+* ``make eco-equivalence``: the patched RTL against the ECO's synthesized netlist (mode
+  replace, with the ECO synthesis's stages as hints, 42 s), then that netlist against the
+  routed ECO netlist with registers paired by name (15,149 registers, 3.1 s), both equivalent.
+  The ECO layout has no placed netlist of its own, so the base's chain through the placed
+  netlist does not apply. ``make test-eco-equivalence`` passes: a gate of the patch made an
+  OR is found inside its own fanout, and the base RTL as golden is found different.
+* Scan shift through all 16 chains of the routed ECO layout passes.
+* The 18 SRAMs hold the base's places and orientations (``make eco-macros``).
+* The pins and the outline equal the base's (``make check-pin-order``).
+* The ring holds 1,947 flops, and the four-state reset simulation passes on the patched RTL and
+  the routed ECO netlist.
+* Sign-off's frozen check passes: pins, pin order, outline and clock tree are those of run 13's
+  DEF, with the nine new flops as the only changes to the clock tree's sinks.
+
+What failed on the way
+======================
+
+The first routed ECO failed ``make eco-equivalence``. The ECO's synthesized netlist proved
+equal to the patched RTL, but the paired check of the routed ECO netlist against it found five
+register inputs different: ``u_register_ring.shift_status[2]``, and ``write_data[0]`` and
+``write_clipped`` of lines 2 and 4. The patch had chosen the base nets to reuse by proving them
+in the base's synthesized netlist, and then connected the layout nets of the same names. Repair
+in the base layout had moved inverters, so three nets kept their names but carry the complement
+of their synthesized value: ``_001292_`` is ``~ring_capture`` in the layout, and ``_001272_``
+and ``_003141_`` hold ``add_inverted`` of lines 2 and 4 where synthesis has its inverse. Reused
+nets are now searched and proved in the netlist written from the base's routed database, and
+every layout net that the patch reads is proved before the patch is written. The three
+connections now take ``_001187_``, ``net5475`` and ``net4833``. With the search left on the
+base synthesis, that proof finds exactly the three nets different and stops the step. After the
+fix the patch copies 716 gates instead of 720, and the routed loop slack is 1.389 ns (1.315 ns
+before).
+
+The clock tree is built of inverters, so the first search for a clock leaf found none. Hold
+delay cells on scan paths broke the first tracing of the chains. A greedy choice of chains
+made a hop of 2.1 mm, which the exact assignment replaced (the longest hop is now 538 um).
