@@ -95,11 +95,11 @@ both corners.
 Sinks                   Layout    Pins    Slow (ns)                Fast (ns)
 ======================  ========  ======  =======================  =======================
 ``clk`` registers       run 13    13,811  2.279 (2.191 to 2.366)   1.029 (1.004 to 1.063)
-\                       ECO run   13,818  2.283 (2.193 to 2.386)   1.031 (1.004 to 1.065)
+\                       ECO run   13,818  2.284 (2.195 to 2.386)   1.031 (1.005 to 1.066)
 SRAM clock pins         run 13    36      1.263 (1.204 to 1.316)   0.595 (0.575 to 0.611)
-\                       ECO run   36      1.265 (1.207 to 1.317)   0.596 (0.577 to 0.612)
+\                       ECO run   36      1.265 (1.208 to 1.317)   0.596 (0.576 to 0.612)
 ``ring_clk`` registers  run 13    1,295   2.276 (2.230 to 2.365)   0.998 (0.982 to 1.021)
-\                       ECO run   1,297   2.287 (2.241 to 2.497)   1.003 (0.987 to 1.099)
+\                       ECO run   1,297   2.281 (2.238 to 2.378)   1.001 (0.984 to 1.026)
 ======================  ========  ======  =======================  =======================
 
 The port budgets count from the mean clock arrival at the block's registers.
@@ -192,10 +192,8 @@ stitching report of each layout:
 Chain        Run 13 (flops)  ECO run (flops)
 ===========  ==============  ==============
 0            921             922
-1            921             921
-2            921             922
-3 to 7       921             921
-8            921             922
+1 to 6       921             921
+7, 8         921             922
 9, 10        921             921
 11 to 14     920             921
 15           1,295           1,297
@@ -203,7 +201,7 @@ total        15,106          15,115
 ===========  ==============  ==============
 
 The ECO run adds nine flops: the six lines' ``write_clipped`` and
-``overflow`` on chains 0, 2, 8 and 11 to 14, and the two flops that carry
+``overflow`` on chains 0, 7, 8 and 11 to 14, and the two flops that carry
 the flag into the ring domain on chain 15. A full load takes 1,295
 ``ring_clk`` cycles in the base revision and 1,297 in the ECO revision, and
 the ``clk`` chains are full after 921 and 922 cycles.
@@ -279,9 +277,9 @@ tables' smallest input slew and load.
 Arc                             Clock pin     Slow, run 13    Slow, ECO run   Fast, run 13    Fast, ECO run
                                               (ns)            (ns)            (ns)            (ns)
 ==============================  ============  ==============  ==============  ==============  ==============
-``scan_in[0..14]`` setup        ``clk``       -1.55 to 0.25   -1.55 to 0.25   -0.72 to 0.04   -0.72 to 0.04
+``scan_in[0..14]`` setup        ``clk``       -1.55 to 0.25   -1.56 to 0.25   -0.72 to 0.04   -0.72 to 0.04
 ``scan_in[0..14]`` hold         ``clk``       0.20 to 1.86    0.20 to 1.86    0.16 to 0.85    0.16 to 0.85
-``scan_out[0..14]`` from clock  ``clk``       2.94 to 4.55    2.94 to 4.62    1.29 to 1.98    1.29 to 2.00
+``scan_out[0..14]`` from clock  ``clk``       2.94 to 4.55    2.95 to 4.60    1.29 to 1.98    1.29 to 2.00
 ``scan_in[15]`` setup           ``ring_clk``  -1.23 to -1.20  -1.24 to -1.21  -0.59 to -0.57  -0.59 to -0.58
 ``scan_in[15]`` hold            ``ring_clk``  1.51 to 1.56    1.52 to 1.57    0.70 to 0.73    0.71 to 0.73
 ``scan_out[15]`` from clock     ``ring_clk``  3.78 to 3.99    3.80 to 4.02    1.69 to 1.78    1.70 to 1.79

@@ -38,8 +38,9 @@ two clock ports) were proved. 18 gates that no cone reads any more were swept.
 The new flops take the base's scan rule (a head becomes a scan flop, a follower stays plain)
 and join the nearest chain of their clock, by an exact assignment of flops to chains. Each
 clock pin joins the nearest existing leaf net below the same root (the clock port, or the clock
-gate that the synthesized netlist gives the flop), which then drives at most eight pins. No
-clock buffer was added, moved or removed. Traced in the routed ECO layout, all nine clock pins
+gate that the synthesized netlist gives the flop), which then drives at most eight pins, and
+moves to the middle of that leaf's other sinks, because the leaf's buffer is frozen. No clock
+buffer was added, moved or removed. Traced in the routed ECO layout, all nine clock pins
 reach their ports with no clock gate between:
 
 =========================================================  ==========================
@@ -59,16 +60,16 @@ Figures
 ======================================  ===========================================
 Figure                                  ECO run
 ======================================  ===========================================
-cells added                             791: 716 cone gates, 9 flops, 15 scan
-                                        isolation buffers, 51 cells of the
+cells added                             820: 716 cone gates, 9 flops, 12 scan
+                                        isolation buffers, 83 cells of the
                                         placement repair (buffers and resized
-                                        copies of new gates, net of the 11 new
+                                        copies of new gates, net of the new
                                         cells that the repair removed)
 cells removed                           18 dead gates; 200,382 fill cells taken
                                         out and 197,916 put back
 base cells resized                      0
 base cells moved                        0 (limit 400)
-nets rerouted                           1,393 (583 had wires)
+nets rerouted                           1,417
 scan chains                             922 x 3, 921 x 12, 1,297 (base 921 x 11,
                                         920 x 4, 1,295)
 clock                                   9 new sinks on existing leaf nets
@@ -80,18 +81,14 @@ The accumulate loop (``read_data_*`` to ``write_data``) before and after, at the
 Loop slack (ns)                               Base         ECO
 ============================================  ===========  ==========
 placement estimate, after legalising          2.033        -0.009
-placement estimate, after repair                           1.017
-flow extraction, routed                       1.940        1.389
+placement estimate, after repair                           1.048
+flow extraction, routed                       1.940        1.362
 ============================================  ===========  ==========
 
 The miss after legalising ran from ``add_select`` into ``write_data[16]``. It was repaired
 with every base cell and net held: repair buffered and resized only new cells. The whole
-layout's setup in the flow's timing is +0.660 ns (base +0.660) and its hold +0.011 ns at the
-fast corner (base +0.013).
-
-The incremental global route left an overflow of 4 tracks and rerouted round it. Detailed
-routing started at 327 violations and ended at 0, with 2 antenna jumpers and no antenna
-violation.
+layout's setup in the flow's timing is +0.660 ns (base +0.660) and its hold +0.013 ns at the
+fast corner (base +0.013). Detailed routing ended with no violation and no antenna violation.
 
 Checks
 ======
@@ -127,6 +124,15 @@ connections now take ``_001187_``, ``net5475`` and ``net4833``. With the search 
 base synthesis, that proof finds exactly the three nets different and stops the step. After the
 fix the patch copies 716 gates instead of 720, and the routed loop slack is 1.389 ns (1.315 ns
 before).
+
+The whole sign-off of that layout then failed one check, the clock slew at the typical corner:
+``u_register_ring.u_overflow_sync.first_stage`` read 237.55 ps against 150 ps. The patch had
+put the two synchronizer flops between the flag and the ring's status field, 1.45 mm and
+0.75 mm from the buffer of the ``ring_clk`` leaf that they joined, and that buffer is frozen.
+Each new flop now moves to the middle of its leaf's other sinks before it is legalized (the
+synchronizer beside ``u_table_loaded_sync``, the others 17 to 183 um), and the clock checks
+pass: the crossing into the synchronizer is bounded by its maximum delay and takes the long
+wire instead, with repair buffers. The routed loop slack is then 1.362 ns.
 
 The clock tree is built of inverters, so the first search for a clock leaf found none. Hold
 delay cells on scan paths broke the first tracing of the chains. A greedy choice of chains
