@@ -50,6 +50,10 @@ Run  RTL     Stage       WNS (ns)     TNS (ns)    Hold (ns)   Overflow  DRC    A
              route
 13   23a61e  detailed    0.660        0           0.013       25        0      1,834,411
              route
+ECO  eco     ECO         0.325        0           0.028                        1,842,725
+             placement
+ECO  eco     detailed    0.660        0           0.013                 0      1,842,725
+             route
 ===  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
 
 Run 1 is trial 1 of the trial placement record. Run 2 is the same flow on the registered
@@ -78,4 +82,9 @@ Runs 10 to 13 are recorded in the overflow record. They remove the grid's extra 
 store gaps and their mouths, which cut the global-route overflow from 102 to 25 tracks. Run 13
 is the flow as it stands (floorplan with no row piece under 50 um, the band link's rows kept).
 Its flow drop estimate is 0.44% on VDD and 0.52% on VSS at 139 mW.
+
+The ECO run is revision eco's layout ECO on run 13's routed database, with the RTL of
+``eco/rtl.patch`` (RTL column ``eco``); its record is the ECO run record. The incremental global
+route of its 1,417 changed nets left 5 tracks of overflow before its reroute passes, which
+report no figure of their own.
 
