@@ -105,7 +105,13 @@ Checks
 * The ring holds 1,947 flops, and the four-state reset simulation passes on the patched RTL and
   the routed ECO netlist.
 * Sign-off's frozen check passes: pins, pin order, outline and clock tree are those of run 13's
-  DEF, with the nine new flops as the only changes to the clock tree's sinks.
+  DEF, with the nine new flops as the only changes to the clock tree's sinks. It counts 792
+  cells added, 18 removed, 0 resized, 0 moved and 1,668 nets rerouted; these are sign-off's
+  counts from the final DEFs, which differ from the flow's counts above and are not reconciled
+  here.
+* The whole sign-off of ``combiner-eco`` in the release run gives SIGNOFF PASS in both modes:
+  setup +0.477 ns, hold +0.024 ns, 141.7 mW, 0.077% drop, DRC and LVS clean (the sign-off
+  record).
 
 What failed on the way
 ======================

@@ -2,6 +2,65 @@
 Sign-off
 ==========
 
+Release 1.0: both revisions from a clean checkout
+=================================================
+
+``make signoff SIGNOFF_OPTIONS=--record`` in a fresh clone of commit 3d638f1 with an empty
+``build/``. It rebuilt the base layout from synthesis to GDS (run 13 of the run table), ran its
+whole sign-off and the project's own checks on it, then built revision eco (patched sources,
+vectors, the layout ECO on run 13's database, GDS), ran its whole sign-off and the project's
+own checks on the ECO layout. Both modes at the slow, typical and fast corners, with the decks'
+extra rules left out as the configurations say. It started at 23:59 and ended at 01:12 (72 min
+21 s), and make ended with status 0. The verdict lines::
+
+    SIGNOFF PASS combiner-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS combiner-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every check passed in each run (drc and lvs included); revision eco's frozen check gave
+``pins``, ``pin_order``, ``outline`` and ``clock_tree`` 0 changes beyond the nine new flops that
+its configuration lists, and its goals gave ``cells_moved`` 0 (at most 400).
+
+==================================  ===============================  ===============================
+Figure                              Base                             ECO
+==================================  ===============================  ===============================
+setup slack, func, slow corner      +0.483 ns                        +0.477 ns
+setup slack, shift, slow corner     +7.43 ns                         +7.25 ns
+hold slack, func and shift, fast    +0.024 ns                        +0.024 ns
+port skew, func, slow (clk,         0.044 ns, 0.065 ns               0.043 ns, 0.074 ns
+ring_clk)
+power, workload at 111 MHz          140.8 mW                         141.7 mW
+static drop, VDD and VSS            0.076%, 0.074%                   0.077%, 0.074%
+cells synthesized                   103,277                          102,985
+registers                           15,106                           15,115
+wire length                         5.83 m                           5.93 m
+cells added, removed, resized,                                       792, 18, 0, 0
+moved (frozen check)
+nets rerouted (frozen check)                                         1,668
+==================================  ===============================  ===============================
+
+The worst setup path of both revisions runs from ``u_filter.weight[48]`` to
+``u_filter.partial[1][24]`` of line 1; in mode shift the ECO's worst path is the overflow flag's
+crossing into its synchronizer, timed at the shift clock. The worst hold path is the same
+shift-register pair of line 3 in both.
+
+The project's own checks on the same layouts, from the same make run:
+
+==================================  ===============================  ===============================
+Check                               Base                             ECO
+==================================  ===============================  ===============================
+floorplan and scan check            6 of 6 on the routed layout      6 of 6 on the routed layout
+scan shift, every chain             16 of 16                         16 of 16 (922, 921, 1,297)
+ring flops                          1,945                            1,947
+four-state reset, RTL and netlist   pass                             pass
+SRAM placement against the base                                      18 of 18 unchanged
+pin order and outline                                                equal to the base's
+==================================  ===============================  ===============================
+
+The run renewed ``signoff.csv`` with the rows of both revisions. The equivalence of each
+routed netlist with its RTL is CI's check (``make equivalence``, ``make eco-equivalence``), not
+part of this run; both passed on the same layouts in the session.
+
+
 Base revision from a clean checkout (run 13)
 ============================================
 
