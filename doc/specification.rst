@@ -120,6 +120,19 @@ The first firing always uses *o* = 0 and *p* = 0, so y = h4 exactly. Both
 firings therefore see the same nominal delay, four rotations behind the
 current depth.
 
+The history is stored as eight lanes of eight samples, one lane for each
+cycle of eight. An 8-bit one-hot count, set to lane 0 by the core reset,
+selects the lane that takes the stream register's sample in each cycle, and
+only that lane is clocked, through a clock gate of its own. The sample that
+leaves the written lane is h8, and it is kept for one cycle in a spill
+register. In the next cycle the filter reads h0 to h7 from that lane and h8
+from the spill register. The lanes follow the cycle count and not the group,
+so the taps are those of a 65-sample shift register in every case, including
+a start off the rotation boundary. After a core reset the count starts again
+at lane 0 while the lanes keep their contents. This is safe because a line
+stays idle until its next firing start, and the zero rule above hides every
+sample from before that start.
+
 Accumulate
 ----------
 

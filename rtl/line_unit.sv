@@ -48,7 +48,12 @@ module line_unit #(
   logic [12:0]       address;
   logic              address_valid;
   logic [3:0]        visible_depth;
-  logic [64:0][15:0] history;
+  logic [7:0]        write_lane;
+  logic [7:0]        lane_clk;
+  logic [7:0][7:0][15:0] lanes;
+  logic [7:0][15:0]  lane_taps;
+  logic [15:0]       oldest;
+  logic [15:0]       spill;
   logic [8:0][15:0]  taps;
 
   logic [10:0]       read_address;
@@ -189,17 +194,57 @@ module line_unit #(
   assign address = 13'(stream_depth) - 13'(group_delay[stream_group]);
   assign address_valid = line_running & (address[12:11] == 2'b00);
 
-  // History, one sample per cycle, so a group's older samples sit eight places apart. The
-  // oldest sample h9 is never kept, because the only window that reaches it is lag +8, and
-  // there the phase-0 impulse takes h5.
+  // History in eight lanes by cycle, so the samples of one lane are eight cycles apart and
+  // only the lane written in a cycle is clocked. The lane of a cycle follows a one-hot count,
+  // never the group, so the taps stay those of a 65-sample shift register when a start off
+  // the rotation boundary moves the groups. The oldest sample h9 is never kept, because the
+  // only window that reaches it is lag +8, and there the phase-0 impulse takes h5.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_lane <= 8'd1;
+    end else begin
+      write_lane <= {write_lane[6:0], write_lane[7]};
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : gen_lane
+    clock_gate u_lane_gate (
+      .clk       (clk),
+      .enable    (write_lane[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk[lane])
+    );
+
+    always_ff @(posedge lane_clk[lane]) begin
+      lanes[lane] <= {lanes[lane][6:0], stream_sample};
+    end
+  end
+
+  // h8 leaves the lane as it is written, so it is kept one cycle for the taps
+  always_comb begin
+    oldest = 16'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      oldest = oldest | ({16{write_lane[lane]}} & lanes[lane][7]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    history <= {history[63:0], stream_sample};
+    spill <= oldest;
+  end
+
+  // the lane written at the last edge is the one before write_lane
+  always_comb begin
+    lane_taps = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_taps = lane_taps | ({128{write_lane[(lane + 1) % 8]}} & lanes[lane]);
+    end
   end
 
   always_comb begin
-    for (int age = 0; age < 9; age++) begin
-      taps[age] = history[8 * age];
+    for (int age = 0; age < 8; age++) begin
+      taps[age] = lane_taps[age];
     end
+    taps[8] = spill;
   end
 
   assign visible_depth = (stream_depth > 12'd8) ? 4'd8 : stream_depth[3:0];
