@@ -97,3 +97,8 @@ reason = "the nine flops of revision eco are new sinks on existing leaf nets of 
 [[goal]]
 figure = "cells_moved"
 max = 400
+
+# release 1.1: at least 20% below release 1.0's 141.7 mW on the workload
+[[goal]]
+figure = "power_mw"
+max = 113.3

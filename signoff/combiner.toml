@@ -83,3 +83,8 @@ reason = "scan flops and chains are added by the layout flow"
 # this size leaves them out too.
 [decks]
 extra_rules = false
+
+# release 1.1: at least 20% below release 1.0's 140.8 mW on the workload
+[[goal]]
+figure = "power_mw"
+max = 112.6
