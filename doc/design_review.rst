@@ -8,7 +8,11 @@ specification carries, and the run or check that covers it. Rows 1 to 11 come
 from the first review of the plan and rows 12 to 17 from a second one. Rows 18
 to 27 come from a review of revision eco's plan (its specification and the
 plan of the layout ECO); their fixes are in the ECO revision's documents
-unless the row says otherwise.
+unless the row says otherwise. Rows 28 to 32 come from a review of release
+1.1's history in clock-gated lanes, which ran the old and the new line unit
+side by side in a four-state simulation on random firings (five seeds of
+100,000 cycles on lines 0, 3 and 5, with starts off the rotation boundary and
+core resets in mid-firing) besides reading the design.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +227,48 @@ unless the row says otherwise.
      - low
      - The interface gives the range and the three rows.
      - Runs ``clipping`` and ``accumulate``.
+   * - 28
+     - A lane count that scan or an upset leaves with no bit or two bits set
+       stays so until a core reset, since the count only rotates: forced to
+       0x00, 0x03 or 0x81 at cycle 1,000, 16,400 to 16,800 of the next
+       19,000 bank writes differed from the shift register's. Nothing asks
+       for a core reset after test mode.
+     - medium
+     - Lane 0 follows an empty count instead of lane 7, so the count is
+       one-hot again within eight cycles. The same forced cases then differ
+       in 41 or 42 writes, all within 91 cycles. The count's reset can then
+       not be seen at the ports, so a mutant that removes it is a survivor
+       with a written reason.
+     - Assertion in the line unit (one-hot in every cycle after reset) in
+       every bench run; the recovery only in the review's simulation.
+   * - 29
+     - The selection adds 6,044 cells (+4.0% of standard-cell area) and 913
+       scan flops, and utilization at global placement rises from 61.3% to
+       64.2%, over the 62% that set the outline.
+     - medium
+     - Accepted. The outline is fixed, and the floorplan check's limit is
+       70%. The area budget gives the new figures.
+     - Floorplan and scan check; sign-off of both revisions.
+   * - 30
+     - The selection is not hidden behind the depth decode: the selected tap
+       is ready 1.74 ns after the clock edge against 1.63 ns for the decode,
+       and the worst filter path now starts at the lane count, with 0.58 ns
+       of slack against 0.66 ns (flow extraction).
+     - low
+     - None needed for closure.
+     - Sign-off slack of both revisions.
+   * - 31
+     - Two claims were short: 144 history flops of a line are clocked in a
+       cycle, not 128, and the taps equal the shift register's only while
+       the line runs. After a core reset the first tap selection points at a
+       lane that was not written, which an idle line never uses.
+     - low
+     - The specification gives both as stated here.
+     - Runs ``core_reset`` and ``back_to_back``.
+   * - 32
+     - The specification's scan section, area budget and clock-gate list,
+       the integration notes' chain lengths and the README still described
+       the shift register.
+     - low
+     - Updated with the change.
+     - None (documents).

@@ -129,9 +129,13 @@ register. In the next cycle the filter reads h0 to h7 from that lane and h8
 from the spill register. The lanes follow the cycle count and not the group,
 so the taps are those of a 65-sample shift register in every case, including
 a start off the rotation boundary. After a core reset the count starts again
-at lane 0 while the lanes keep their contents. This is safe because a line
-stays idle until its next firing start, and the zero rule above hides every
-sample from before that start.
+at lane 0 while the lanes keep their contents, so the taps differ from the
+shift register's until the line's next firing start. This is safe because a
+line stays idle until that start, and the zero rule above hides every sample
+from before it. Lane 0 follows an empty count rather than lane 7, so a count
+that scan leaves with no bit or several bits set is one-hot again within
+eight cycles, without a core reset. Of the 1,040 history flops of a line, 144
+are clocked in a cycle (one lane and the spill register).
 
 Accumulate
 ----------
@@ -375,8 +379,10 @@ Mode        Conditions
 ==========  ===================================================================
 ``func``    ``scan_mode`` = 0, ``scan_en`` = 0, ``clk`` at 9.009 ns,
             ``ring_clk`` at 40 ns, asynchronous to each other
-``shift``   ``scan_mode`` = 1, ``scan_en`` = 1, both clocks at 40 ns from the
-            tester, every clock gate open, reset synchronizers bypassed
+``shift``   ``scan_mode`` = 1, both clocks at 40 ns in phase from the tester,
+            reset synchronizers bypassed. ``scan_en`` is 1 while the chains
+            shift, which opens every clock gate, and 0 in a capture cycle. Its
+            changes are timed against both clocks.
 ==========  ===================================================================
 
 Every flop is on one of 16 scan chains: 15 on ``clk``, balanced to within

@@ -199,11 +199,13 @@ module line_unit #(
   // never the group, so the taps stay those of a 65-sample shift register when a start off
   // the rotation boundary moves the groups. The oldest sample h9 is never kept, because the
   // only window that reaches it is lag +8, and there the phase-0 impulse takes h5.
+  // Lane 0 follows an empty count rather than lane 7, so a count that scan left with no bit
+  // or several bits set is one-hot again within eight cycles, without a core reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_lane <= 8'd1;
     end else begin
-      write_lane <= {write_lane[6:0], write_lane[7]};
+      write_lane <= {write_lane[6:0], ~|write_lane[6:0]};
     end
   end
 
@@ -469,6 +471,9 @@ module line_unit #(
   // changes it only in inverted firings.
   assert property (@(posedge clk) disable iff (!rst_n)
     line_running & (~firing_inverted | $past(firing_start)) |-> {lag_offset, lag_phase} == 5'd0);
+
+  // one history lane is written in every cycle
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot(write_lane));
 
   // a line's own start falls on its group 0
   assert property (@(posedge clk) disable iff (!rst_n) start |-> next_group == 3'd0);
