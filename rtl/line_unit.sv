@@ -280,10 +280,11 @@ module line_unit #(
     filter_offset <= lag_offset;
   end
 
-  // the banks hold even and odd addresses
+  // The banks hold even and odd addresses. A first firing's first group overwrites, so its
+  // read is left out.
   sram_2p_1024x32 u_bank_even (
     .clk           (clk),
-    .read_enable   (read_write & ~read_address[0]),
+    .read_enable   (read_write & ~read_overwrite & ~read_address[0]),
     .read_address  (read_address[10:1]),
     .read_data     (bank_data_even),
     .write_enable  (write_enable & ~write_address[0]),
@@ -293,7 +294,7 @@ module line_unit #(
 
   sram_2p_1024x32 u_bank_odd (
     .clk           (clk),
-    .read_enable   (read_write & read_address[0]),
+    .read_enable   (read_write & ~read_overwrite & read_address[0]),
     .read_address  (read_address[10:1]),
     .read_data     (bank_data_odd),
     .write_enable  (write_enable & write_address[0]),

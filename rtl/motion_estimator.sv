@@ -82,6 +82,7 @@ module motion_estimator #(
   logic                        accumulator_clear;
   logic                        first_clk;
   logic                        second_clk;
+  logic                        best_clk;
   logic signed [SUM_WIDTH-1:0] first_sum [9];
   logic signed [SUM_WIDTH-1:0] second_sum [8];
   logic signed [SUM_WIDTH-1:0] accumulator [LAGS];
@@ -334,7 +335,15 @@ module motion_estimator #(
     assign ranked[rank].lag   = 5'(ranked_lag(rank));
   end
 
-  always_ff @(posedge clk) begin
+  // the group peaks are read only in the cycle after a window completes
+  clock_gate u_best_gate (
+    .clk       (clk),
+    .enable    (window_complete),
+    .scan_en   (scan_en),
+    .gated_clk (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
     group_best[0] <= pick(pick(pick(ranked[0], ranked[1]), pick(ranked[2], ranked[3])),
                           pick(ranked[4], ranked[5]));
     group_best[1] <= pick(pick(pick(ranked[6], ranked[7]), pick(ranked[8], ranked[9])),
