@@ -1,6 +1,6 @@
 diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
---- a/rtl/combiner.sv	2026-12-21 05:02:04.877362836 +0000
-+++ b/rtl/combiner.sv	2026-12-21 05:02:04.899597118 +0000
+--- a/rtl/combiner.sv	2026-12-21 05:32:44.440268881 +0000
++++ b/rtl/combiner.sv	2026-12-21 05:32:44.455528485 +0000
 @@ -58,6 +58,9 @@
  
    logic                   inverted_any;
@@ -48,8 +48,8 @@ diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
      .LINES (LINES)
    ) u_output_merge (
 diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
---- a/rtl/line_unit.sv	2026-12-21 05:02:04.877192306 +0000
-+++ b/rtl/line_unit.sv	2026-12-21 05:02:04.899879818 +0000
+--- a/rtl/line_unit.sv	2026-12-21 05:32:44.440099182 +0000
++++ b/rtl/line_unit.sv	2026-12-21 05:32:44.456037729 +0000
 @@ -22,7 +22,8 @@
    output logic         pair_valid,
    output logic [15:0]  pair_sum,
@@ -76,7 +76,7 @@ diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
    logic [31:0]       write_data;
    logic [31:0]       write_data_old;
    logic [31:0]       write_data_oldest;
-@@ -391,14 +395,16 @@
+@@ -394,14 +398,16 @@
      .augend   (accumulator[31:16]),
      .addend   (filtered),
      .subtract (1'b0),
@@ -95,7 +95,7 @@ diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
    );
  
    // write stage
-@@ -408,14 +414,18 @@
+@@ -411,14 +417,18 @@
        write_inverted <= 1'b0;
        write_last <= 1'b0;
        write_rotation_end <= 1'b0;
@@ -115,8 +115,8 @@ diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
      write_address <= add_address;
      write_data <= {sum_next, difference_next};
 diff -ruN a/rtl/register_ring.sv b/rtl/register_ring.sv
---- a/rtl/register_ring.sv	2026-12-21 05:02:04.879264632 +0000
-+++ b/rtl/register_ring.sv	2026-12-21 05:02:04.900079493 +0000
+--- a/rtl/register_ring.sv	2026-12-21 05:32:44.440594421 +0000
++++ b/rtl/register_ring.sv	2026-12-21 05:32:44.456433331 +0000
 @@ -15,7 +15,8 @@
    input  logic                   first_start,
    output logic [287:0]           active_coefficients,
@@ -159,8 +159,8 @@ diff -ruN a/rtl/register_ring.sv b/rtl/register_ring.sv
  
    sync_2ff u_request_sync (
 diff -ruN a/rtl/saturating_adder.sv b/rtl/saturating_adder.sv
---- a/rtl/saturating_adder.sv	2026-12-21 05:02:04.879388544 +0000
-+++ b/rtl/saturating_adder.sv	2026-12-21 05:02:04.900238260 +0000
+--- a/rtl/saturating_adder.sv	2026-12-21 05:32:44.440705640 +0000
++++ b/rtl/saturating_adder.sv	2026-12-21 05:32:44.456746348 +0000
 @@ -2,15 +2,38 @@
    input  logic [15:0] augend,
    input  logic [15:0] addend,

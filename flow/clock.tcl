@@ -75,6 +75,73 @@ foreach inst $macros {
 # spending skew on timing, which would make the lead of the SRAMs uneven.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 
+# room on the ring clock's own leaves
+# Revision eco adds a two-flop synchronizer on ring_clk, and its flops must join existing leaves
+# under the fanout limit of 8. The flops that ring_clk reaches without a clock gate are few
+# (reset and handshake synchronizers), so the tree builder may put them all on one leaf. Where
+# the ungated leaves have fewer than two free pins, the fullest is split in two by a copy of its
+# buffer on the same input net, which keeps the sinks at the same depth.
+proc ungated_leaves {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master_name [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_\d+$} $master_name -> type]} {
+                lappend pending [[[$iterm getInst] findITerm [expr {$type eq "buf" ? "X" : "Y"}]] getNet]
+            } elseif {[string match sg13g2_*df* $master_name]} {
+                incr flops
+            }
+        }
+        if {$flops} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+set ring_leaves [ungated_leaves [$block findNet ring_clk]]
+set room 0
+set fullest ""
+set fullest_loads 0
+foreach net $ring_leaves {
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    incr room [expr {8 - $loads}]
+    if {$loads > $fullest_loads} {
+        set fullest $net
+        set fullest_loads $loads
+    }
+}
+if {$room < 2 && $fullest ne ""} {
+    foreach iterm [$fullest getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_buffer [$iterm getInst]
+            set output_pin [[$iterm getMTerm] getName]
+        }
+    }
+    set copy [odb::dbInst_create $block [$leaf_buffer getMaster] ring_clock_leaf_copy]
+    $copy setLocation {*}[$leaf_buffer getLocation]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block ring_clock_leaf_copy_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm $output_pin] connect $copy_net
+    set moved_sinks 0
+    foreach iterm [$fullest getITerms] {
+        if {[$iterm isOutputSignal] || $moved_sinks >= $fullest_loads / 2} continue
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr moved_sinks
+    }
+    global_connect
+    detailed_placement
+    puts "clock: ring_clk leaves had $room free pins, [$fullest getName] split, $moved_sinks sinks to a copy of its buffer"
+} else {
+    puts "clock: ring_clk leaves have $room free pins"
+}
+
 # SRAM tree
 # The SRAMs are clocked about 0.9 ns (slow) and 0.4 ns (fast) ahead of the line flops. A tree
 # of 36 pins from the port is about six buffers shallower than the register tree, which gives

@@ -37,10 +37,24 @@ foreach net $nets {
         odb::dbWire_destroy $wire
         incr destroyed
     }
-    set iterm [lindex [$net getITerms] 0]
+    # a port buffer is dont_touch, so another pin is taken where there is one
+    set iterm ""
+    foreach candidate [$net getITerms] {
+        if {![[$candidate getInst] isDoNotTouch]} {
+            set iterm $candidate
+            break
+        }
+    }
+    if {$iterm eq ""} {
+        set iterm [lindex [$net getITerms] 0]
+    }
     if {$iterm ne ""} {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $iterm disconnect
         $iterm connect $net
+        $inst setDoNotTouch $held
     }
 }
 global_route -end_incremental

@@ -561,7 +561,9 @@ def prove_equal(base_logic, patched_logic, pairs, folder, liberty_path):
     shutil.rmtree(folder, ignore_errors=True)
     proved = set()
     remaining = list(range(len(pairs)))
-    for round_number in range(1, 4):
+    # Each difference ends a round early, so a patch with a handful of changed nets in one cone
+    # needs as many rounds.
+    for round_number in range(1, 13):
         round_folder = os.path.join(folder, f"round{round_number}")
         os.makedirs(os.path.join(round_folder, "in"))
         inputs = {}
