@@ -151,12 +151,14 @@ Mode ``shift``, both clocks at 40 ns
 ``out_*``                                  ``clk``                     18.0 / 0.0    20 fF
 ``ring_*`` inputs, ``ring_rst_n``          ``ring_clk``  18.0 / 0.5                  20 fF
 ``ring_out``                               ``ring_clk``                18.0 / 0.0    20 fF
-``scan_en``, ``scan_mode``, chains 0-14    ``clk``       18.0 / 0.5    18.0 / 0.0    20 fF
+``scan_mode``, chains 0-14                 ``clk``       18.0 / 0.5    18.0 / 0.0    20 fF
 chain 15                                   ``ring_clk``  18.0 / 0.5    18.0 / 0.0    20 fF
+``scan_en``                                both clocks   18.0 / 0.5                  20 fF
 =========================================  ============  ============  ============  ======
 
-In mode ``shift`` the block's constraints hold ``scan_en`` and ``scan_mode``
-at 1, so their budget is timed but a change of either port is not.
+In mode ``shift`` the block's constraints hold ``scan_mode`` at 1, so a
+change of it is not timed. ``scan_en`` has the same budget against each
+clock and must meet both with one change, as the section Scan describes.
 
 Register ring
 =============
@@ -184,9 +186,9 @@ Scan
 
 Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 shift
 on ``clk`` and chain 15 on ``ring_clk``. In mode ``shift`` the tester drives
-both clocks at 25 MHz with ``scan_en`` and ``scan_mode`` at 1, and
-``scan_out`` reads 0 while ``scan_mode`` is 0. Chain lengths, from the
-stitching report of each layout:
+both clocks at 25 MHz with ``scan_mode`` at 1, and ``scan_en`` is 1 while
+the chains shift and 0 in a capture cycle. ``scan_out`` reads 0 while
+``scan_mode`` is 0. Chain lengths, from the stitching report of each layout:
 
 ===========  ==============  ==============
 Chain        Run 13 (flops)  ECO run (flops)
@@ -205,6 +207,33 @@ The ECO run adds nine flops: the six lines' ``write_clipped`` and
 the flag into the ring domain on chain 15. A full load takes 1,295
 ``ring_clk`` cycles in the base revision and 1,297 in the ECO revision, and
 the ``clk`` chains are full after 921 and 922 cycles.
+
+``scan_en`` drives the scan select of every scan flop and the test enable of
+every clock gate in both clock domains, through a buffer tree that the
+layout builds from the port. That is 7,163 pins in run 13 (7,129 flops and
+34 gates, 654 of the pins on ``ring_clk``) and 7,171 in the ECO run. The
+tester switches ``scan_en`` while both clocks run, so mode ``shift`` times
+every change against ``clk`` at the ``clk`` flops and against ``ring_clk``
+at the ``ring_clk`` flops. The top must bring each change to the pin within
+its budget of section Port budgets against both clocks at once. That is only
+possible when both clocks come from the tester's one 40 ns time base in
+phase, which is how the block's shift constraints take them. A timing
+session on sign-off's extraction of run 13, with these constraints, gives
+``scan_en`` the following slack:
+
+======  ==============  ==============  ==============  ==============
+Corner  Setup, ``clk``  Setup,          Hold, ``clk``   Hold,
+                        ``ring_clk``                    ``ring_clk``
+======  ==============  ==============  ==============  ==============
+slow    +17.92 ns       +18.18 ns       +1.14 ns        +1.31 ns
+fast    +20.11 ns       +20.15 ns       +0.65 ns        +0.81 ns
+======  ==============  ==============  ==============  ==============
+
+``scan_mode`` is static. The tester sets it to 1 before the first shift and
+holds it there until the test ends, because it bypasses the reset
+synchronizers and opens ``scan_out``. The shift constraints fix it at 1 by
+case analysis, so no change of it is timed, and the top must not change it
+while either clock runs.
 
 Keep-outs
 =========
@@ -253,20 +282,21 @@ for the ECO revision. The functional views hold ``scan_in``, ``scan_en`` and
 ``scan_mode`` at 0, so they have no scan arcs.
 
 Each shift view is a timing model of the routed block under its own shift
-constraints (both clocks at 40 ns, ``scan_en`` and ``scan_mode`` at 1 by case
-analysis, reset synchronizers bypassed) with the SPEF of its corner. The
-arcs count from the block's clock pins and contain the block's clock trees,
-so the top propagates its clocks to ``clk`` and ``ring_clk`` and sets no
-latency for the block. With ideal clocks a timer takes the block's clock
-tree (2.10 ns on ``clk`` at the slow corner) off these arcs. ``combiner_shift.sdc`` records the block's own
-constraints in this mode and is not read at the top.
+constraints (both clocks at 40 ns, ``scan_mode`` at 1 by case analysis,
+``scan_en`` timed against both clocks, reset synchronizers bypassed) with the
+SPEF of its corner. The arcs count from the block's clock pins and contain
+the block's clock trees, so the top propagates its clocks to ``clk`` and
+``ring_clk`` and sets no latency for the block. With ideal clocks a timer
+takes the block's clock tree (2.10 ns on ``clk`` at the slow corner) off
+these arcs. ``combiner_shift.sdc`` records the block's own constraints in
+this mode and is not read at the top.
 
 The top's shift constraints must:
 
 * create a 40 ns clock at the source of ``clk`` and another at the source of
-  ``ring_clk``, asynchronous to each other,
-* set ``scan_en`` and ``scan_mode`` to 1 by case analysis where the top
-  drives them,
+  ``ring_clk``, with the same waveform from the tester's one time base,
+* set ``scan_mode`` to 1 by case analysis where the top drives it,
+* time ``scan_en`` against both clocks,
 * time ``scan_in[i]`` and ``scan_out[i]`` of chains 0 to 14 against ``clk``,
   and those of chain 15 against ``ring_clk``.
 
@@ -280,33 +310,36 @@ Arc                             Clock pin     Slow, run 13    Slow, ECO run   Fa
 ``scan_in[0..14]`` setup        ``clk``       -1.55 to 0.25   -1.56 to 0.25   -0.72 to 0.04   -0.72 to 0.04
 ``scan_in[0..14]`` hold         ``clk``       0.20 to 1.86    0.20 to 1.86    0.16 to 0.85    0.16 to 0.85
 ``scan_out[0..14]`` from clock  ``clk``       2.94 to 4.55    2.95 to 4.60    1.29 to 1.98    1.29 to 2.00
-``scan_in[15]`` setup           ``ring_clk``  -1.23 to -1.20  -1.24 to -1.21  -0.59 to -0.57  -0.59 to -0.58
-``scan_in[15]`` hold            ``ring_clk``  1.51 to 1.56    1.52 to 1.57    0.70 to 0.73    0.71 to 0.73
-``scan_out[15]`` from clock     ``ring_clk``  3.78 to 3.99    3.80 to 4.02    1.69 to 1.78    1.70 to 1.79
+``scan_in[15]`` setup           ``ring_clk``  -1.23 to -1.20  -1.23 to -1.21  -0.59 to -0.57  -0.59 to -0.58
+``scan_in[15]`` hold            ``ring_clk``  1.51 to 1.56    1.51 to 1.57    0.70 to 0.73    0.71 to 0.73
+``scan_out[15]`` from clock     ``ring_clk``  3.77 to 3.99    3.80 to 4.02    1.69 to 1.78    1.70 to 1.79
+``scan_en`` setup               ``clk``       1.14 to 1.27    1.14 to 1.27    0.42 to 0.49    0.42 to 0.49
+``scan_en`` hold                ``clk``       1.33 to 1.34    1.33 to 1.35    0.63 to 0.64    0.63 to 0.64
+``scan_en`` setup               ``ring_clk``  1.11 to 1.16    1.10 to 1.16    0.43 to 0.47    0.43 to 0.47
+``scan_en`` hold                ``ring_clk``  1.13 to 1.14    1.13 to 1.15    0.50 to 0.51    0.50 to 0.51
 ==============================  ============  ==============  ==============  ==============  ==============
 
 Against the 40 ns period the setup and clock-to-output figures leave most of
 the cycle to the top. The hold figures must be covered by the top's own
-delay to ``scan_in``, counted from the clock edge at the block's pin.
+delay to ``scan_in`` and ``scan_en``, counted from the clock edge at the
+block's pin.
 
 The views have the following limits:
 
-* ``scan_en`` and ``scan_mode`` have no arcs in any view, because both
-  signed-off modes hold them constant. The layout times ``scan_en`` inside
-  the block against ``clk`` at 9.009 ns with 4.05 ns outside, but that is a
-  flow constraint and not a signed-off figure. A top that switches
-  ``scan_en`` while the clocks run must time the change itself, flat on the
-  block's netlist and SPEF.
+* ``scan_mode`` has no arcs in any view, because both signed-off modes hold
+  it constant. ``scan_en`` has arcs only in the shift views, and the view
+  script stops when a shift view lacks its setup or hold arc against either
+  clock.
 * The model writer leaves out path exceptions given with ``-to`` or
   ``-through``, which drops the crossing bounds between ``clk`` and
-  ``ring_clk``. No chain mixes the clocks, so the scan arcs do not depend on
-  them.
+  ``ring_clk``. No chain mixes the clocks, and each arc of ``scan_en`` ends
+  at the flops of its own clock, so the scan arcs do not depend on them.
 * Each view matched the 217 signal ports of the layout, in both revisions.
   A timer read both views of run 9 in a wrapper that holds only the block,
   and with propagated clocks it gave the largest figures of that layout's
-  table. The wrapper was not run again on run 13 or the ECO run, and no
-  view has been read by the real top or compared with sign-off's shift
-  timing.
+  table. The wrapper was not run again on run 13 or the ECO run, nor on
+  the views with ``scan_en`` arcs, and no view has been read by the real
+  top or compared with sign-off's shift timing.
 
 Not covered
 ===========

@@ -2,7 +2,7 @@ ECO_BUILD ?= build/eco/flow
 
 # the shift mode's files, as sign-off reads them
 SHIFT_SDC = $(addprefix constraints/shift/,clocks.sdc mode.sdc environment.sdc core_ports.sdc \
-	ring_ports.sdc scan_ports.sdc) constraints/func/crossings.sdc
+	ring_ports.sdc scan_ports.sdc crossings.sdc)
 
 TYP_LIBS = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach m,$(MACROS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)

@@ -122,6 +122,46 @@ if {$::env(VIEWS_STEP) eq "constraints"} {
     }
     compare_ports "$mode timing view of the $corner corner" $expected $found
 
+    # scan enable arcs
+    # scan_en switches between shift and capture, so the shift view must constrain it against
+    # the clock of every chain it reaches.
+    if {$mode eq "shift"} {
+        set arcs {}
+        set pin ""
+        set related ""
+        set type ""
+        foreach line [split [read_text $lib] \n] {
+            if {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin_name]} {
+                set pin $pin_name
+            } elseif {$pin ne "scan_en"} {
+                continue
+            } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+                set related ""
+                set type ""
+            } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+            } elseif {[regexp {^\s*timing_type\s*:\s*"?(\w+)"?\s*;} $line -> type]} {
+            }
+            if {$related ne "" && $type ne ""} {
+                lappend arcs "$type $related"
+                set related ""
+                set type ""
+            }
+        }
+        set missing {}
+        foreach clock {clk ring_clk} {
+            foreach check {setup_rising hold_rising} {
+                if {"$check $clock" ni $arcs} {
+                    lappend missing "$check $clock"
+                }
+            }
+        }
+        if {[llength $missing]} {
+            error "views: the shift timing view of the $corner corner lacks the scan_en arcs\
+                [join $missing {, }] (found: [join [lsort -unique $arcs] {, }])"
+        }
+        puts "views: scan_en has setup and hold arcs against clk and ring_clk in the $corner view"
+    }
+
     if {$mode eq "func" && $corner eq "slow"} {
         # abstract
         set lef $out_dir/$top.lef

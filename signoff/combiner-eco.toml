@@ -37,7 +37,7 @@ sdc = [
   "constraints/shift/core_ports.sdc",
   "constraints/shift/ring_ports.sdc",
   "constraints/shift/scan_ports.sdc",
-  "constraints/func/crossings.sdc",
+  "constraints/shift/crossings.sdc",
 ]
 
 # resets

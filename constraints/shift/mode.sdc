@@ -1,4 +1,3 @@
-# every flop shifts and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-# the tester drives the resets around the reset synchronizers
+# The tester sets scan_mode before a test and holds it through every shift and capture, so no
+# change of it is timed. At 1 the resets bypass their synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
