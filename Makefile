@@ -19,8 +19,12 @@ include scripts/pin_order.mk
 all: trial
 
 # bench vectors: scenarios, then the reference model
+# close_delays came after the bench's scenarios were frozen, and revision eco's bench patch
+# rewrites make_vectors.sh, so its vectors are made here
 vectors:
 	PYTHON=$(PYTHON) bash tests/cases/make_vectors.sh
+	$(PYTHON) tests/cases/close_delays.py build/vectors/stimulus
+	$(PYTHON) model/vectors.py build/vectors/stimulus build/vectors close_delays
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model

@@ -61,7 +61,8 @@
       "+test=ring_reset",
       "+test=drops",
       "+test=delays",
-      "+test=starts"
+      "+test=starts",
+      "+test=close_delays"
     ]
   },
   "spec": "doc/specification.rst",

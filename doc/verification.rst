@@ -109,6 +109,10 @@ Run                 Stimulus
 ``delays``          delays from 0 to 127 with ``out_valid`` and every address
                     checked, and a gap of more than 4,096 rotations between the
                     end of the first firing and the inverted start
+``close_delays``    twelve tables in which some of a line's smallest or largest
+                    delays are equal or one bit apart, each given to every line
+                    in turn by shifting in one line's slice per pair; pairs of
+                    140 and 132 rotations with quiet samples, so the lag stays 0
 ``starts``          ``grp_start`` off the rotation boundary, two first-firing
                     starts during a copy 8, 11 and 15 cycles apart, with the status
                     captured in every ring cycle of the last handshake
@@ -190,3 +194,58 @@ In ``scan_mode`` the reset synchronizer is bypassed, and a ``rst_n`` pulse
 between two clock edges would leave the flops of mutants 2, 96 and 106
 unreset. The functional runs hold ``scan_mode`` at 0, and the model does not
 cover test mode.
+
+Second draw
+-----------
+
+A second draw of the mutants check (``--seed 2``) leaves three more survivors
+in logic of the base, on the RTL of both revisions. One is caught by
+``close_delays`` in the base, and two cannot be seen at the ports. An earlier
+RTL, before the estimator's group peaks were clock-gated, drew a third of
+that kind, which keeps its row below.
+
+Mutant 21 (22 in revision eco) holds bit 0 of group 5's delay at 1 where line
+0 compares groups 4 and 5 for its first group. When group 5 alone has the
+smallest delay, an even one, and group 4 the next value up, the line takes
+group 4 as its first group. Group 5's contribution to each address is then
+added to the old contents and lost when group 4 overwrites them.
+``close_delays`` gives every line such a table, and fails on the mutant.
+Revision eco's bench already has the twelve runs that the sign-off command
+allows, so ``close_delays`` does not run there, and the mutant stays a
+survivor of revision eco's second draw.
+
+Mutants 93 and 101, and mutant 109 of the earlier RTL, remove the reset of a
+flop whose next value while the core reset is asserted is 0, like the three
+flops of the sign-off draw above. Such a flop can still hold 1 from the fall
+of ``rst_n`` to the next rising edge of ``clk`` (edge *k*), and the table
+follows each one up to that edge.
+
+======  ==========================================  ======================================
+Mutant  Flop without reset                          From the fall of ``rst_n`` to edge *k*
+======  ==========================================  ======================================
+93      ``gen_line[5].u_line.add_write``            loads only ``write_enable`` and
+                                                    ``fetch_match``, which the reset
+                                                    holds at 0, so no bank write and no
+                                                    forward follows; takes
+                                                    ``fetch_write``, 0, at edge *k*
+101     ``gen_line[0].u_line.add_last``             loads only ``write_last``, which the
+                                                    reset holds at 0, so the output hold
+                                                    is not clocked; takes ``fetch_last``,
+                                                    0, at edge *k*
+109     ``gen_line[4].u_estimator.sample_pending``  makes ``first_pass`` 1 (``priming``
+                                                    is 0), so at edge *k* the nine
+                                                    first-pass accumulators (lags -8 to
+                                                    0), which have no reset, take one
+                                                    more product, and the flop takes 0
+                                                    through ``first_pass``
+======  ==========================================  ======================================
+
+From edge *k* on, every flop equals that of the design with its reset, apart
+from the nine accumulators of mutant 109. Those hold an unknown value after
+any core reset in both designs. Every line is idle after the reset, so no
+reference sample reaches the estimator before a first-firing start, and that
+start clears all 17 accumulators within two edges (through ``restart``). The
+inverted firing, the only one that correlates, clears them again with its own
+start, so its first window starts from zero in both designs. In ``scan_mode``
+a ``rst_n`` pulse between two clock edges would show all three mutants, as it
+would the three of the sign-off draw.
