@@ -389,16 +389,18 @@ Every flop is on one of 16 scan chains: 15 on ``clk``, balanced to within
 one flop, and one on ``ring_clk``, stitched by location after global
 placement. A flop whose D pin is driven by another flop's Q on the same
 clock already shifts, so it stays a plain ``sg13g2_dfrbpq_1`` and follows
-that flop on its chain. This covers the 96 history lanes and about 1,300
-pipeline flops. Every other flop is ``sg13g2_sdfrbpq_1``. No chain mixes the
+that flop on its chain. This covers words 1 to 7 of every history lane
+(5,376 flops) and about 1,700 pipeline flops. Every other flop is
+``sg13g2_sdfrbpq_1``, 8,054 of the 15,154. No chain mixes the
 clocks, so no lockup latch is needed, and no chain ends on a synchronizer's
 first stage. The scan ports are declared in the RTL with ``scan_out`` tied
 low. The stitched ``scan_out`` is gated by ``scan_mode``, so it reads 0
 outside test mode although a chain may end on a flop without reset.
 
 Clock gates are ``sg13g2_slgcp_1``, with SCE on ``scan_en``, where enables are
-real: the correlator accumulators and reference window, the ring's shift,
-update and active stages, and the output hold.
+real: the history lanes, the correlator accumulators, reference window and
+group peaks, the ring's shift, update and active stages, and the output
+hold. There are 88.
 
 Clocks
 ======
@@ -558,8 +560,10 @@ scan flop is 63.5 um2, so 1,000 flops cost 0.064 mm2.
 ==========================  =============================  ==================  ===============
 Unit                        Flops                          Main logic          Estimate
 ==========================  =============================  ==================  ===============
-line unit (6)               1,040 history, 378 pipeline,   eight 16x9          0.16 mm2 each
-                            state and hold                       multipliers, adder
+line unit (6)               1,040 history, 24 spill and    eight 16x9          0.17 mm2 each
+                            lane count, 378 pipeline,      multipliers,
+                            state and hold                 eight-way lane
+                                                           selection, adder
                                                            tree, two
                                                            saturating adders
 motion estimator (6)        about 640                      interpolator, nine  about 0.10
@@ -578,11 +582,19 @@ Trial synthesis at six lines gave 104,777 cells (18 of them macros),
 size of about 105,000 cells. Six lines stay: five would still need the
 five-slot rows and would miss the 83.25 MS/s throughput.
 
-The estimate straddled the room, so area is designed in: the history is a
-plain shift register with fixed taps, the interpolator's constants are fixed,
+The estimate straddled the room, so area is designed in: the history is
+shift registers with fixed taps, the interpolator's constants are fixed,
 the correlator works at 8 bits, the coefficients are 9-bit and symmetric,
 and the table has 642 bits. Shift registers need no scan multiplexer, so
 their flops stay plain on the chains.
+
+The history lanes of release 1.1 cost area in the outline that release 1.0
+fixed. Synthesis gives 109,039 cells and 15,154 flops, against 103,295 and
+15,106 in release 1.0, and 0.059 mm2 more standard cells, most of it the
+eight-way lane selection (a22oi and nand4 gates). Scan swaps 8,054 flops,
+against 7,129, because the first word of every lane is a chain head.
+Utilization at global placement rises from 61.3% to 64.1% (run 15 of the
+run table), under the floorplan check's limit of 70%.
 
 Timing
 ------

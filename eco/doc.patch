@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-20 23:21:38.452559145 +0000
-+++ b/doc/interface.rst	2026-12-20 23:21:38.485493091 +0000
+--- a/doc/interface.rst	2026-12-21 06:29:17.767251203 +0000
++++ b/doc/interface.rst	2026-12-21 06:29:17.774842849 +0000
 @@ -23,8 +23,10 @@
  ``grp_valid``       in     8         clk       bit *g*: ``grp_sum_g`` holds a sample; 0 enters as zero
  ``grp_start``       in     1         clk       this cycle is slot 0 of a firing's first rotation
@@ -75,8 +75,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Timing at the ports
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-20 23:21:38.448911425 +0000
-+++ b/doc/specification.rst	2026-12-20 23:21:38.719153703 +0000
+--- a/doc/specification.rst	2026-12-21 06:29:17.766410677 +0000
++++ b/doc/specification.rst	2026-12-21 06:29:18.042498017 +0000
 @@ -11,6 +11,11 @@
  ``LINES`` (4 to 7, six as built). Each line has two two-port 1024x32 banks and
  one two-port 512x32 reference store, 18 SRAMs in all at six lines.
@@ -89,7 +89,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Ports, register fields and the order of colliding requests are given in the
  combiner interface specification. This document gives the function, the
  timing, the floorplan and the budgets.
-@@ -130,12 +135,16 @@
+@@ -147,12 +152,16 @@
  =================================  ============================  ============================
  Contribution                       sum                           difference
  =================================  ============================  ============================
@@ -110,7 +110,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  whatever the address held, so the previous pair's results never survive into
  the next one, even where that contribution is a dropped (zero) sample.
  
-@@ -146,6 +155,68 @@
+@@ -163,6 +172,68 @@
  result is exactly that of accumulates applied one after another in port
  order.
  
@@ -179,7 +179,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Output
  ------
  
-@@ -270,8 +341,9 @@
+@@ -287,8 +358,9 @@
  and, for all lines, the coefficients of phases 1 to 4. Its layout is in the
  interface specification.
  
@@ -191,7 +191,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  ``LINES`` = 7 is outside that bound.
  
  Table copy
-@@ -418,7 +490,7 @@
+@@ -439,7 +511,7 @@
         sums of four; SRAM read latched
  4      final sum, rounding, saturation; read        correlator, lags +1 to +8
         register
@@ -200,7 +200,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  6      SRAM write; output hold                      peak search, last two levels;
                                                      lag register
  7-10   transport, merge, output register            the sample whose port cycle was 5 writes
-@@ -431,12 +503,13 @@
+@@ -452,12 +524,13 @@
  is 5 cycles later.
  
  The accumulate loop is one cycle: from the registered read data through the
@@ -219,13 +219,14 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Latencies
  ---------
-@@ -539,10 +612,10 @@
- ==========================  =============================  ==================  ===============
+@@ -561,11 +634,11 @@
  Unit                        Flops                          Main logic          Estimate
  ==========================  =============================  ==================  ===============
--line unit (6)               1,040 history, 378 pipeline,   eight 16x9          0.16 mm2 each
-+line unit (6)               1,040 history, 379 pipeline,   eight 16x9          0.16 mm2 each
-                             state and hold                       multipliers, adder
+ line unit (6)               1,040 history, 24 spill and    eight 16x9          0.17 mm2 each
+-                            lane count, 378 pipeline,      multipliers,
++                            lane count, 379 pipeline,      multipliers,
+                             state and hold                 eight-way lane
+                                                            selection, adder
                                                             tree, two
 -                                                           saturating adders
 +                                                           clipping adders
@@ -233,8 +234,8 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
                                                             8x8 multiply-       mm2 each
                                                             accumulators in
 diff -ruN a/doc/verification.rst b/doc/verification.rst
---- a/doc/verification.rst	2026-12-20 23:21:38.459187494 +0000
-+++ b/doc/verification.rst	2026-12-20 23:21:38.722247577 +0000
+--- a/doc/verification.rst	2026-12-21 06:29:17.767698752 +0000
++++ b/doc/verification.rst	2026-12-21 06:29:17.775868883 +0000
 @@ -73,6 +73,59 @@
  ``steady_first`` and ``steady_cycles``, the window in which the bench counts
  valid pairs for the throughput figure, which the scenario gives.
@@ -304,7 +305,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  ``lag_tracking``    the inverted firing is the first one negated and shifted by a
                      known profile (zero, then a ramp of 1/8-sample steps); after
                      the profile, one window of line 5 in which lag -2 wins by 1
-@@ -112,6 +165,19 @@
+@@ -116,6 +169,19 @@
  ``starts``          ``grp_start`` off the rotation boundary, two first-firing
                      starts during a copy 8, 11 and 15 cycles apart, with the status
                      captured in every ring cycle of the last handshake
@@ -324,7 +325,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  ==================  ==============================================================
  
  The bench checks, besides the comparison with the model, that every valid
-@@ -121,6 +187,31 @@
+@@ -125,6 +191,31 @@
  reference sample) and that the coefficients are stable during every inverted
  firing.
  
@@ -356,7 +357,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  The project's own checks
  ========================
  
-@@ -155,7 +246,7 @@
+@@ -159,7 +250,7 @@
  make them visible at the ports, for the reasons below, so they stay listed as
  survivors and have no test.
  
@@ -365,7 +366,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  the core reset is asserted, because it is built only from flops that the reset
  clears. The core reset always spans at least two rising edges of ``clk``
  (the synchronizer releases it at the second edge after ``rst_n`` rises), so the
-@@ -164,7 +255,7 @@
+@@ -168,7 +259,7 @@
  ======  ====================================================  ==========================================
  Mutant  Flop without reset                                    Next value during reset
  ======  ====================================================  ==========================================

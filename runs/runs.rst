@@ -11,50 +11,66 @@ platform's rules for both corners. Sign-off's own figures are in the run records
 Area is the standard-cell area without fill. Utilization is that area over the core outside
 the macros (2,815,456 um2 in runs 3 to 7).
 
-===  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
-Run  RTL     Stage       WNS (ns)     TNS (ns)    Hold (ns)   Overflow  DRC    Area (um2)
-===  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
-1    ac71c8  placement   -0.594       -4.640      -0.271                       1,772,923
-2    779b62  placement   0.17         0           -0.262                       1,790,769
-3    23a61e  global      0.397        0           0.039       1,876                   
-             route
-4    23a61e  detailed    0.604        0           0.030       89        0      1,815,487
-             route
-5    23a61e  detailed    0.367        0           0.011       118       0      1,857,739
-             route
-6    23a61e  detailed    0.647        0           0.036       150       0      1,836,300
-             route
-7    23a61e  placement   -0.141       -0.265      -0.345                       1,764,526
-7    23a61e  clock tree  0.779        0           0.030                        1,823,586
-7    23a61e  global      0.284        0           0.042       97               1,837,278
-             route
-7    23a61e  detailed    0.453        0           0.004       97        0      1,837,283
-             route
-8    23a61e  detailed    0.425        0           0.032       102       0      1,858,205
-             route
-9    23a61e  placement   -0.141       -0.265      -0.345                       1,764,577
-9    23a61e  clock tree  0.546        0           0.030                        1,818,428
-9    23a61e  global      0.770        0           0.036       102              1,847,183
-             route
-9    23a61e  detailed    0.640        0           0.034       102       0      1,847,188
-             route
-10   23a61e  global      0.783        0           0.038       63               1,831,608
-             route
-11   23a61e  detailed    0.701        0           0.032       30        0      1,831,613
-             route
-12   23a61e  global      0.684        0           0.039       35               1,827,128
-             route
-13   23a61e  placement   0.141        0           -0.342                       1,765,558
-13   23a61e  clock tree  0.809        0           0.030                        1,814,610
-13   23a61e  global      0.639        0           0.043       25               1,834,395
-             route
-13   23a61e  detailed    0.660        0           0.013       25        0      1,834,411
-             route
-ECO  eco     ECO         0.325        0           0.028                        1,842,725
-             placement
-ECO  eco     detailed    0.660        0           0.013                 0      1,842,725
-             route
-===  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
+====  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
+Run   RTL     Stage       WNS (ns)     TNS (ns)    Hold (ns)   Overflow  DRC    Area (um2)
+====  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
+1     ac71c8  placement   -0.594       -4.640      -0.271                       1,772,923
+2     779b62  placement   0.17         0           -0.262                       1,790,769
+3     23a61e  global      0.397        0           0.039       1,876                   
+              route
+4     23a61e  detailed    0.604        0           0.030       89        0      1,815,487
+              route
+5     23a61e  detailed    0.367        0           0.011       118       0      1,857,739
+              route
+6     23a61e  detailed    0.647        0           0.036       150       0      1,836,300
+              route
+7     23a61e  placement   -0.141       -0.265      -0.345                       1,764,526
+7     23a61e  clock tree  0.779        0           0.030                        1,823,586
+7     23a61e  global      0.284        0           0.042       97               1,837,278
+              route
+7     23a61e  detailed    0.453        0           0.004       97        0      1,837,283
+              route
+8     23a61e  detailed    0.425        0           0.032       102       0      1,858,205
+              route
+9     23a61e  placement   -0.141       -0.265      -0.345                       1,764,577
+9     23a61e  clock tree  0.546        0           0.030                        1,818,428
+9     23a61e  global      0.770        0           0.036       102              1,847,183
+              route
+9     23a61e  detailed    0.640        0           0.034       102       0      1,847,188
+              route
+10    23a61e  global      0.783        0           0.038       63               1,831,608
+              route
+11    23a61e  detailed    0.701        0           0.032       30        0      1,831,613
+              route
+12    23a61e  global      0.684        0           0.039       35               1,827,128
+              route
+13    23a61e  placement   0.141        0           -0.342                       1,765,558
+13    23a61e  clock tree  0.809        0           0.030                        1,814,610
+13    23a61e  global      0.639        0           0.043       25               1,834,395
+              route
+13    23a61e  detailed    0.660        0           0.013       25        0      1,834,411
+              route
+ECO   eco     ECO         0.325        0           0.028                        1,842,725
+              placement
+ECO   eco     detailed    0.660        0           0.013                 0      1,842,725
+              route
+14    19513a  placement   0.362        0           -0.339                       1,866,119
+14    19513a  clock tree  0.622        0           0.033                        1,914,783
+14    19513a  global      0.285        0           0.041       27               1,931,921
+              route
+14    19513a  detailed    0.278        0           0.013       27        0      1,931,921
+              route
+15    4519b2  placement   -0.440       -0.440      -0.329                       1,863,490
+15    4519b2  clock tree  0.238        0           0.045                        1,916,444
+15    4519b2  global      0.594        0           0.050       18               1,961,412
+              route
+15    4519b2  detailed    0.698        0           0.044       18        0      1,961,455
+              route
+ECO2  eco     ECO         -0.354       -0.354      0.049                        1,969,680
+              placement
+ECO2  eco     detailed    0.381        0           0.043                 0      1,969,680
+              route
+====  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
 
 Run 1 is trial 1 of the trial placement record. Run 2 is the same flow on the registered
 weights, with the scan chains not yet stitched: utilization 61.8% at global placement. Runs 3
@@ -88,3 +104,17 @@ The ECO run is revision eco's layout ECO on run 13's routed database, with the R
 route of its 1,417 changed nets left 5 tracks of overflow before its reroute passes, which
 report no figure of their own.
 
+
+Runs 14 and 15 are release 1.1's power work, recorded in the power record. Run 14 has the
+history in eight clock-gated lanes, and run 15 adds the gated group peaks of the estimator, the
+bank reads left out for an overwrite, the self-correcting lane count and a split of the ring
+clock's ungated leaf. The selection between the lanes raises utilization at global placement
+to 64.1%, and the placement figures of run 15 are with ideal clocks, from the lane count to the
+filter's products. Global-route overflow is 18 tracks in run 15 (25 in run 13). The flow's
+drop estimate for run 15 is 0.46% on VDD and 0.81% on VSS.
+
+The ECO2 run is revision eco's layout ECO on run 15's routed database. Its placement figures
+are before routing. The one end that fails there is a path of the flow's constraints alone,
+which leave scan_en free: from scan_en through a history lane's clock gate and the lane's flops
+to the filter's products. The ECO leaves it alone, and routed, the worst end of the ECO2 run has
+0.381 ns of slack.
