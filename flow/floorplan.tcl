@@ -59,33 +59,28 @@ set cell_area [expr {$cell_area + $scan_heads * $scan_step}]
 
 # outline
 # Row S is the widest: the ring channel and five banks, which fixes the core width. The core
-# height is set so that the cells fill 62% of the core outside the macros at global placement:
+# height was set at RTL freeze so that the cells filled 62% of the core outside the macros at
+# global placement:
 #   core height = (macro area + cell area * placement growth / 0.62) / core width
 # Timing-driven global placement keeps the buffers and sizes of its own repairs, so the cells
 # at global placement take more area than synthesis and scan give. In the trial placement of
 # the first full-size netlist, 1,678,890 um2 of cells after scan became 1,742,693 um2 there,
-# 3.8% more. With 4,073,908 um2 of macros in a core 3,498.24 um wide, that gives a core
+# 3.8% more. With 4,073,908 um2 of macros in a core 3,498.24 um wide, that gave a core
 # 1,969.38 um high (snapped up to rows) and a die of 3,513.60 x 1,984.50 um, 6.97 mm2 at
-# 1.77:1. The log prints these figures again for every netlist, and the placement log gives
-# the utilization that global placement reached.
-# The die may not exceed 7.0 mm2. Should the cells need more, the height stops there and the
-# log gives the height that 62% would need.
+# 1.77:1. The outline stays so for every later netlist, and the log gives the utilization that
+# it then expects and the height that 62% would need.
 # Two rows and 16 sites between core and die leave the edge pins room to reach the core.
 set placement_growth 1.038
 set target_utilization 0.62
-set die_area_limit 7.0e6
+set core_height 1969.38
 set core_margin_x 7.68
 set core_margin_y 7.56
 set core_width [snap_up [expr {$ring_channel + 5 * $bank_width + 4 * $macro_gap}] $site_width]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
 set placed_area [expr {$cell_area * $placement_growth}]
-set core_height [snap_up [expr {($macro_area + $placed_area / $target_utilization) / $core_width}] $row_height]
-set needed_height [expr {$core_height + 2 * $core_margin_y}]
-set die_height $needed_height
-if {$die_width * $die_height > $die_area_limit} {
-    set die_height [snap_down [expr {$die_area_limit / $die_width}] $row_height]
-    set core_height [expr {$die_height - 2 * $core_margin_y}]
-}
+set needed_height [expr {[snap_up [expr {($macro_area + $placed_area / $target_utilization) / $core_width}] $row_height] \
+    + 2 * $core_margin_y}]
 set core_left $core_margin_x
 set core_bottom $core_margin_y
 set core_right [expr {$core_left + $core_width}]
@@ -95,10 +90,9 @@ puts [format "floorplan: cells %.0f um2 from synthesis, %.0f um2 with %d scan fl
     $synthesis_area $cell_area $scan_heads $placed_area $macro_area]
 puts [format "floorplan: %.1f%% of the core outside the macros expected at global placement, die %.3f mm2 at %.2f:1" \
     $utilization [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
-if {$die_height < $needed_height} {
-    puts [format "floorplan: %.0f%% needs a die %.2f um high (%.3f mm2), %.2f um more than %.1f mm2 allows" \
-        [expr {100 * $target_utilization}] $needed_height [expr {$die_width * $needed_height / 1e6}] \
-        [expr {$needed_height - $die_height}] [expr {$die_area_limit / 1e6}]]
+if {$die_height != $needed_height} {
+    puts [format "floorplan: %.0f%% would need a die %.2f um high (%.3f mm2), against the fixed %.2f um" \
+        [expr {100 * $target_utilization}] $needed_height [expr {$die_width * $needed_height / 1e6}] $die_height]
 }
 
 initialize_floorplan -site CoreSite \
