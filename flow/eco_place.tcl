@@ -99,11 +99,12 @@ foreach net [$block getNets] {
         lappend held_nets $net
     }
 }
-# The new cells stand where the rows had room, up to 250 um from the cone they replace, and the
-# router's detours on those nets cost up to 0.3 ns against the placement estimate. Setup is
-# therefore repaired with 0.4 ns in hand.
+# The new cells stand where the rows had room, up to 250 um from the cone they replace. On
+# those long nets the router's detours cost up to 0.3 ns against the placement estimate, and
+# sign-off's extraction reads them up to 0.4 ns slower than the flow's. Setup is therefore
+# repaired with 0.7 ns in hand.
 repair_design
-repair_timing -setup -hold -setup_margin 0.4 -hold_margin 0.03
+repair_timing -setup -hold -setup_margin 0.7 -hold_margin 0.03
 foreach inst $kept_untouched {
     $inst setDoNotTouch 0
 }
