@@ -12,9 +12,11 @@ include eco/eco.mk
 include flow/eco.mk
 include scripts/macro_placement.mk
 include scripts/pin_order.mk
+include scripts/power_breakdown.mk
+include scripts/workload_activity.mk
 
 .PHONY: all vectors model-test bench early check-floorplan layout-checks eco-layout-checks base-checks eco-checks \
-	ci signoff clean
+	placed-checks routed-checks equivalence-checks eco-equivalence-checks ci ci-eco signoff clean
 
 all: trial
 
@@ -30,8 +32,9 @@ model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 # design, bench, coverage and mutants on the RTL, with the locked limits
+BENCH_CORES ?= $(shell nproc)
 bench: vectors
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
+	$(SIGNOFF) run $(CONFIG) -j $(BENCH_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # constraints and taps on the placed layout
 early: $(FLOW_BUILD)/5_place.def
@@ -40,30 +43,44 @@ early: $(FLOW_BUILD)/5_place.def
 check-floorplan: $(FLOW_BUILD)/5_place.odb
 	$(CHECK_FLOORPLAN)
 
-# The routed netlist is proved through the placed, stitched netlist of the same run: the placed
-# one against the RTL, then the routed one against it with registers paired by name.
-# Revision eco follows the base: its bench beside the base's, its layout ECO on the routed
-# base, then its layout checks beside the base's.
+# CI runs its parts side by side in one make: the benches beside the base layout, then the base's
+# checks beside the layout ECO and its checks. A part starts once the files that it reads are
+# built, and every part that fails fails the run. A layout step or a sign-off layout check takes
+# several GB, so six parts at a time stay well within the memory, and each bench gets 4 cores so
+# that the layout keeps most of the machine.
+CI_JOBS ?= 6
+CI_PARTS = ci-eco layout-checks equivalence-checks test-floorplan-check routed-checks final placed-checks \
+	early trial bench eco-bench model-test eco-model-test
+
 ci:
-	$(MAKE) model-test eco-model-test
-	$(MAKE) -j2 bench eco-bench
-	$(MAKE) trial
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) scan-shift test-scan-shift
-	$(MAKE) final
-	$(MAKE) eco-final
-	$(MAKE) -j2 layout-checks eco-layout-checks
-	$(MAKE) test-floorplan-check
+	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target --no-print-directory BENCH_CORES=4 $(CI_PARTS)
+
+# The ECO and its sign-off checks are the longest path, so they run in a make of their own, in
+# which each step takes the slot of the one before rather than waiting for a free one. Its
+# synthesis runs beside the base layout.
+ci-eco: $(FLOW_BUILD)/9_final.odb $(ECO_BUILD)/1_synth.v
+	$(MAKE) eco-layout-checks eco-checks eco-equivalence-checks eco-final
+
+# floorplan, scan and shift of the placed layout
+placed-checks: $(FLOW_BUILD)/5_place.def
+	$(MAKE) check-floorplan scan-shift test-scan-shift
+
+# ring flops, reset and pins of the routed layout
+routed-checks: $(FLOW_BUILD)/9_final.def
 	$(MAKE) ring-flops test-ring-flops RING_PLACED=$(FLOW_BUILD)/9_final.def
 	$(MAKE) reset-x RESET_X_NETLIST=$(FLOW_BUILD)/9_final.v
 	$(MAKE) test-reset-x
+	$(MAKE) test-macro-placement test-pin-order
+
+# The routed netlist is proved through the placed, stitched netlist of the same run: the placed
+# one against the RTL, then the routed one against it with registers paired by name.
+equivalence-checks: $(FLOW_BUILD)/9_final.def
 	$(MAKE) equivalence NETLIST=$(FLOW_BUILD)/9_final.def EQUIVALENCE_VIA=$(FLOW_BUILD)/5_place.def
 	$(MAKE) test-equivalence
-	$(MAKE) eco-checks
+
+eco-equivalence-checks: $(ECO_BUILD)/9_final.def
 	$(MAKE) eco-equivalence
 	$(MAKE) test-eco-equivalence
-	$(MAKE) test-macro-placement test-pin-order
 
 # placement, macros, supplies, routes and slack of the routed layout; signoff/pending lists
 # what may fail

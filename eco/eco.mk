@@ -6,17 +6,21 @@ ECO_BENCH_CORES ?= 4
 
 .PHONY: eco-source eco-vectors eco-model-test eco-bench
 
-# The copy is laid anew on every call, which takes about a second. Each patch must apply to the
-# committed base files exactly, so no fuzz is allowed and a reject stops the build.
+# The copy is laid again only when a base file or a patch has changed, or when it is missing, so
+# the makes of a parallel run find it kept and never lay it anew under a bench that reads it.
+# Each patch must apply to the committed base files exactly, so no fuzz is allowed and a reject
+# stops the build. Python caches are left out, since a model test may write them meanwhile.
+ECO_BASE_FILES = $(shell find rtl model tb tests doc \( -name __pycache__ -o -name .pytest_cache \) -prune \
+	-o -type f -print | LC_ALL=C sort)
+
 eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -R rtl model tb tests doc $(ECO_SOURCE)/
-	find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
-	for patch in $(ECO_PATCHES); do \
-		echo "applying $$patch"; \
-		patch -p1 --no-backup-if-mismatch --forward --batch --fuzz=0 -d $(ECO_SOURCE) < $$patch || exit 1; \
-	done
+	$(let FLOW_BUILD,$(patsubst %/,%,$(dir $(ECO_SOURCE))),$(call stage,source,$(ECO_BASE_FILES) $(ECO_PATCHES), \
+		$(ECO_SOURCE),patch --version, \
+		rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp --parents $(ECO_BASE_FILES) $(ECO_SOURCE) && \
+		for patch in $(ECO_PATCHES); do \
+			echo "applying $$patch"; \
+			patch -p1 --no-backup-if-mismatch --forward --batch --fuzz=0 -d $(ECO_SOURCE) < $$patch || exit 1; \
+		done))
 
 # Vectors take about 20 s, so they are made again only when the patched model or scenarios
 # change, or when a run's files are missing.

@@ -39,19 +39,21 @@ FLOW_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/views.tcl
 # of its command, its tool's version and every input file in NAME.sha256, and it runs again
 # only when that list changes or an output is missing. A checkout laid anew over a kept build/
 # therefore redoes nothing.
+# Makes that run side by side take a lock on the stage for the whole check and run, so a second
+# one waits and then finds the stage kept rather than running it again over the first.
 # $(call stage,NAME,INPUT FILES,OUTPUTS,VERSION COMMAND,COMMAND)
 define stage
-	@mkdir -p $(FLOW_BUILD)
-	@{ echo '$(subst ','\'',$(5) $(DESIGN_TOP) $(DESIGN_PARAMETERS) $(RTL_INCLUDE))'; \
-		$(4); sha256sum $(2); } > $(FLOW_BUILD)/$(1).sha256.new
-	@if cmp -s $(FLOW_BUILD)/$(1).sha256.new $(FLOW_BUILD)/$(1).sha256 && \
+	@mkdir -p $(FLOW_BUILD) && exec 9> $(FLOW_BUILD)/$(1).lock && flock 9 && \
+	{ echo '$(subst ','\'',$(5) $(DESIGN_TOP) $(DESIGN_PARAMETERS) $(RTL_INCLUDE))'; \
+		$(4); sha256sum $(2); } > $(FLOW_BUILD)/$(1).sha256.new && \
+	if cmp -s $(FLOW_BUILD)/$(1).sha256.new $(FLOW_BUILD)/$(1).sha256 && \
 		( for output in $(3); do test -e $$output || exit 1; done ); then \
 		rm $(FLOW_BUILD)/$(1).sha256.new; \
 		echo "$(1): inputs unchanged since the last run, kept"; \
 	else \
 		rm -f $(FLOW_BUILD)/$(1).sha256; \
 		echo '$(subst ','\'',$(5))'; \
-		$(5) && mv $(FLOW_BUILD)/$(1).sha256.new $(FLOW_BUILD)/$(1).sha256; \
+		( $(5) ) && mv $(FLOW_BUILD)/$(1).sha256.new $(FLOW_BUILD)/$(1).sha256; \
 	fi
 endef
 
