@@ -50,7 +50,7 @@ check-floorplan: $(FLOW_BUILD)/5_place.odb
 # that the layout keeps most of the machine.
 CI_JOBS ?= 6
 CI_PARTS = ci-eco layout-checks equivalence-checks test-floorplan-check routed-checks final placed-checks \
-	early trial bench eco-bench model-test eco-model-test
+	early trial bench eco-bench model-test eco-model-test test-power-breakdown
 
 ci:
 	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target --no-print-directory BENCH_CORES=4 $(CI_PARTS)
