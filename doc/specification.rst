@@ -611,3 +611,29 @@ serializer outputs, 3.6 ns outside            output register at the east edge
 ring ports, 18 ns of 40 outside               first and last flop by the south channel
 trial placement                               worst slack -0.45 ns or better
 ===========================================  ========================================
+
+Power
+-----
+
+Power is measured by sign-off's power check on the workload run, at the
+typical corner with extracted parasitics. Release 1.1 must take at least 20%
+less than release 1.0 at the same clock, outline, pins and memories: at most
+112.6 mW in the base revision (140.8 mW in release 1.0) and 113.3 mW in
+revision eco (141.7 mW).
+
+==========================  ==========================  ==================
+Part                        Release 1.0, base (mW)      Run 15, base (mW)
+==========================  ==========================  ==================
+flops                       77.8, of them 51.8 the      32.9, of them 7.9
+                            history                     the history lanes
+SRAMs                       31.5                        29.9
+clock tree and clock gates  17.4                        11.7
+combinational logic         14.0                        17.4
+total                       140.8                       92.0
+==========================  ==========================  ==================
+
+The history took the largest share because every flop of the 65-sample
+shift register was clocked in every cycle. In the lanes a flop is clocked in
+one cycle of eight. The group peaks of the estimators are clocked only when a
+window completes, and a first firing's first group reads no bank, because it
+overwrites. The lane selection adds about 3 mW of combinational power.
