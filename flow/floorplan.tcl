@@ -227,5 +227,10 @@ set_io_pin_constraint -pin_names [ports_like $south_pins] \
     -region bottom:$core_left-[expr {[lindex $slot_x 0] - $halo_other_sides}]
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
+# The pin order is frozen at release 1.0, so every signal pin goes back where release 1.0's
+# routed layout had it (flow/pins.tcl, written by scripts/pin_order --tcl from that DEF).
+# The regions above keep their use for the ECO's check and for a later netlist with new ports.
+source $flow_dir/pins.tcl
+
 save_stage 2_floorplan
 write_figures 2_floorplan {}

@@ -84,7 +84,7 @@ $(FLOW_BUILD)/1_synth.v: stage-inputs
 		mkdir -p $(FLOW_BUILD)/reports && $(SYNTHESIS) > $(FLOW_BUILD)/1_synth.log 2>&1)
 
 $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/2_floorplan.def &: $(FLOW_BUILD)/1_synth.v stage-inputs
-	$(call stage,2_floorplan,$< flow/floorplan.tcl flow/segments.tcl $(FLOW_SDC) $(FLOW_SCRIPTS) \
+	$(call stage,2_floorplan,$< flow/floorplan.tcl flow/segments.tcl flow/pins.tcl $(FLOW_SDC) $(FLOW_SCRIPTS) \
 		$(LAYOUT_VIEWS),$(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/2_floorplan.def,$(LAYOUT_VERSION), \
 		$(LAYOUT) $(LAYOUT_LOG) $(FLOW_BUILD)/2_floorplan.log flow/floorplan.tcl)
 
