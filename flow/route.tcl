@@ -47,6 +47,10 @@ global_route -start_incremental
 # global routes, so 20% of each capacitance limit is kept in hand.
 repair_design -cap_margin 20 -slew_margin 5
 repair_timing -setup -hold -hold_margin 0.03
+# Timing repair can load a net again after the design repair: in run 16 a rebuffer cell of setup
+# repair drove 398 fF in sign-off against its limit of 300. The design repair therefore runs
+# once more, with a third of each capacitance limit in hand.
+repair_design -cap_margin 35 -slew_margin 10
 detailed_placement
 global_route -end_incremental
 
