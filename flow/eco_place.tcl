@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
 # Every cell but the new ones is locked while the new ones are legalized, and set back after.
 proc lock_existing {} {
     dict for {inst entry} $::start {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq [lindex $entry 1]} {
             $inst setPlacementStatus LOCKED
         }
     }
@@ -77,19 +77,33 @@ set before_repair [dict create]
 foreach inst [$block getInsts] {
     dict set before_repair $inst 1
 }
-set kept_untouched {}
-foreach inst [$block getInsts] {
-    if {![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend kept_untouched $inst
-    }
-}
 set patched_nets [dict create]
 foreach name [dict keys $new_cells] {
     foreach iterm [[$block findInst $name] getITerms] {
         if {[$iterm getNet] ne "NULL"} {
             dict set patched_nets [$iterm getNet] 1
         }
+    }
+}
+# A base gate that drives a patched net may be resized, since the new cells it now drives can
+# stand far from it. It keeps its place unless legalizing the larger cell moves it.
+set sizable [dict create]
+dict for {net value} $patched_nets {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal] && ![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]
+                && ![string match sg13g2_*df* $master_name] && ![string match sg13g2_*lgcp* $master_name]
+                && [$net getSigType] eq "SIGNAL"} {
+            dict set sizable $inst 1
+        }
+    }
+}
+set kept_untouched {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]] && ![dict exists $sizable $inst] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept_untouched $inst
     }
 }
 set held_nets {}
@@ -101,10 +115,11 @@ foreach net [$block getNets] {
 }
 # The new cells stand where the rows had room, up to 250 um from the cone they replace. On
 # those long nets the router's detours cost up to 0.3 ns against the placement estimate, and
-# sign-off's extraction reads them up to 0.4 ns slower than the flow's. Setup is therefore
-# repaired with 0.7 ns in hand.
-repair_design
-repair_timing -setup -hold -setup_margin 0.7 -hold_margin 0.03
+# sign-off's extraction reads them up to 0.6 ns slower than the flow's and with up to a third
+# more capacitance. The repair therefore keeps half the slew and capacitance limits and 1.0 ns
+# of setup in hand.
+repair_design -slew_margin 50 -cap_margin 50
+repair_timing -setup -hold -setup_margin 1.0 -hold_margin 0.03
 foreach inst $kept_untouched {
     $inst setDoNotTouch 0
 }
