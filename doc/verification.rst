@@ -159,7 +159,7 @@ Five mutants of the sign-off draw survive every run. No functional input can
 make them visible at the ports, for the reasons below, so they stay listed as
 survivors and have no test.
 
-Mutants 2, 96 and 106 remove the reset of a flop whose next value is 0 while
+Mutants 1, 95 and 106 remove the reset of a flop whose next value is 0 while
 the core reset is asserted, because it is built only from flops that the reset
 clears. The core reset always spans at least two rising edges of ``clk``
 (the synchronizer releases it at the second edge after ``rst_n`` rises), so the
@@ -168,10 +168,10 @@ flop is 0 at release, as it is with its reset.
 ======  ====================================================  ==========================================
 Mutant  Flop without reset                                    Next value during reset
 ======  ====================================================  ==========================================
-2       ``gen_line[1].u_estimator.fetch_bytes``               0, since ``first_depth`` needs
+1       ``gen_line[1].u_estimator.fetch_bytes``               0, since ``first_depth`` needs
                                                               ``line_running`` and ``step`` needs
                                                               ``priming`` or ``second_pass``
-96      ``gen_line[1].u_estimator.window_complete``           0, since it needs ``second_pass``
+95      ``gen_line[1].u_estimator.window_complete``           0, since it needs ``second_pass``
 106     ``gen_line[5].u_line.read_last``                      0, since it needs ``line_running``
 ======  ====================================================  ==========================================
 
@@ -183,7 +183,7 @@ designs. The only other flop that the stale value can change is ``firing_cut``
 (through ``misaligned`` at that same edge), which is read only while the line
 runs, and the line's own firing start, which makes it run, clears it.
 
-Mutant 22 sets lane 3 of the estimator's ``stored`` to 1 instead of 0 when a
+Mutant 24 sets lane 3 of the estimator's ``stored`` to 1 instead of 0 when a
 fetch lies at depth 2048 or beyond. Lane 3 holds depths 3 mod 4, so the first
 such depth is 2051. The last correlated depth, 2047, reads stored depths up to
 2049, and the next inverted firing reloads all four lanes at its depth 0
@@ -191,7 +191,7 @@ before its first step. Depths 2048 and 2049 (lanes 0 and 1) are checked by
 ``lag_toggle``.
 
 In ``scan_mode`` the reset synchronizer is bypassed, and a ``rst_n`` pulse
-between two clock edges would leave the flops of mutants 2, 96 and 106
+between two clock edges would leave the flops of mutants 1, 95 and 106
 unreset. The functional runs hold ``scan_mode`` at 0, and the model does not
 cover test mode.
 

@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-21 06:29:17.767251203 +0000
-+++ b/doc/interface.rst	2026-12-21 06:29:17.774842849 +0000
+--- a/doc/interface.rst	2026-12-21 08:38:53.758663524 +0000
++++ b/doc/interface.rst	2026-12-21 08:38:53.766102482 +0000
 @@ -23,8 +23,10 @@
  ``grp_valid``       in     8         clk       bit *g*: ``grp_sum_g`` holds a sample; 0 enters as zero
  ``grp_start``       in     1         clk       this cycle is slot 0 of a firing's first rotation
@@ -75,8 +75,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Timing at the ports
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-21 06:29:17.766410677 +0000
-+++ b/doc/specification.rst	2026-12-21 06:29:18.042498017 +0000
+--- a/doc/specification.rst	2026-12-21 08:38:53.758381465 +0000
++++ b/doc/specification.rst	2026-12-21 08:38:53.766511149 +0000
 @@ -11,6 +11,11 @@
  ``LINES`` (4 to 7, six as built). Each line has two two-port 1024x32 banks and
  one two-port 512x32 reference store, 18 SRAMs in all at six lines.
@@ -234,8 +234,8 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
                                                             8x8 multiply-       mm2 each
                                                             accumulators in
 diff -ruN a/doc/verification.rst b/doc/verification.rst
---- a/doc/verification.rst	2026-12-21 06:29:17.767698752 +0000
-+++ b/doc/verification.rst	2026-12-21 06:29:17.775868883 +0000
+--- a/doc/verification.rst	2026-12-21 08:38:53.758792756 +0000
++++ b/doc/verification.rst	2026-12-21 08:38:53.776310694 +0000
 @@ -73,6 +73,59 @@
  ``steady_first`` and ``steady_cycles``, the window in which the bench counts
  valid pairs for the throughput figure, which the scenario gives.
@@ -357,21 +357,12 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  The project's own checks
  ========================
  
-@@ -159,7 +250,7 @@
- make them visible at the ports, for the reasons below, so they stay listed as
- survivors and have no test.
+@@ -183,7 +274,7 @@
+ (through ``misaligned`` at that same edge), which is read only while the line
+ runs, and the line's own firing start, which makes it run, clears it.
  
--Mutants 2, 96 and 106 remove the reset of a flop whose next value is 0 while
-+Mutants 1, 96 and 106 remove the reset of a flop whose next value is 0 while
- the core reset is asserted, because it is built only from flops that the reset
- clears. The core reset always spans at least two rising edges of ``clk``
- (the synchronizer releases it at the second edge after ``rst_n`` rises), so the
-@@ -168,7 +259,7 @@
- ======  ====================================================  ==========================================
- Mutant  Flop without reset                                    Next value during reset
- ======  ====================================================  ==========================================
--2       ``gen_line[1].u_estimator.fetch_bytes``               0, since ``first_depth`` needs
-+1       ``gen_line[1].u_estimator.fetch_bytes``               0, since ``first_depth`` needs
-                                                               ``line_running`` and ``step`` needs
-                                                               ``priming`` or ``second_pass``
- 96      ``gen_line[1].u_estimator.window_complete``           0, since it needs ``second_pass``
+-Mutant 24 sets lane 3 of the estimator's ``stored`` to 1 instead of 0 when a
++Mutant 25 sets lane 3 of the estimator's ``stored`` to 1 instead of 0 when a
+ fetch lies at depth 2048 or beyond. Lane 3 holds depths 3 mod 4, so the first
+ such depth is 2051. The last correlated depth, 2047, reads stored depths up to
+ 2049, and the next inverted firing reloads all four lanes at its depth 0
