@@ -1,6 +1,6 @@
-===============================
+================================
 Combiner interface specification
-===============================
+================================
 
 This is what is seen at the combiner's ports and in its register ring. The
 function behind it is in the combiner specification. ``LINES`` is 6 in the

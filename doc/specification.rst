@@ -454,10 +454,10 @@ is 5 cycles later.
 The accumulate loop is one cycle: from the registered read data through the
 forwarding multiplexer and both saturating adders to the write register. The
 forwarding selects are compared one cycle ahead from the address pipeline.
-In run 13 the loop takes 6.80 ns of the 9.009 ns period with the setup
-time and the uncertainty (1.940 ns of slack in the flow's extraction), which
-leaves room for the clipping change. The plan's budget of 6 ns for the data
-path was not met, and timing closes with that slack all the same.
+In run 17 the loop closes with 1.848 ns of slack in the flow's extraction
+(1.940 ns in run 13 of release 1.0), which leaves room for the clipping
+change. The plan's budget of 6 ns for the data path was not met, and timing
+closes with that slack all the same.
 
 Latencies
 ---------
@@ -593,7 +593,7 @@ fixed. Synthesis gives 109,039 cells and 15,154 flops, against 103,295 and
 15,106 in release 1.0, and 0.059 mm2 more standard cells, most of it the
 eight-way lane selection (a22oi and nand4 gates). Scan swaps 8,054 flops,
 against 7,129, because the first word of every lane is a chain head.
-Utilization at global placement rises from 61.3% to 64.1% (run 15 of the
+Utilization at global placement rises from 61.3% to 64.7% (run 17 of the
 run table), under the floorplan check's limit of 70%.
 
 Timing

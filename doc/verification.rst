@@ -45,19 +45,19 @@ and writes ``NAME.core``, ``NAME.ring`` and ``NAME.info`` into
 ``.core`` file is one core cycle, from cycle 1, as hexadecimal fields
 separated by single spaces:
 
-=====  ===============  ======  ==================================
-Field  Content          Digits  Notes
-=====  ===============  ======  ==================================
-1      ``rst_n``        1
-2      ``grp_start``    1
-3      ``grp_inverted`` 1
-4      ``grp_valid``    2
-5-12   ``grp_sum_0..7`` 4 each
-13     ``out_valid``    1       expected
-14     ``out_line``     1       expected
-15     ``out_sum``      4       expected
-16     ``out_diff``     4       expected
-=====  ===============  ======  ==================================
+=====  ================  ======  ==================================
+Field  Content           Digits  Notes
+=====  ================  ======  ==================================
+1      ``rst_n``         1
+2      ``grp_start``     1
+3      ``grp_inverted``  1
+4      ``grp_valid``     2
+5-12   ``grp_sum_0..7``  4 each
+13     ``out_valid``     1       expected
+14     ``out_line``      1       expected
+15     ``out_sum``       4       expected
+16     ``out_diff``      4       expected
+=====  ================  ======  ==================================
 
 Every line of a ``.ring`` file is one ring cycle, from cycle 1: ``ring_rst_n``,
 ``ring_shift``, ``ring_capture``, ``ring_update``, ``ring_in`` and the

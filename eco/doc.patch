@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-21 08:38:53.758663524 +0000
-+++ b/doc/interface.rst	2026-12-21 08:38:53.766102482 +0000
+--- a/doc/interface.rst	2026-12-21 08:50:23.763117304 +0000
++++ b/doc/interface.rst	2026-12-21 08:50:23.769052333 +0000
 @@ -23,8 +23,10 @@
  ``grp_valid``       in     8         clk       bit *g*: ``grp_sum_g`` holds a sample; 0 enters as zero
  ``grp_start``       in     1         clk       this cycle is slot 0 of a firing's first rotation
@@ -75,8 +75,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Timing at the ports
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-21 08:38:53.758381465 +0000
-+++ b/doc/specification.rst	2026-12-21 08:38:53.766511149 +0000
+--- a/doc/specification.rst	2026-12-21 08:50:23.762873417 +0000
++++ b/doc/specification.rst	2026-12-21 08:50:24.065325624 +0000
 @@ -11,6 +11,11 @@
  ``LINES`` (4 to 7, six as built). Each line has two two-port 1024x32 banks and
  one two-port 512x32 reference store, 18 SRAMs in all at six lines.
@@ -200,26 +200,25 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  6      SRAM write; output hold                      peak search, last two levels;
                                                      lag register
  7-10   transport, merge, output register            the sample whose port cycle was 5 writes
-@@ -452,12 +524,13 @@
+@@ -452,12 +524,12 @@
  is 5 cycles later.
  
  The accumulate loop is one cycle: from the registered read data through the
 -forwarding multiplexer and both saturating adders to the write register. The
 +forwarding multiplexer and both clipping adders to the write register. The
  forwarding selects are compared one cycle ahead from the address pipeline.
--In run 13 the loop takes 6.80 ns of the 9.009 ns period with the setup
--time and the uncertainty (1.940 ns of slack in the flow's extraction), which
--leaves room for the clipping change. The plan's budget of 6 ns for the data
--path was not met, and timing closes with that slack all the same.
+-In run 17 the loop closes with 1.848 ns of slack in the flow's extraction
+-(1.940 ns in run 13 of release 1.0), which leaves room for the clipping
+-change. The plan's budget of 6 ns for the data path was not met, and timing
+-closes with that slack all the same.
 +The test for an exact -32,768 is a carry-free test of *a* + *b* = -32,768 on
 +the adder's operands, so the clip decision runs beside the adders instead of
-+waiting for the sum. In the ECO run the loop takes 7.42 ns of the 9.009 ns
-+period with the setup time and the uncertainty, and closes with 1.315 ns of
-+slack in the flow's extraction, against 1.940 ns in run 13.
++waiting for the sum. In the ECO4 run the loop closes with 1.294 ns of slack
++in the flow's extraction, against 1.848 ns in run 17.
  
  Latencies
  ---------
-@@ -561,11 +634,11 @@
+@@ -561,11 +633,11 @@
  Unit                        Flops                          Main logic          Estimate
  ==========================  =============================  ==================  ===============
  line unit (6)               1,040 history, 24 spill and    eight 16x9          0.17 mm2 each
@@ -234,8 +233,8 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
                                                             8x8 multiply-       mm2 each
                                                             accumulators in
 diff -ruN a/doc/verification.rst b/doc/verification.rst
---- a/doc/verification.rst	2026-12-21 08:38:53.758792756 +0000
-+++ b/doc/verification.rst	2026-12-21 08:38:53.776310694 +0000
+--- a/doc/verification.rst	2026-12-21 08:50:23.763315125 +0000
++++ b/doc/verification.rst	2026-12-21 08:50:23.772196108 +0000
 @@ -73,6 +73,59 @@
  ``steady_first`` and ``steady_cycles``, the window in which the bench counts
  valid pairs for the throughput figure, which the scenario gives.

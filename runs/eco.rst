@@ -143,3 +143,51 @@ wire instead, with repair buffers. The routed loop slack is then 1.362 ns.
 The clock tree is built of inverters, so the first search for a clock leaf found none. Hold
 delay cells on scan paths broke the first tracing of the chains. A greedy choice of chains
 made a hop of 2.1 mm, which the exact assignment replaced (the longest hop is now 538 um).
+
+Release 1.1
+===========
+
+Release 1.1 runs the same ECO on run 17, the base with the history in clock-gated lanes. The
+patch applies to the new base unchanged in content. Its figures (ECO4 in the run table):
+
+======================================  ===========================================
+Figure                                  ECO4 run
+======================================  ===========================================
+cone ends that differ                   4,894: 4,881 proved equal, 13 changed
+reused nets                             1,234 of 1,238 proved and taken from the
+                                        layout's cells
+cells added                             838: 718 cone gates, 9 flops, 103 repair
+                                        cells, and the scan isolation buffers
+cells removed                           19 dead gates
+base cells resized                      11, drivers of patched nets
+base cells moved                        8 (limit 400)
+nets rerouted                           1,472
+loop slack, flow extraction             1.848 ns before, 1.294 ns after
+setup and hold in the flow              +0.384 ns, +0.040 ns (those of the base)
+======================================  ===========================================
+
+Six faults were met on the way, each on a layout of the new base:
+
+* On run 14 the ECO's cells stood up to 250 um from the cone they replace, since the rows
+  nearby were full, and the routed ECO missed setup by 0.252 ns on line 5's accumulate loop
+  (``add_select`` into ``write_data[16]``, through a base ``nand3_1`` driving 0.109 pF), where
+  placement had estimated +0.062 ns. The ECO's repair then kept 0.4 ns of setup in hand.
+* On the first layout of run 15 the tree builder had put all seven flops that ``ring_clk``
+  reaches without a clock gate on one leaf, which left one free pin under the fanout limit of 8
+  for the synchronizer's two flops. The clock stage of the base now splits that leaf by a copy
+  of its buffer on the same input net when fewer than two pins are free.
+* The proof of the reused nets took a fourth round on run 15 (each difference ends a round),
+  and after three it had copied the whole cone, 2,230 gates instead of 714. It now runs up to
+  twelve rounds.
+* The reroute marked each changed net by taking one of its pins off and back on, and a port
+  buffer's pin is dont_touch (ODB-0370). It now takes another pin, or clears and restores
+  dont_touch.
+* Sign-off of the ECO on run 15 missed setup by 0.016 ns on line 4's ``write_clipped``, from
+  ``write_data[20]`` (a base flop driving 150 fF) through the clip logic, where the flow read
+  +0.381 ns. With 0.7 ns of margin the ECO on run 16 still missed by 0.102 ns, and with 1.0 ns
+  and half the slew and capacitance limits by 0.044 ns, on line 2's ``add_select`` paths. Both
+  ran through base ``inv_1`` and ``nand3_1`` gates that drive the far new cells over 100 to
+  120 fF and that the repair could not touch. The repair may now resize the base gates that
+  drive patched nets.
+* The floorplan had grown the die and moved the pins for the larger netlist (run table, runs
+  15 and 16), which the ECO's frozen checks compare with the base; both are fixed in the base.

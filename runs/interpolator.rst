@@ -1,6 +1,6 @@
-======================================
+=======================================
 Estimator interpolator: cubic to fitted
-======================================
+=======================================
 
 Run: the model's estimator test (``tests/model``) at commit 686bf65, on
 three echoes at full 16-bit scale: a 3.5 MHz tone, speckle over 2.25 to

@@ -65,7 +65,7 @@ Runs
 
 ==============================================  ========  ==========  ==========  ========  ===========
 Run and change                                  Overflow  GR setup    Routed      Routed    VDD drop
-                                                (tracks)  (ns)        setup (ns)  hold (ns)  (flow)
+                                                (tracks)  (ns)        setup (ns)  hold      (flow)
 ==============================================  ========  ==========  ==========  ========  ===========
 9: as signed off                                102       0.770       0.640       0.034     0.43%
 10: rows removed from the gaps, the link and    63        0.783

@@ -70,6 +70,26 @@ ECO2  eco     ECO         -0.354       -0.354      0.049                        
               placement
 ECO2  eco     detailed    0.381        0           0.043                 0      1,969,680
               route
+16    55a983  placement   0.048        0           -0.343                       1,865,314
+16    55a983  clock tree  0.458        0           0.031                        1,923,558
+16    55a983  global      0.698        0           0.047       32               1,962,549
+              route
+16    55a983  detailed    0.474        0           0.043       32        0      1,962,549
+              route
+ECO3  eco     ECO         0.244        0           0.039                        1,970,943
+              placement
+ECO3  eco     detailed    0.481        0           0.042                 0      1,970,943
+              route
+17    8244ab  placement   -0.340       -2.567      -0.347                       1,860,840
+17    8244ab  clock tree  0.332        0           0.036                        1,911,915
+17    8244ab  global      0.079        0           0.040       34               1,944,215
+              route
+17    8244ab  detailed    0.384        0           0.040       34        0      1,944,220
+              route
+ECO4  eco     ECO         0.159        0           0.035                        1,952,703
+              placement
+ECO4  eco     detailed    0.384        0           0.040                 0      1,952,703
+              route
 ====  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
 
 Run 1 is trial 1 of the trial placement record. Run 2 is the same flow on the registered
@@ -118,3 +138,18 @@ are before routing. The one end that fails there is a path of the flow's constra
 which leave scan_en free: from scan_en through a history lane's clock gate and the lane's flops
 to the filter's products. The ECO leaves it alone, and routed, the worst end of the ECO2 run has
 0.381 ns of slack.
+
+Run 16 is run 15 in the outline of RTL freeze (3,513.60 x 1,984.50 um), which the floorplan had
+grown by two rows for the larger netlist in runs 14 and 15 (1,992.06 um high, 6.999 mm2).
+Utilization at global placement is 64.8%, and global routing leaves 32 tracks of overflow. Its
+sign-off failed electrical on one net of setup repair (397.9 fF against 300 fF), its pin order
+check failed because the region placement of the pins had moved 173 of the 217 signal pins
+from release 1.0's places, and revision eco on it (the ECO3 run) missed setup by 0.102 ns in
+sign-off.
+
+Run 17 places every signal pin where release 1.0 had it and repairs the design once more after
+the timing repair of the global routes. Utilization at global placement is 64.7%, global
+routing leaves 34 tracks of overflow, and detailed routing ends clean. Its placement figures
+are with ideal clocks. The flow's drop estimate is 0.50% on VDD and 0.64% on VSS. The ECO4 run
+is revision eco's layout ECO on run 17, whose repair may resize the base gates that drive
+patched nets (11 resized, 8 moved). Run 17 and ECO4 are the layouts of release 1.1.
