@@ -16,7 +16,8 @@ include scripts/power_breakdown.mk
 include scripts/workload_activity.mk
 
 .PHONY: all vectors model-test bench early check-floorplan layout-checks eco-layout-checks base-checks eco-checks \
-	placed-checks routed-checks equivalence-checks eco-equivalence-checks ci ci-eco signoff clean
+	placed-checks routed-checks equivalence-checks eco-equivalence-checks ci ci-eco signoff signoff-base \
+	signoff-eco clean
 
 all: trial
 
@@ -104,13 +105,23 @@ eco-checks: $(ECO_BUILD)/9_final.def
 		RESET_X_BUILD=build/checks/eco_reset_x
 
 # The whole sign-off of both revisions from their routed layouts, then the project's own checks
-# on the same layouts. Every part runs, and the target fails if any part failed.
+# on the same layouts, each revision's part beside the other's. Every part runs, and the target
+# fails if any part failed. Revision eco's sign-off starts two minutes after the base's, so that
+# the two never renew runs/signoff.csv at the same moment.
 # (SIGNOFF_OPTIONS=--record renews runs/signoff.csv)
 SIGNOFF_OPTIONS ?=
 signoff: vectors final eco-vectors eco-final
+	$(MAKE) -j 2 --keep-going signoff-base signoff-eco
+
+signoff-base:
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_OPTIONS) --out build/signoff/combiner || status=1; \
 	$(MAKE) base-checks || status=1; \
+	exit $$status
+
+signoff-eco:
+	@status=0; \
+	sleep 120; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_OPTIONS) --out build/signoff/combiner-eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
