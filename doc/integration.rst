@@ -11,16 +11,18 @@ and clock tree:
 ========  =====================================  ====================================
 Revision  Layout                                 Function
 ========  =====================================  ====================================
-base      run 13 of the run table                accumulators saturate at -32,768
+base      run 17 of the run table                accumulators saturate at -32,768
                                                  and +32,767
-eco       the ECO run, on the database of        both fields clip to -32,767 and
-          run 13                                 +32,767, and a sticky overflow flag
+eco       the ECO4 run, on the database of       both fields clip to -32,767 and
+          run 17                                 +32,767, and a sticky overflow flag
                                                  is read in ring bit 2
 ========  =====================================  ====================================
 
-At the boundary the revisions differ only in ring bit 2, the chain lengths
-and the timing of their views. The figures below come from the flow's own
-reports of each layout unless a sign-off run is named.
+These are the layouts of release 1.1. Its RTL changed inside the block, so
+both layouts are new, with the outline, pins, SRAM places and register ring
+of release 1.0. At the boundary the revisions differ only in ring bit 2, the
+chain lengths and the timing of their views. The figures below come from
+the flow's own reports of each layout unless a sign-off run is named.
 
 Pins
 ====
@@ -28,13 +30,17 @@ Pins
 Signal pins are placed on the die edge: group, clock, reset and scan ports
 on the west edge, the serializer outputs on the east edge, and the ring on
 the south edge. West and east pins are on Metal3 and south pins on Metal2,
-at a pitch of two tracks. The pin placer ordered the bits for wire length,
-so the bits of most buses are not in bit order. Every pin is listed in the
-section Pin order, which is generated from the routed layout of run 13.
-``make check-pin-order`` fails when that list differs from the layout, or
-when the pins or the outline of the ECO run differ from those of run 13.
-Both checks pass on run 13 and the ECO run, so the list serves both
-revisions.
+at a pitch of two tracks. The pin placer of release 1.0 ordered the bits for
+wire length, so the bits of most buses are not in bit order. The pin order
+is frozen at release 1.0, and the floorplan of release 1.1 places every
+signal pin where release 1.0 had it.
+
+Every pin is listed in the section Pin order, which ``make pin-order``
+generates from the routed base layout. ``make check-pin-order`` fails when
+that list differs from the base layout, or when the pins or the outline of
+the ECO layout differ from those of the base. The list was generated from
+run 13, the base layout of release 1.0. Both checks pass on run 17 and the
+ECO4 run, so the list serves both revisions of release 1.1 unchanged.
 
 No signal of the block uses a layer above Metal5.
 
@@ -57,23 +63,23 @@ cross that span.
 The static drop limit of 3% of 1.08 V per rail (32.4 mV) is shared between
 the levels, because their drops add. The block takes 1% (10.8 mV), counted
 from its TopMetal1 straps to the cells, and the top takes 2% (21.6 mV), from
-its supply to the TopMetal1 straps. The block's own drop in run 13 is 0.44%
-on ``VDD`` and 0.52% on ``VSS`` at 139 mW (the flow's estimate, with the
-straps held at the supply along their length). The ECO run has no drop
+its supply to the TopMetal1 straps. The block's own drop in run 17 is 0.50%
+on ``VDD`` and 0.64% on ``VSS`` at 147 mW (the flow's estimate, with the
+straps held at the supply along their length). The ECO4 run has no drop
 analysis of its own.
 
 The top's share includes TopVia2 and the run along each TopMetal1 strap
-between landings. At 139 mW each rail carries 129 mA, about 3.7 mA per strap
-or 1.9 uA per um of strap. TopMetal1 has 0.021 ohm per square, 4.2 mohm per
-um on a 5 um strap, and TopVia2 2.2 ohm per cut. These estimates from run 13
-give:
+between landings. At 147 mW each rail carries 136 mA, about 3.9 mA on each
+of the 35 full-length straps or 2.0 uA per um of strap. TopMetal1 has
+0.021 ohm per square, 4.2 mohm per um on a 5 um strap, and TopVia2 2.2 ohm
+per cut. These estimates from run 17 give:
 
 ==========================================  ==========  =============
 Case                                        Drop (mV)   Share of 1.08 V
 ==========================================  ==========  =============
-along a strap, landings 500 um apart        0.25        0.02%
-along a strap, one landing at its centre    3.8         0.35%
-four cuts at each of four landings          0.5         0.05%
+along a strap, landings 500 um apart        0.26        0.02%
+along a strap, one landing at its centre    4.0         0.37%
+four cuts at each of four landings          0.53        0.05%
 ==========================================  ==========  =============
 
 The rest of the 21.6 mV is left to the top's own grid.
@@ -94,12 +100,12 @@ both corners.
 ======================  ========  ======  =======================  =======================
 Sinks                   Layout    Pins    Slow (ns)                Fast (ns)
 ======================  ========  ======  =======================  =======================
-``clk`` registers       run 13    13,811  2.279 (2.191 to 2.366)   1.029 (1.004 to 1.063)
-\                       ECO run   13,818  2.284 (2.195 to 2.386)   1.031 (1.005 to 1.066)
-SRAM clock pins         run 13    36      1.263 (1.204 to 1.316)   0.595 (0.575 to 0.611)
-\                       ECO run   36      1.265 (1.208 to 1.317)   0.596 (0.576 to 0.612)
-``ring_clk`` registers  run 13    1,295   2.276 (2.230 to 2.365)   0.998 (0.982 to 1.021)
-\                       ECO run   1,297   2.281 (2.238 to 2.378)   1.001 (0.984 to 1.026)
+``clk`` registers       run 17    13,859  2.396 (2.260 to 2.546)   1.057 (1.007 to 1.098)
+\                       ECO4 run  13,866  2.398 (2.265 to 2.565)   1.058 (1.008 to 1.105)
+SRAM clock pins         run 17    36      1.423 (1.348 to 1.497)   0.661 (0.643 to 0.710)
+\                       ECO4 run  36      1.424 (1.350 to 1.499)   0.662 (0.644 to 0.711)
+``ring_clk`` registers  run 17    1,295   2.330 (2.267 to 2.409)   1.004 (0.978 to 1.020)
+\                       ECO4 run  1,297   2.331 (2.265 to 2.405)   1.005 (0.984 to 1.019)
 ======================  ========  ======  =======================  =======================
 
 The port budgets count from the mean clock arrival at the block's registers.
@@ -190,44 +196,56 @@ both clocks at 25 MHz with ``scan_mode`` at 1, and ``scan_en`` is 1 while
 the chains shift and 0 in a capture cycle. ``scan_out`` reads 0 while
 ``scan_mode`` is 0. Chain lengths, from the stitching report of each layout:
 
-===========  ==============  ==============
-Chain        Run 13 (flops)  ECO run (flops)
-===========  ==============  ==============
-0            921             922
-1 to 6       921             921
-7, 8         921             922
-9, 10        921             921
-11 to 14     920             921
+===========  ==============  ===============
+Chain        Run 17 (flops)  ECO4 run (flops)
+===========  ==============  ===============
+0            924             924
+1 to 3       924             925
+4 to 7       924             924
+8, 9         924             925
+10           924             924
+11           924             925
+12, 13       924             924
+14           923             924
 15           1,295           1,297
-total        15,106          15,115
-===========  ==============  ==============
+total        15,154          15,163
+===========  ==============  ===============
 
-The ECO run adds nine flops: the six lines' ``write_clipped`` and
-``overflow`` on chains 0, 7, 8 and 11 to 14, and the two flops that carry
-the flag into the ring domain on chain 15. A full load takes 1,295
+The ECO4 run adds nine flops: the six lines' ``write_clipped`` and
+``overflow`` on chains 1, 2, 3, 8, 9, 11 and 14, and the two flops that
+carry the flag into the ring domain on chain 15. A full load takes 1,295
 ``ring_clk`` cycles in the base revision and 1,297 in the ECO revision, and
-the ``clk`` chains are full after 921 and 922 cycles.
+the ``clk`` chains are full after 924 and 925 cycles.
 
 ``scan_en`` drives the scan select of every scan flop and the test enable of
 every clock gate in both clock domains, through a buffer tree that the
-layout builds from the port. That is 7,163 pins in run 13 (7,129 flops and
-34 gates, 654 of the pins on ``ring_clk``) and 7,171 in the ECO run. The
+layout builds from the port. That is 8,142 pins in run 17 (8,054 flops and
+88 gates, 654 of the pins on ``ring_clk``) and 8,150 in the ECO4 run, where
+the second flop of the flag's synchronizer is a plain flop. The
 tester switches ``scan_en`` while both clocks run, so mode ``shift`` times
 every change against ``clk`` at the ``clk`` flops and against ``ring_clk``
 at the ``ring_clk`` flops. The top must bring each change to the pin within
 its budget of section Port budgets against both clocks at once. That is only
 possible when both clocks come from the tester's one 40 ns time base in
 phase, which is how the block's shift constraints take them. A timing
-session on sign-off's extraction of run 13, with these constraints, gives
-``scan_en`` the following slack:
+session on sign-off's extraction of each layout, with these constraints and
+propagated clocks, gives ``scan_en`` the following worst slack at the flops
+and clock gates of each clock:
 
-======  ==============  ==============  ==============  ==============
-Corner  Setup, ``clk``  Setup,          Hold, ``clk``   Hold,
-                        ``ring_clk``                    ``ring_clk``
-======  ==============  ==============  ==============  ==============
-slow    +17.92 ns       +18.18 ns       +1.14 ns        +1.31 ns
-fast    +20.11 ns       +20.15 ns       +0.65 ns        +0.81 ns
-======  ==============  ==============  ==============  ==============
+======  ========  ==============  ==============  ==============  ==============
+Corner  Layout    Setup, ``clk``  Setup,          Hold, ``clk``   Hold,
+                                  ``ring_clk``                    ``ring_clk``
+======  ========  ==============  ==============  ==============  ==============
+slow    run 17    +18.06 ns       +17.70 ns       +1.19 ns        +1.34 ns
+\       ECO4 run  +18.07 ns       +17.69 ns       +1.19 ns        +1.34 ns
+fast    run 17    +20.18 ns       +20.01 ns       +0.68 ns        +0.80 ns
+\       ECO4 run  +20.18 ns       +20.01 ns       +0.68 ns        +0.80 ns
+======  ========  ==============  ==============  ==============  ==============
+
+The ``ring_clk`` registers are clocked earlier than the ``clk`` registers
+(section Clocks and resets). The worst setup against ``ring_clk`` is
+therefore for a change at the edge of the ``clk`` budget, and the worst hold
+against ``clk`` for a change at the edge of the ``ring_clk`` budget.
 
 ``scan_mode`` is static. The tester sets it to 1 before the first shift and
 holds it there until the test ends, because it bypasses the reset
@@ -248,8 +266,8 @@ layer.
 Views
 =====
 
-``make handoff-base`` writes the views of run 13 into
-``build/flow/handoff``, and ``make handoff-eco`` those of the ECO run into
+``make handoff-base`` writes the views of run 17 into
+``build/flow/handoff``, and ``make handoff-eco`` those of the ECO4 run into
 ``build/eco/flow/handoff``. ``make handoff`` writes both.
 
 ==================================  ====================================================
@@ -268,7 +286,27 @@ File                                Content
 The functional timing views leave out the crossing bounds between ``clk``
 and ``ring_clk``. The SPEF files are one RC model, so sign-off's own
 extraction (in its folder after ``make signoff``) is the one to use for the
-corners. The abstracts of run 13 and the ECO run are the same.
+corners. The abstracts of run 17 and the ECO4 run are the same.
+
+The functional views of run 17 give the following arcs at the tables'
+smallest input slew and load. Those of the ECO4 run differ from them by less
+than 0.02 ns.
+
+=========================  ============  ==============  ==============  ==============
+Arc                        Clock pin     Slow (ns)       Typical (ns)    Fast (ns)
+=========================  ============  ==============  ==============  ==============
+``grp_*`` setup            ``clk``       -1.46 to -0.60  -0.98 to -0.45  -0.69 to -0.35
+``grp_*`` hold             ``clk``       1.30 to 1.80    0.89 to 1.18    0.63 to 0.83
+``out_*`` from clock       ``clk``       3.04 to 4.32    1.94 to 2.77    1.32 to 1.86
+``ring_*`` inputs setup    ``ring_clk``  0.26 to 1.72    0.09 to 1.06    0.02 to 0.67
+``ring_*`` inputs hold     ``ring_clk``  0.06 to 1.53    0.10 to 0.99    0.11 to 0.69
+``ring_out`` from clock    ``ring_clk``  2.94 to 2.99    1.87 to 1.91    1.26 to 1.28
+``rst_n`` setup            ``clk``       -1.51           -1.01           -0.71
+``ring_rst_n`` setup       ``ring_clk``  -1.64           -1.06           -0.72
+=========================  ============  ==============  ==============  ==============
+
+The reset pins have a setup arc each and no hold arc in these views. The
+rules for the resets are those of section Clocks and resets.
 
 Scan shift at the top
 =====================
@@ -287,9 +325,9 @@ constraints (both clocks at 40 ns, ``scan_mode`` at 1 by case analysis,
 SPEF of its corner. The arcs count from the block's clock pins and contain
 the block's clock trees, so the top propagates its clocks to ``clk`` and
 ``ring_clk`` and sets no latency for the block. With ideal clocks a timer
-takes the block's clock tree (2.10 ns on ``clk`` at the slow corner) off
-these arcs. ``combiner_shift.sdc`` records the block's own constraints in
-this mode and is not read at the top.
+takes the block's clock tree (up to 2.32 ns on ``clk`` at the slow corner in
+run 17) off these arcs. ``combiner_shift.sdc`` records the block's own
+constraints in this mode and is not read at the top.
 
 The top's shift constraints must:
 
@@ -300,23 +338,23 @@ The top's shift constraints must:
 * time ``scan_in[i]`` and ``scan_out[i]`` of chains 0 to 14 against ``clk``,
   and those of chain 15 against ``ring_clk``.
 
-The views of run 13 and of the ECO run give the following arcs at the
+The views of run 17 and of the ECO4 run give the following arcs at the
 tables' smallest input slew and load.
 
 ==============================  ============  ==============  ==============  ==============  ==============
-Arc                             Clock pin     Slow, run 13    Slow, ECO run   Fast, run 13    Fast, ECO run
-                                              (ns)            (ns)            (ns)            (ns)
+Arc                             Clock pin     Slow, run 17    Slow, ECO4      Fast, run 17    Fast, ECO4
+                                              (ns)            run (ns)        (ns)            run (ns)
 ==============================  ============  ==============  ==============  ==============  ==============
-``scan_in[0..14]`` setup        ``clk``       -1.55 to 0.25   -1.56 to 0.25   -0.72 to 0.04   -0.72 to 0.04
-``scan_in[0..14]`` hold         ``clk``       0.20 to 1.86    0.20 to 1.86    0.16 to 0.85    0.16 to 0.85
-``scan_out[0..14]`` from clock  ``clk``       2.94 to 4.55    2.95 to 4.60    1.29 to 1.98    1.29 to 2.00
-``scan_in[15]`` setup           ``ring_clk``  -1.23 to -1.20  -1.23 to -1.21  -0.59 to -0.57  -0.59 to -0.58
-``scan_in[15]`` hold            ``ring_clk``  1.51 to 1.56    1.51 to 1.57    0.70 to 0.73    0.71 to 0.73
-``scan_out[15]`` from clock     ``ring_clk``  3.77 to 3.99    3.80 to 4.02    1.69 to 1.78    1.70 to 1.79
-``scan_en`` setup               ``clk``       1.14 to 1.27    1.14 to 1.27    0.42 to 0.49    0.42 to 0.49
-``scan_en`` hold                ``clk``       1.33 to 1.34    1.33 to 1.35    0.63 to 0.64    0.63 to 0.64
-``scan_en`` setup               ``ring_clk``  1.11 to 1.16    1.10 to 1.16    0.43 to 0.47    0.43 to 0.47
-``scan_en`` hold                ``ring_clk``  1.13 to 1.14    1.13 to 1.15    0.50 to 0.51    0.50 to 0.51
+``scan_in[0..14]`` setup        ``clk``       -1.66 to 0.23   -1.66 to 0.23   -0.75 to 0.04   -0.76 to 0.04
+``scan_in[0..14]`` hold         ``clk``       0.23 to 1.98    0.24 to 1.98    0.16 to 0.89    0.16 to 0.89
+``scan_out[0..14]`` from clock  ``clk``       2.87 to 4.91    2.87 to 4.98    1.26 to 2.09    1.26 to 2.12
+``scan_in[15]`` setup           ``ring_clk``  -1.28 to -1.24  -1.28 to -1.25  -0.60 to -0.58  -0.60 to -0.58
+``scan_in[15]`` hold            ``ring_clk``  1.56 to 1.62    1.56 to 1.63    0.71 to 0.74    0.72 to 0.74
+``scan_out[15]`` from clock     ``ring_clk``  3.85 to 4.07    3.86 to 4.08    1.70 to 1.79    1.71 to 1.80
+``scan_en`` setup               ``clk``       0.99 to 1.05    0.98 to 1.06    0.38 to 0.41    0.38 to 0.40
+``scan_en`` hold                ``clk``       1.27 to 1.31    1.27 to 1.31    0.58 to 0.60    0.58 to 0.60
+``scan_en`` setup               ``ring_clk``  1.35 to 1.39    1.35 to 1.40    0.55 to 0.57    0.55 to 0.58
+``scan_en`` hold                ``ring_clk``  1.12 to 1.16    1.13 to 1.17    0.50 to 0.52    0.50 to 0.52
 ==============================  ============  ==============  ==============  ==============  ==============
 
 Against the 40 ns period the setup and clock-to-output figures leave most of
@@ -337,19 +375,21 @@ The views have the following limits:
 * Each view matched the 217 signal ports of the layout, in both revisions.
   A timer read both views of run 9 in a wrapper that holds only the block,
   and with propagated clocks it gave the largest figures of that layout's
-  table. The wrapper was not run again on run 13 or the ECO run, nor on
-  the views with ``scan_en`` arcs, and no view has been read by the real
-  top or compared with sign-off's shift timing.
+  table. The wrapper was not run again on later layouts, nor on the views
+  with ``scan_en`` arcs, and no view has been read by the real top or
+  compared with sign-off's shift timing.
 
 Not covered
 ===========
 
 * The insertion delays, the block's drop and the views come from the flow
-  and the view script on each layout. The whole sign-off runs of run 13 and
-  the ECO run are not quoted here.
-* The ECO run has no drop analysis of its own, and no top grid has been
+  and the view script on each layout. The whole sign-off runs of run 17 and
+  the ECO4 run are not quoted here.
+* The ECO4 run has no drop analysis of its own, and no top grid has been
   analysed with the block. The top's figures under Supplies are estimates
-  by hand from the power of run 13.
+  by hand from the power of run 17.
+* The setup arcs of the reset pins in the functional views have not been
+  traced to the block's constraints.
 * The pin order check reads the pins of the routed DEF. The GDS pins are not
   compared with it, and the abstract's pins are compared with the layout
   only by name and layer, when the views are written.
