@@ -275,13 +275,13 @@ Register ring
 The ring holds the next and the current table. It works like an IEEE 1149.1
 data register with three stages:
 
-==========  ===========  ==================================================
-Stage       Clock        Content
-==========  ===========  ==================================================
+==========  ============  ==================================================
+Stage       Clock         Content
+==========  ============  ==================================================
 shift       ``ring_clk``  status field and table, moved by ``ring_shift``
 update      ``ring_clk``  next table, loaded by ``ring_update``
 active      ``clk``       current table, used by the lines
-==========  ===========  ==================================================
+==========  ============  ==================================================
 
 The table holds, for each line, its reference group and its eight delays,
 and, for all lines, the coefficients of phases 1 to 4. Its layout is in the
@@ -405,14 +405,14 @@ hold. There are 88.
 Clocks
 ======
 
-==============  =======  ================  ===================================
-Clock           Port     Period            Sinks
-==============  =======  ================  ===================================
-``clk``         clk      9.009 ns (func),  every core flop, 36 SRAM clock pins
-                         40 ns (shift)
-``ring_clk``    ring_clk 40 ns             shift and update stages, request,
-                                           status synchronizers
-==============  =======  ================  ===================================
+==============  ========  ================  ===================================
+Clock           Port      Period            Sinks
+==============  ========  ================  ===================================
+``clk``         clk       9.009 ns (func),  every core flop, 36 SRAM clock pins
+                          40 ns (shift)
+``ring_clk``    ring_clk  40 ns             shift and update stages, request,
+                                            status synchronizers
+==============  ========  ================  ===================================
 
 There is no scan clock port and no clock multiplexer. Crossings are bounded
 by ``set_max_delay 9.0 -ignore_clock_latency`` with a false hold path. The
@@ -542,8 +542,9 @@ strips beside the west banks hold no rows. The grid would give such a piece a
 strap pair of its own, whose via stacks take Metal2 and Metal4 in the
 channels that carry the wires across the centre rows. The band link keeps
 its rows under a placement blockage, because the strap that they get also
-feeds the east ends of band A's rows. TopMetal2 is left to the top level. The static drop limit is 3% of the supply on each rail, and the
-routed layout drops 0.12% in sign-off.
+feeds the east ends of band A's rows. TopMetal2 is left to the top level. The static drop limit is 3% of the
+supply on each rail, and the routed layout of release 1.1 drops 0.06% on VDD
+and 0.08% on VSS in sign-off.
 
 Budgets
 =======
@@ -622,14 +623,14 @@ less than release 1.0 at the same clock, outline, pins and memories: at most
 revision eco (141.7 mW).
 
 ==========================  ==========================  ==================
-Part                        Release 1.0, base (mW)      Run 15, base (mW)
+Part                        Release 1.0, base (mW)      Run 17, base (mW)
 ==========================  ==========================  ==================
-flops                       77.8, of them 51.8 the      32.9, of them 7.9
+flops                       77.8, of them 51.8 the      32.8, of them 7.9
                             history                     the history lanes
 SRAMs                       31.5                        29.9
-clock tree and clock gates  17.4                        11.7
-combinational logic         14.0                        17.4
-total                       140.8                       92.0
+clock tree and clock gates  17.4                        11.5
+combinational logic         14.0                        17.3
+total                       140.8                       91.6
 ==========================  ==========================  ==================
 
 The history took the largest share because every flop of the 65-sample

@@ -265,17 +265,17 @@ Changes
 Each change was judged on its layout with sign-off's power check, on the workload at the typical
 corner, and broken down with ``scripts/power_breakdown.py``.
 
-=============  ===========  ===========  ===========
-Kind           Release 1.0  Run 14       Run 15
-               (mW)         (mW)         (mW)
-=============  ===========  ===========  ===========
-flops               77.810       34.753       32.908
-clock tree          17.377       12.739       11.500
-clock gates          0.072        0.214        0.224
-SRAMs               31.532       31.517       29.930
-combinational       14.038       17.137       17.392
-total              140.829       96.359       91.953
-=============  ===========  ===========  ===========
+=============  ===========  ===========  ===========  ===========  ===========
+Kind           Release 1.0  Run 14       Run 15       Run 17       ECO4 run
+               (mW)         (mW)         (mW)         (mW)         (mW)
+=============  ===========  ===========  ===========  ===========  ===========
+flops               77.810       34.753       32.908       32.847       32.874
+clock tree          17.377       12.739       11.500       11.257       11.292
+clock gates          0.072        0.214        0.224        0.223        0.223
+SRAMs               31.532       31.517       29.930       29.944       29.944
+combinational       14.038       17.137       17.392       17.332       18.195
+total              140.829       96.359       91.953       91.604       92.528
+=============  ===========  ===========  ===========  ===========  ===========
 
 Run 14 (commit 19513aa) has the history lanes alone. Its sign-off power check (``--only
 power,ir``) gave 96.4 mW, 31.6% below release 1.0. The lanes take 7.9 mW in place of the shift
@@ -290,6 +290,12 @@ goal, because the floorplan had grown the die by two rows to 6.999 mm2 for the l
 and the record of release 1.0's figures. The floorplan now keeps the outline of RTL freeze
 (run 16). Revision eco on run 15 missed setup by 0.016 ns in sign-off, and its repair now keeps
 more margin (ECO run record).
+
+Run 16 keeps the outline of RTL freeze (93.3 mW in its sign-off run), and run 17, the base of
+release 1.1, also keeps release 1.0's pins: 91.6 mW, 34.9% below release 1.0, and the ECO4 run
+on it 92.5 mW, 34.7% below release 1.0's revision eco. Both are from the release run of the
+sign-off record and meet the goals (at most 112.6 and 113.3 mW). Revision eco adds 0.9 mW of
+combinational power for the clip logic, as in release 1.0 (0.8 mW).
 
 The flow's own power report was not used to judge the steps at placement and global route,
 because it reads flop power 41% low (above). Every step was judged by sign-off's power check
