@@ -2,6 +2,64 @@
 Sign-off
 ==========
 
+Release 1.1: both revisions from a clean checkout
+=================================================
+
+``make signoff SIGNOFF_OPTIONS=--record`` ran in a fresh clone with an empty ``build/``, first
+at commit 55fcb85 and then, with the two revisions' parts side by side, at 46c34c2 (the later
+commit changes only the ``signoff`` target and documents). The first call rebuilt the base
+layout from synthesis to GDS (run 17 of the run table) and revision eco's layout ECO on it (the
+ECO4 run); the layouts are byte for byte those of the flow in the working checkout, whose DEFs
+the session's checks read. The second call kept them and ran both sign-offs and the project's
+own checks. This run did not end in a verdict for either revision, because the machine ran out
+of memory with both sign-offs, a CI rehearsal and other runs at once, and the kernel ended
+sign-off's process:
+
+* The base's sign-off first refused its folder, which processes of an earlier, stopped call had
+  written into. Run again by its own command in the same clone (09:00 to 09:55), it passed 29
+  checks, lvs last, and was then ended by the kernel (out of memory) while drc ran, before
+  ``goals`` and ``record``. drc was started again alone with ``--only drc`` on the same GDS and
+  had not ended when this record was written.
+* Revision eco's sign-off passed 25 checks, ``frozen`` and ``power`` among them, and was ended
+  the same way while routing, drop, drc and lvs ran. It was started again alone
+  (09:47), and had passed 20 checks up to sdc, ``slack``, ``electrical``, ``corners``, ``gatesim``, ``frozen`` and ``mutants`` among them, when this record was written.
+
+The base's figures, from the reports of its run:
+
+==================================  ===============================  ===============================
+Figure                              Base (run 17)                    ECO (ECO4 run)
+==================================  ===============================  ===============================
+setup slack, func, slow corner      +0.264 ns, ``write_lane[4]`` to  passed (42 of 42)
+                                    ``u_filter.partial[0][22]`` of
+                                    line 0
+setup slack, shift, slow corner     +8.12 ns                         passed
+hold slack, func and shift, fast    +0.041 ns, between two words of  passed
+                                    a history lane of line 4
+power, workload at 111 MHz          91.6 mW (goal at most 112.6)     92.5 mW (goal at most 113.3)
+static drop, VDD and VSS            0.66 mV (0.06%), 0.92 mV         not measured
+                                    (0.08%)
+cells synthesized                   109,039                          110,001 (the ECO adds 838
+                                                                     to the layout)
+==================================  ===============================  ===============================
+
+The project's own checks on the same layouts passed in the same make run: the floorplan and scan
+check (6 of 6, 64.7% utilization), the scan shift of all 16 chains, the ring flop count (1,945
+and 1,947), the four-state reset of RTL and netlist, and for revision eco the SRAM places and
+the pin order against the base. The routed netlists of both revisions were proved equal to
+their RTL in the session (``make equivalence``, ``make eco-equivalence``).
+
+DRC with the extra rules
+------------------------
+
+The kit's extra rules were not run to an end on release 1.1's GDS. The extra deck runs flat on
+one core in sign-off and holds 7.5 GB; on release 1.0's GDS it had not finished after
+1 h 54 min, when the runs were stopped to free the machine. Run in KLayout's deep mode on four
+threads on release 1.1's GDS of both revisions, it gave no output in 35 minutes and was stopped
+when the sign-off runs needed the memory. In the part that did run on release 1.0's GDS, the
+main deck found no marker, and the extra deck found no marker in 14 windows of 80 to 150 um
+(0.25 mm2 of the 6.97 mm2), away from their cut edges. The whole-die result stays open.
+
+
 Release 1.0: both revisions from a clean checkout
 =================================================
 

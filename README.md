@@ -13,82 +13,117 @@ fields to +-32,767 and adds a sticky overflow flag on ring status bit 2.
 
 ![routed layout](runs/layout.png)
 
-The routed base layout (run 13), coloured by unit. Revision eco has the same
-macros, pins and clock tree.
+The routed base layout of release 1.1 (run 17), coloured by unit. Revision
+eco has the same macros, pins and clock tree.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 3d638f1. One `make signoff` from a clean checkout of
-that commit rebuilt both revisions to GDS and gave **SIGNOFF PASS** for
-`combiner-base` and `combiner-eco` in both modes, and the project's own
-checks passed on the same layouts ([sign-off record](runs/signoff.rst)).
-Later commits change only documents and records. The hand-off views of both
-revisions are built by `make handoff`; chip integration reads
-[doc/integration.rst](doc/integration.rst).
+Release 1.1 is commit 46c34c2; later commits change only documents and
+records. Its layouts are run 17 and the ECO4 run. **Release 1.1 is not signed
+off by one run**: in its `make signoff` the machine ran out of memory with
+both revisions' sign-offs side by side, and the kernel ended each sign-off
+before its verdict. Every check that ran passed: the base's 29 checks up to
+lvs (drc was run again on its own and had not ended when this was written), and revision eco's 25 checks up to power, with `frozen` and the goals' figures
+([sign-off record](runs/signoff.rst)). Both power goals are met.
+
+Release 1.0 is commit 3d638f1: one `make signoff` from a clean checkout of
+that commit gave **SIGNOFF PASS** for both revisions, with the project's own
+checks passing ([sign-off record](runs/signoff.rst)). It stays buildable from
+its commit.
+
+Release 1.1 does the same work for less power at the same clock, outline,
+pins and memories. The sample history of each line is eight lanes behind
+clock gates, of which one is clocked per cycle, in place of a 65-word shift
+register that moved every cycle; the estimators' group peaks are clocked only
+when a window completes; and a first firing's first group reads no bank
+([power record](runs/power.rst)). Release 1.1 also times `scan_en` in mode
+shift, tests one more mutant, keeps the outline and pins of release 1.0 in
+the floorplan, and runs CI's parts side by side.
 
 ## Targets and results
 
-Base figures are from run 13 of the [run table](runs/runs.rst) and ECO
-figures from the [ECO run](runs/eco.rst) on run 13's database; the sign-off
-figures are from the release run at commit 3d638f1, the bench figures from
-the same run's bench, and the layout figures from the flow's own reports of
-the same layouts. The RTL of the base is frozen at 23a61e3; revision eco's
-RTL is that base with `eco/rtl.patch`.
+Release 1.1 figures are from the release run at commit 46c34c2
+(run 17 and the ECO4 run of the [run table](runs/runs.rst)); release 1.0
+figures from its release run at 3d638f1 (run 13 and the ECO run). Sign-off
+figures are sign-off's, layout figures the flow's own.
 
-| Target | Specification | Base | ECO |
-|---|---|---|---|
-| Pair rate, six lines | at least 83.25 MS/s | 83.25 MS/s | 83.25 MS/s |
-| Bench runs against the model | all pass | 11 of 11 | 12 of 12 (with `clipping`) |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
-| Mutants, all and control | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% |
-| Output latency | fixed, at most 12 cycles | 10 cycles | 10 cycles |
-| Lag update latency | at most 10 cycles | 10 cycles | 10 cycles |
-| Accumulate loop | one cycle | one cycle, +1.940 ns (flow) | one cycle, +1.362 ns (flow) |
-| Ring | under 2,000 bits, flops | 646-bit chain, 1,945 flops | 646-bit chain, 1,947 flops |
-| Cells | about 105,000 placed, 18 SRAMs | 103,277 synthesized, 18 SRAMs | 102,985 synthesized (ECO adds 792 cells) |
-| Outline | about 1.8:1, at most 7.0 mm2, fixed at RTL freeze | 3,513.60 x 1,984.50 um, 6.973 mm2, 1.77:1 | the same |
-| Starting utilization | 62% | 61.3% at global placement | the same |
-| Global-route overflow | none (flow rule) | 25 tracks (102 in run 9) | 5 tracks before reroute |
-| Setup, both modes, every corner (5% OCV, 0.27 ns uncertainty) | not negative | +0.483 ns | +0.477 ns |
-| Hold, both modes, every corner (50 ps uncertainty) | not negative | +0.024 ns | +0.024 ns |
-| Port budgets 4.5, 3.6, 18 ns | met | met (sdc, constrained, slack) | met |
-| Router violations, antennas | none | 0, 0 | 0, 0 |
-| Static IR drop | 3% per rail | 0.076% VDD, 0.074% VSS | 0.077%, 0.074% |
-| DRC and LVS | clean | clean (extra DRC rules left out) | clean (extra rules left out) |
-| Power, workload at 111 MHz | | 140.8 mW | 141.7 mW |
-| Equivalence of the routed netlist with the RTL | proved | proved through the placed netlist | proved through the ECO's synthesis |
-| ECO: existing cells moved | at most 400 | | 0 |
-| ECO: frozen clock tree, SRAM places, pins | unchanged | | unchanged (sign-off frozen, own macro and pin checks) |
-| Sign-off | SIGNOFF PASS | PASS | PASS |
+| Target | Specification | 1.0 base | 1.0 ECO | 1.1 base | 1.1 ECO |
+|---|---|---|---|---|---|
+| Pair rate, six lines | at least 83.25 MS/s | 83.25 MS/s | 83.25 MS/s | 83.25 MS/s | 83.25 MS/s |
+| Bench runs against the model | all pass | 11 of 11 | 12 of 12 | 12 of 12 (with `close_delays`) | 12 of 12 (with `clipping`) |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants, all and control | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | passed both bars |
+| Output latency | fixed, at most 12 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles |
+| Lag update latency | at most 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles |
+| Accumulate loop | one cycle | +1.940 ns (flow) | +1.362 ns (flow) | +1.848 ns (flow) | +1.294 ns (flow) |
+| Ring | under 2,000 bits, flops | 1,945 flops | 1,947 flops | 1,945 flops | 1,947 flops |
+| Cells | about 105,000 placed, 18 SRAMs | 103,277 synthesized | 102,985 synthesized, ECO adds 792 | 109,039 synthesized | 110,001 synthesized, ECO adds 838 |
+| Outline | about 1.8:1, at most 7.0 mm2, fixed at RTL freeze | 3,513.60 x 1,984.50 um, 6.973 mm2 | the same | the same | the same |
+| Pin order | fixed | doc/pin_order.rst | the base's | release 1.0's | the base's |
+| Starting utilization | 62% | 61.3% at global placement | the same | 64.7% | the same |
+| Global-route overflow | none (flow rule) | 25 tracks | 5 tracks before reroute | 34 tracks | |
+| Setup, both modes, every corner (5% OCV, 0.27 ns uncertainty) | not negative | +0.483 ns | +0.477 ns | +0.264 ns | not negative (slack check passed) |
+| Hold, both modes, every corner (50 ps uncertainty) | not negative | +0.024 ns | +0.024 ns | +0.041 ns | not negative (slack check passed) |
+| `scan_en` in mode shift | timed (18.0 / 0.5 ns) | held at 1 | held at 1 | +8.12 ns setup | timed |
+| Router violations, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Static IR drop | 3% per rail | 0.076%, 0.074% | 0.077%, 0.074% | 0.06%, 0.08% | not measured (run ended before ir) |
+| DRC and LVS | clean | clean (extra rules left out) | clean (extra rules left out) | LVS clean; DRC with the main rules not ended in release 1.1's run | not ended in release 1.1's run |
+| Power, workload at 111 MHz | 1.1: 20% below 1.0 | 140.8 mW | 141.7 mW | 91.6 mW (at most 112.6) | 92.5 mW (at most 113.3) |
+| Equivalence of the routed netlist with the RTL | proved | proved | proved | proved | proved |
+| ECO: existing cells moved | at most 400 | | 0 | | 8 (11 resized) |
+| ECO: frozen clock tree, SRAM places, pins | unchanged | | unchanged | | unchanged (sign-off frozen, own checks) |
+| Sign-off | SIGNOFF PASS | PASS | PASS | no verdict (run ended by the kernel before drc) | no verdict (run ended by the kernel before routing) |
+
+Power by part, sign-off's check on the workload (base revision; the
+[power record](runs/power.rst) has units and register groups):
+
+| Part | 1.0 (mW) | 1.1 (mW) |
+|---|---|---|
+| flops | 77.8 (history 51.8) | 32.8 (history lanes 7.9) |
+| SRAMs | 31.5 | 29.9 |
+| clock tree and clock gates | 17.4 | 11.5 |
+| combinational logic | 14.0 | 17.3 |
+| total | 140.8 | 91.6 |
 
 ## Closed and open
 
-Closed: the specification, interface, verification plan and design review
-(doc/), the reference model, the frozen RTL and the testbench, the
-constraints of both modes, scan with its shift check, the flow to a routed
-GDS, the global-route overflow at its cause (the grid's extra straps in the
-store gaps, [record](runs/overflow.rst)), the equivalence proof of the routed
-netlist in CI ([record](runs/equivalence.rst)), revision eco from patches
-through the layout ECO to its sign-off ([record](runs/eco.rst)), the
-hand-off views of both revisions, and the whole sign-off of both.
+Closed in release 1.1: the power goal of both revisions (91.6 and
+92.5 mW against at most 112.6 and 113.3), with the history in
+clock-gated lanes reviewed (design review rows 28 to 32), the power
+breakdown by unit, kind and register group ([power record](runs/power.rst)),
+`scan_en` timed in mode shift with its arcs in the shift views, the
+first-group survivor of the second mutant draw caught in the base by the
+new scenario `close_delays`, the outline and pin order of release 1.0 held
+by the floorplan, and revision eco's layout ECO on the new base
+([ECO record](runs/eco.rst)). Release 1.0's closed items stand.
 
 Open (the first two in [signoff/pending](signoff/pending)):
 
 - The estimator misses a known shift by 2/8 sample in 3 of 2,074 speckle
   windows and 7 of 1,088 burst windows (model test, expected failures).
-- A second draw of mutants leaves four survivors in the base's logic; the
-  sign-off draw passes.
-- Global routing of the base still leaves 25 tracks of overflow at the
-  mouths of the store gaps, against the flow's rule of zero; detailed
-  routing ends clean.
-- The DRC runs leave out the kit's extra rules.
-- Five mutants of the sign-off draw survive; doc/verification.rst gives why
+- In revision eco the second mutant draw keeps the first-group survivor,
+  because its bench already has the twelve runs that sign-off allows and
+  `close_delays` does not fit; the missing resets of `add_write` and
+  `add_last` cannot be seen at the ports (verification plan).
+- The kit's DRC with its extra rules did not run to an end on release
+  1.1's GDS (the sign-off record says what ran).
+- Release 1.1 has no single SIGNOFF PASS run (above).
+- Global routing leaves 34 tracks of overflow (25 in release 1.0)
+  against the flow's rule of zero; detailed routing ends clean.
+- Five mutants of the sign-off draw survive; the verification plan gives why
   the ports cannot show them.
 - Each equivalence proof is a chain of two checks, joined by argument.
-- The hand-off views give `scan_en` and `scan_mode` no timing arcs, and the
-  split of the 3% drop between the block and the top (1% and 2%) is a
-  proposal in doc/integration.rst.
+- The flow's own power report reads flop power 41% low against sign-off, so
+  the power steps were judged by sign-off's power check on each routed
+  layout, not at placement or global route.
+- The hand-off views give `scan_mode` no arcs (it is static, with its
+  reason); the split of the 3% drop between the block and the top (1% and
+  2%) is a proposal in doc/integration.rst.
 - Only a core reset clears the overflow flag of revision eco.
+- Utilization at global placement is 64.7%, above the 62% that set the
+  outline at RTL freeze, because the lane selection added 0.059 mm2 of cells
+  in the fixed outline.
+
 
 The locked limits misstate the requirements in four places, each kept as
 locked: `cells = 210000` against about 105,000; no budget for the scan ports
@@ -102,29 +137,32 @@ The project needs the `signoff` command, which is its sign-off, and the
 synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst) with their versions and the step that
 each one runs. Open tools do the rest: OpenROAD and KLayout for pictures and
-the floorplan check, Verilator for the bench, and Python 3.11 with numpy and
-pytest for the model.
+the floorplan check, Verilator for the bench and the workload activity, and
+Python 3.11 with numpy and pytest for the model.
 
 ## Test command
 
     make ci
 
-It runs, for the base revision, the model tests, the bench vectors,
+It runs one make with its parts side by side (`-j 6`): for the base
+revision, the model tests, the bench vectors,
 `signoff run signoff/combiner.toml --only lock,design,bench,coverage,mutants`,
 the flow at full size through detailed routing, `signoff run --early` on the
 placed DEF, the floorplan and scan check, the scan shift simulation, sign-off's
 placement, macro, grid, routing and slack checks on the routed layout, the ring
-flop count, the four-state reset simulation, and the equivalence check of the
-routed netlist against the RTL; and for revision eco, the patched model tests,
-the patched bench with coverage and mutants, the layout ECO, sign-off's frozen
-and layout checks, the project's own checks on the ECO layout, and its
-equivalence check against the patched RTL. Each of the project's own checks
-runs with its bad-input test. `.ci/run` installs what it needs and calls it.
+flop count, the four-state reset simulation, the equivalence check of the
+routed netlist against the RTL and the power breakdown's test; and for revision
+eco, the patched model tests, the patched bench with coverage and mutants, the
+layout ECO, sign-off's frozen and layout checks, the project's own checks on
+the ECO layout, and its equivalence check against the patched RTL. Each of the
+project's own checks runs with its bad-input test. `.ci/run` installs what it
+needs and calls it. A rehearsal of the parallel CI from a fresh clone could not be timed in this session, because each attempt ran beside the release's sign-off runs and the kernel ended some of its parts for memory; the sequential CI of release 1.0 took 44 minutes.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS and runs
 the whole sign-off of each, then the project's own checks on the same
 layouts. `make handoff` writes the hand-off views of both revisions
-(doc/integration.rst).
+(doc/integration.rst). `make power-breakdown POWER_RUN=FOLDER` breaks a
+sign-off run's power down by unit, kind and register group.
 
 ## Layout of the repository
 
@@ -137,7 +175,7 @@ layouts. `make handoff` writes the hand-off views of both revisions
 | tb/, tests/ | testbench, scenarios, model tests, checks of the project's own scripts |
 | constraints/ | SDC by mode (func, shift) and the flow's mode file |
 | flow/ | layout scripts in OpenROAD's commands, the layout ECO, hand-off views, make rules |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks, the power breakdown and the workload activity |
 | tools/ | tool-specific scripts and notes |
 | signoff/ | sign-off configurations of both revisions, locked limits, open items |
 | runs/ | run table, run records, pictures, sign-off figures |
