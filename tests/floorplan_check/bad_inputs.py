@@ -16,7 +16,7 @@ def moved_pin(text):
     """grp_start goes from the west edge to the east edge."""
     entry = re.compile(
         r"(- grp_start \+ NET .*?\+ LAYER \S+ \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)\s*"
-        r"\+ PLACED \( )(-?\d+) (-?\d+)( \) )\w+ ;",
+        r"\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )\w+ ;",
         re.S,
     )
     found = entry.search(text)

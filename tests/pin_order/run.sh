@@ -36,9 +36,12 @@ reference = head + pins + special + "END DESIGN\n"
 open(f"{work}/reference.def", "w").write(reference)
 
 # first signal pin on Metal3 moved by two tracks along its edge
-entry = re.search(r"^\s*- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL.*?LAYER Metal3.*?"
-                  r"\+ PLACED \( (-?\d+) (-?\d+) \)", reference, re.M | re.S)
-moved = reference[:entry.start(3)] + str(int(entry.group(3)) + 840) + reference[entry.end(3):]
+# (one pin's entry ends at its semicolon; the flow fixes the pins, an older layout places them)
+entry = re.search(r"^\s*- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL[^;]*?LAYER Metal3[^;]*?"
+                  r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", pins, re.M)
+start = len(head) + entry.start(3)
+end = len(head) + entry.end(3)
+moved = reference[:start] + str(int(entry.group(3)) + 840) + reference[end:]
 open(f"{work}/moved.def", "w").write(moved)
 print(f"moved pin {entry.group(1)} by 0.84 um")
 
