@@ -105,13 +105,16 @@ eco-checks: $(ECO_BUILD)/9_final.def
 		RESET_X_BUILD=build/checks/eco_reset_x
 
 # The whole sign-off of both revisions from their routed layouts, then the project's own checks
-# on the same layouts, each revision's part beside the other's. Every part runs, and the target
-# fails if any part failed. Revision eco's sign-off starts two minutes after the base's, so that
-# the two never renew runs/signoff.csv at the same moment.
+# on the same layouts. Every part runs, and the target fails if any part failed.
+# Each revision's sign-off holds up to 14 GB in its own process, beside its tools; two side by
+# side ran out of this machine's 47 GB once another job started, so they run one after the
+# other unless SIGNOFF_PARALLEL=2. Side by side, revision eco's starts two minutes after the
+# base's, so that the two never renew runs/signoff.csv at the same moment.
 # (SIGNOFF_OPTIONS=--record renews runs/signoff.csv)
 SIGNOFF_OPTIONS ?=
+SIGNOFF_PARALLEL ?= 1
 signoff: vectors final eco-vectors eco-final
-	$(MAKE) -j 2 --keep-going signoff-base signoff-eco
+	$(MAKE) -j $(SIGNOFF_PARALLEL) --keep-going signoff-base signoff-eco
 
 signoff-base:
 	@status=0; \
@@ -121,7 +124,7 @@ signoff-base:
 
 signoff-eco:
 	@status=0; \
-	sleep 120; \
+	[ "$(SIGNOFF_PARALLEL)" = 1 ] || sleep 120; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_OPTIONS) --out build/signoff/combiner-eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
