@@ -5,59 +5,131 @@ Sign-off
 Release 1.1: both revisions from a clean checkout
 =================================================
 
-``make signoff SIGNOFF_OPTIONS=--record`` ran in a fresh clone with an empty ``build/``, first
-at commit 55fcb85 and then, with the two revisions' parts side by side, at 46c34c2 (the later
-commit changes only the ``signoff`` target and documents). The first call rebuilt the base
-layout from synthesis to GDS (run 17 of the run table) and revision eco's layout ECO on it (the
-ECO4 run); the layouts are byte for byte those of the flow in the working checkout, whose DEFs
-the session's checks read. The second call kept them and ran both sign-offs and the project's
-own checks. This run did not end in a verdict for either revision, because the machine ran out
-of memory with both sign-offs, a CI rehearsal and other runs at once, and the kernel ended
-sign-off's process:
+``make signoff SIGNOFF_OPTIONS="--record -j 8"`` in a fresh clone of commit 2061812 with an
+empty ``build/``, on a machine of 15 cores and 47 GB. The commit's RTL, constraints, layout
+scripts and sign-off configurations are those of 46c34c2; the later commits change only
+documents, two bad-input tests and the ``signoff`` target, which since 2061812 runs the two
+revisions' sign-offs one after the other. The run rebuilt the base layout from synthesis to GDS
+(run 17 of the run table) and revision eco's layout ECO on it (the ECO4 run), then ran the whole
+sign-off of the base and the project's own checks on it, then the same for revision eco. Both
+modes at the slow, typical and fast corners, with the decks' extra rules left out as the
+configurations say (the extra rules are recorded below). It started at 13:59:07 and ended at
+16:06:19 (2 h 7 min), and make ended with status 0. The layouts were ready at 14:10, the base's
+sign-off ran from 14:10 to 15:06 and revision eco's from 15:10 to 16:03; the extra-rules DRC
+below and a ``make handoff`` ran beside them, so the times are not those of a machine left
+alone. The verdict lines::
 
-* The base's sign-off first refused its folder, which processes of an earlier, stopped call had
-  written into. Run again by its own command in the same clone (09:00 to 09:55), it passed 29
-  checks, lvs last, and was then ended by the kernel (out of memory) while drc ran, before
-  ``goals`` and ``record``. drc was started again alone with ``--only drc`` on the same GDS and
-  had not ended when this record was written.
-* Revision eco's sign-off passed 25 checks, ``frozen`` and ``power`` among them, and was ended
-  the same way while routing, drop, drc and lvs ran. It was started again alone
-  (09:47), and had passed 20 checks up to sdc, ``slack``, ``electrical``, ``corners``, ``gatesim``, ``frozen`` and ``mutants`` among them, when this record was written.
+    SIGNOFF PASS combiner-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS combiner-eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The base's figures, from the reports of its run:
+The checks with the time at which each ended, from the run's reports (seconds after the start
+of each sign-off)::
+
+    check         base    eco       check         base    eco
+    lock             1      1       slack          618    746
+    design           2      2       corners        620    775
+    bench           32     26       gatesim       1455    817
+    coverage        33     34       frozen           -   1214
+    size            42     43       exceptions    1218   1215
+    placement       72    112       constrained   1218   1215
+    structure      130    169       clocks        1219   1215
+    grid           230    312       sdc           1352   1216
+    antenna        246    326       mutants       1877   1399
+    macros         621    555       power         1682   1501
+    crossings      447    557       ir            2270   1988
+    equiv          572    575       rtl           2126   2129
+    parasitics     588    671       routing       2793   2478
+    electrical     588    672       lvs           3092   2887
+                                    drc           3302   3140
+                                    goals            0      0
+
+``lock`` compared the project with the locked limits and testbench (the locked bench, scenarios,
+model and revision eco's patches are unchanged). Revision eco's frozen check gave ``pins``,
+``pin_order``, ``outline`` and ``clock_tree`` 0 changes, with 813 cells added, 19 removed, 11
+resized and 8 moved (at most 400) and 1,733 nets rerouted. The goals: power 91.604 mW (at most
+112.6) and 92.528 mW (at most 113.3).
 
 ==================================  ===============================  ===============================
 Figure                              Base (run 17)                    ECO (ECO4 run)
 ==================================  ===============================  ===============================
-setup slack, func, slow corner      +0.264 ns, ``write_lane[4]`` to  passed (42 of 42)
-                                    ``u_filter.partial[0][22]`` of
+setup slack, func, slow corner      +0.264 ns, ``write_lane[4]`` to  +0.227 ns, ``write_data[17]``
+                                    ``u_filter.partial[0][22]`` of   to ``write_data[16]`` of line 2
                                     line 0
-setup slack, shift, slow corner     +8.12 ns                         passed
-hold slack, func and shift, fast    +0.041 ns, between two words of  passed
-                                    a history lane of line 4
+setup slack, shift, slow corner     +8.12 ns                         +7.74 ns (overflow flag into
+                                                                     its synchronizer)
+hold slack, func and shift, fast    +0.041 ns, ``lanes[22]`` to      +0.040 ns, the same pair
+                                    ``lanes[38]`` of line 4
+port skew, clock skew               0.143 ns, 0.261 ns               0.163 ns, 0.278 ns
+clock arrival (``clk``), func       2.60 ns slow, 1.13 ns fast       2.60 ns slow, 1.13 ns fast
 power, workload at 111 MHz          91.6 mW (goal at most 112.6)     92.5 mW (goal at most 113.3)
-static drop, VDD and VSS            0.66 mV (0.06%), 0.92 mV         not measured
-                                    (0.08%)
-cells synthesized                   109,039                          110,001 (the ECO adds 838
-                                                                     to the layout)
+of it SRAMs, clock, flops,          29.9, 11.5, 32.8, 17.3 mW        29.9, 11.5, 32.9, 18.2 mW
+combinational
+static drop, VDD and VSS            0.66 mV (0.055%), 0.92 mV        0.74 mV (0.061%), 0.92 mV
+                                    (0.076%)                         (0.076%)
+cells synthesized                   109,021 and 18 SRAMs             109,983 and 18 SRAMs
+cells placed, cell area             128,989, 1.944 mm2               129,783, 1.953 mm2
+registers                           15,154                           15,163
+wire length, vias                   6.40 m, 1,004,337                6.50 m, 1,012,406
+router violations, drc markers      0, 0                             0, 0
 ==================================  ===============================  ===============================
 
-The project's own checks on the same layouts passed in the same make run: the floorplan and scan
-check (6 of 6, 64.7% utilization), the scan shift of all 16 chains, the ring flop count (1,945
-and 1,947), the four-state reset of RTL and netlist, and for revision eco the SRAM places and
-the pin order against the base. The routed netlists of both revisions were proved equal to
-their RTL in the session (``make equivalence``, ``make eco-equivalence``).
+The project's own checks on the same layouts, from the same make run:
+
+==================================  ===============================  ===============================
+Check                               Base                             ECO
+==================================  ===============================  ===============================
+floorplan and scan check            6 of 6, 64.7% utilization        6 of 6, 64.7% utilization
+scan shift, every chain             16 of 16 (923 to 1,295 flops)    16 of 16 (924 to 1,297 flops)
+ring flops, synthesized and routed  1,945                            1,947
+four-state reset, RTL and netlist   pass                             pass
+SRAM placement against the base                                      18 of 18 unchanged
+pin order and outline                                                equal to the base's (219 pins)
+==================================  ===============================  ===============================
+
+The run renewed ``signoff.csv`` with the rows of both revisions. The equivalence of each
+routed netlist with its RTL is CI's check (``make equivalence``, ``make eco-equivalence``), not
+part of this run; both passed on the same layouts in the CI rehearsal of the same commit, whose
+DEFs are byte for byte those of this run.
+
+Earlier attempts at one run
+---------------------------
+
+Three earlier ``make signoff`` calls of release 1.1 ended without both verdicts, each because
+the machine ran out of memory or the session ended, never on a failed check: at 55fcb85 and
+46c34c2, with both revisions' sign-offs, a CI rehearsal and other runs side by side, the kernel
+ended both sign-offs (the base had passed 29 checks and revision eco 25); at def428c the base
+passed and revision eco's sign-off was ended by the kernel beside an extra-rules DRC run; at
+2061812 on the machine of the day before, the base passed and the session ended during revision
+eco's sign-off. Since then ``make signoff`` runs the two sign-offs one after the other, and the
+run above had no other sign-off beside it.
+
+Hand-off views
+--------------
+
+``make handoff`` in the CI rehearsal's clone of 2061812 wrote all thirteen views of both
+revisions in 4 min 21 s, each corner and mode in a session of its own. The fast view's
+clock-to-output of ``out_valid`` starts at 1.51 ns against 3.53 ns in the slow view, so the fast
+view carries the fast corner's delays.
 
 DRC with the extra rules
 ------------------------
 
-The kit's extra rules were not run to an end on release 1.1's GDS. The extra deck runs flat on
-one core in sign-off and holds 7.5 GB; on release 1.0's GDS it had not finished after
-1 h 54 min, when the runs were stopped to free the machine. Run in KLayout's deep mode on four
-threads on release 1.1's GDS of both revisions, it gave no output in 35 minutes and was stopped
-when the sign-off runs needed the memory. In the part that did run on release 1.0's GDS, the
-main deck found no marker, and the extra deck found no marker in 14 windows of 80 to 150 um
-(0.25 mm2 of the 6.97 mm2), away from their cut edges. The whole-die result stays open.
+The kit's DRC with its extra rules ran outside CI through sign-off's own drc check, with
+configurations that differ from the project's only in ``[decks] extra_rules = true``
+(``signoff run CONFIG --only drc``), on the GDS of both revisions built by the CI rehearsal's
+clone of 2061812. Those GDS equal the release run's record for record but for the dates in their
+library and cell headers, and their DEFs are byte for byte the same. Neither run had ended
+when this record was written:
+
+* base: started at 14:10 with two cores, the extra deck running flat on one of them from 14:33
+  (about 7.8 GB). The main deck's parts ended by 15:31. Still running at 16:45.
+* revision eco: a first run beside the base's was ended by the kernel (out of memory) at 14:49,
+  while the release's sign-off ran beside it; it was started again at 16:07 with three cores,
+  the extra deck split by sign-off into six parts, three at a time, from 16:27. Still running at
+  16:45.
+
+Release 1.0's extra-rules run had not finished after 1 h 54 min. The kit's extra rules stay
+left out of the release's configurations, as for release 1.0.
 
 
 Release 1.0: both revisions from a clean checkout

@@ -18,13 +18,12 @@ eco has the same macros, pins and clock tree.
 
 ## Releases
 
-Release 1.1 is commit 46c34c2; later commits change only documents and
-records. Its layouts are run 17 and the ECO4 run. **Release 1.1 is not signed
-off by one run**: in its `make signoff` the machine ran out of memory with
-both revisions' sign-offs side by side, and the kernel ended each sign-off
-before its verdict. Every check that ran passed: the base's 29 checks up to
-lvs (drc was run again on its own and had not ended when this was written), and revision eco's 25 checks up to power, with `frozen` and the goals' figures
-([sign-off record](runs/signoff.rst)). Both power goals are met.
+Release 1.1 is commit 2061812; later commits change only documents and
+records. Its layouts are run 17 and the ECO4 run. One `make signoff` from a
+clean checkout of 2061812 gave **SIGNOFF PASS** for both revisions, with both
+power goals met and the project's own checks passing
+([sign-off record](runs/signoff.rst)). Its RTL, constraints and layout scripts
+are those of commit 46c34c2.
 
 Release 1.0 is commit 3d638f1: one `make signoff` from a clean checkout of
 that commit gave **SIGNOFF PASS** for both revisions, with the project's own
@@ -42,7 +41,7 @@ the floorplan, and runs CI's parts side by side.
 
 ## Targets and results
 
-Release 1.1 figures are from the release run at commit 46c34c2
+Release 1.1 figures are from its release run at commit 2061812
 (run 17 and the ECO4 run of the [run table](runs/runs.rst)); release 1.0
 figures from its release run at 3d638f1 (run 13 and the ECO run). Sign-off
 figures are sign-off's, layout figures the flow's own.
@@ -52,27 +51,27 @@ figures are sign-off's, layout figures the flow's own.
 | Pair rate, six lines | at least 83.25 MS/s | 83.25 MS/s | 83.25 MS/s | 83.25 MS/s | 83.25 MS/s |
 | Bench runs against the model | all pass | 11 of 11 | 12 of 12 | 12 of 12 (with `close_delays`) | 12 of 12 (with `clipping`) |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants, all and control | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | passed both bars |
+| Mutants, all and control | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% |
 | Output latency | fixed, at most 12 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles |
 | Lag update latency | at most 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles |
 | Accumulate loop | one cycle | +1.940 ns (flow) | +1.362 ns (flow) | +1.848 ns (flow) | +1.294 ns (flow) |
 | Ring | under 2,000 bits, flops | 1,945 flops | 1,947 flops | 1,945 flops | 1,947 flops |
-| Cells | about 105,000 placed, 18 SRAMs | 103,277 synthesized | 102,985 synthesized, ECO adds 792 | 109,039 synthesized | 110,001 synthesized, ECO adds 838 |
+| Cells | about 105,000 placed, 18 SRAMs | 103,277 synthesized | 102,985 synthesized, ECO adds 792 | 109,021 synthesized | 109,983 synthesized; the ECO adds 813, removes 19 |
 | Outline | about 1.8:1, at most 7.0 mm2, fixed at RTL freeze | 3,513.60 x 1,984.50 um, 6.973 mm2 | the same | the same | the same |
 | Pin order | fixed | doc/pin_order.rst | the base's | release 1.0's | the base's |
 | Starting utilization | 62% | 61.3% at global placement | the same | 64.7% | the same |
-| Global-route overflow | none (flow rule) | 25 tracks | 5 tracks before reroute | 34 tracks | |
-| Setup, both modes, every corner (5% OCV, 0.27 ns uncertainty) | not negative | +0.483 ns | +0.477 ns | +0.264 ns | not negative (slack check passed) |
-| Hold, both modes, every corner (50 ps uncertainty) | not negative | +0.024 ns | +0.024 ns | +0.041 ns | not negative (slack check passed) |
-| `scan_en` in mode shift | timed (18.0 / 0.5 ns) | held at 1 | held at 1 | +8.12 ns setup | timed |
+| Global-route overflow | none (flow rule) | 25 tracks | 5 tracks before reroute | 34 tracks | 4 tracks before reroute |
+| Setup, both modes, every corner (5% OCV, 0.27 ns uncertainty) | not negative | +0.483 ns | +0.477 ns | +0.264 ns | +0.227 ns |
+| Hold, both modes, every corner (50 ps uncertainty) | not negative | +0.024 ns | +0.024 ns | +0.041 ns | +0.040 ns |
+| `scan_en` in mode shift | timed (18.0 / 0.5 ns) | held at 1 | held at 1 | timed; shift setup +8.12 ns | timed; shift setup +7.74 ns |
 | Router violations, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| Static IR drop | 3% per rail | 0.076%, 0.074% | 0.077%, 0.074% | 0.06%, 0.08% | not measured (run ended before ir) |
-| DRC and LVS | clean | clean (extra rules left out) | clean (extra rules left out) | LVS clean; DRC with the main rules not ended in release 1.1's run | not ended in release 1.1's run |
+| Static IR drop | 3% per rail | 0.076%, 0.074% | 0.077%, 0.074% | 0.055%, 0.076% | 0.061%, 0.076% |
+| DRC and LVS | clean | clean (extra rules left out) | clean (extra rules left out) | clean (extra rules: see below) | clean (extra rules: see below) |
 | Power, workload at 111 MHz | 1.1: 20% below 1.0 | 140.8 mW | 141.7 mW | 91.6 mW (at most 112.6) | 92.5 mW (at most 113.3) |
 | Equivalence of the routed netlist with the RTL | proved | proved | proved | proved | proved |
 | ECO: existing cells moved | at most 400 | | 0 | | 8 (11 resized) |
 | ECO: frozen clock tree, SRAM places, pins | unchanged | | unchanged | | unchanged (sign-off frozen, own checks) |
-| Sign-off | SIGNOFF PASS | PASS | PASS | no verdict (run ended by the kernel before drc) | no verdict (run ended by the kernel before routing) |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 
 Power by part, sign-off's check on the workload (base revision; the
 [power record](runs/power.rst) has units and register groups):
@@ -94,8 +93,10 @@ breakdown by unit, kind and register group ([power record](runs/power.rst)),
 `scan_en` timed in mode shift with its arcs in the shift views, the
 first-group survivor of the second mutant draw caught in the base by the
 new scenario `close_delays`, the outline and pin order of release 1.0 held
-by the floorplan, and revision eco's layout ECO on the new base
-([ECO record](runs/eco.rst)). Release 1.0's closed items stand.
+by the floorplan, revision eco's layout ECO on the new base
+([ECO record](runs/eco.rst)), one clean `make signoff` with SIGNOFF PASS for
+both revisions, and `make handoff` with the views of both revisions.
+Release 1.0's closed items stand.
 
 Open (the first two in [signoff/pending](signoff/pending)):
 
@@ -105,9 +106,11 @@ Open (the first two in [signoff/pending](signoff/pending)):
   because its bench already has the twelve runs that sign-off allows and
   `close_delays` does not fit; the missing resets of `add_write` and
   `add_last` cannot be seen at the ports (verification plan).
-- The kit's DRC with its extra rules did not run to an end on release
-  1.1's GDS (the sign-off record says what ran).
-- Release 1.1 has no single SIGNOFF PASS run (above).
+- The kit's DRC with its extra rules, run outside CI on the GDS of both
+  revisions, had not ended when this was written (the sign-off record
+  says what ran).
+- CI takes 44.5 minutes from a fresh clone on this machine, against a target
+  of 30 (see Test command).
 - Global routing leaves 34 tracks of overflow (25 in release 1.0)
   against the flow's rule of zero; detailed routing ends clean.
 - Five mutants of the sign-off draw survive; the verification plan gives why
@@ -156,11 +159,27 @@ eco, the patched model tests, the patched bench with coverage and mutants, the
 layout ECO, sign-off's frozen and layout checks, the project's own checks on
 the ECO layout, and its equivalence check against the patched RTL. Each of the
 project's own checks runs with its bad-input test. `.ci/run` installs what it
-needs and calls it. A rehearsal of the parallel CI from a fresh clone could not be timed in this session, because each attempt ran beside the release's sign-off runs and the kernel ended some of its parts for memory; the sequential CI of release 1.0 took 44 minutes.
+needs and calls it.
+
+A rehearsal of CI from a fresh clone of commit 2061812, alone on this machine
+(15 cores, 47 GB) with an empty `HOME`, passed in 44 min 31 s. Its longest
+path is revision eco: the base layout to GDS (7 minutes), the layout ECO
+(5 minutes), then sign-off's layout checks on the ECO layout, of which the
+routing check took 1,946 s (1,948 s on the base layout beside it). That
+check runs the router's checker over three strips of the die at three tile
+sizes, nine runs one after the other on four threads each; run by itself
+(`--only routing`, beside the release's sign-off) it took 1,618 s on the
+base layout. With that check on both revisions, CI cannot
+come under 30 minutes on this machine, and the 30-minute target is open.
+An earlier rehearsal, of commit dc7a68b on the machine of the day before,
+ended its last part after 29 min 40 s, with the routing check at about
+1,300 s. The sequential CI of release 1.0 took 44 minutes.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS and runs
 the whole sign-off of each, then the project's own checks on the same
-layouts. `make handoff` writes the hand-off views of both revisions
+layouts, one revision after the other (`SIGNOFF_PARALLEL=2` runs them side
+by side, which with anything else beside them needs more than the 47 GB of
+this machine). `make handoff` writes the hand-off views of both revisions
 (doc/integration.rst). `make power-breakdown POWER_RUN=FOLDER` breaks a
 sign-off run's power down by unit, kind and register group.
 
