@@ -16,8 +16,8 @@ modes at the slow, typical and fast corners, with the decks' extra rules left ou
 configurations say (the extra rules are recorded below). It started at 13:59:07 and ended at
 16:06:19 (2 h 7 min), and make ended with status 0. The layouts were ready at 14:10, the base's
 sign-off ran from 14:10 to 15:06 and revision eco's from 15:10 to 16:03; the extra-rules DRC
-below and a ``make handoff`` ran beside them, so the times are not those of a machine left
-alone. The verdict lines::
+below, a ``make handoff`` and one timing run of sign-off's routing check ran beside them, so
+the times are not those of a machine left alone. The verdict lines::
 
     SIGNOFF PASS combiner-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS combiner-eco: 30 passed; not applicable: rebuilt, levels, faults, record
