@@ -118,18 +118,40 @@ The kit's DRC with its extra rules ran outside CI through sign-off's own drc che
 configurations that differ from the project's only in ``[decks] extra_rules = true``
 (``signoff run CONFIG --only drc``), on the GDS of both revisions built by the CI rehearsal's
 clone of 2061812. Those GDS equal the release run's record for record but for the dates in their
-library and cell headers, and their DEFs are byte for byte the same. Neither run had ended
-when this record was written:
+library and cell headers, and their DEFs are byte for byte the same. **Neither run ended in a
+verdict** before the runs had to stop at 18:45; no marker was found in what ended.
 
-* base: started at 14:10 with two cores, the extra deck running flat on one of them from 14:33
-  (about 7.8 GB). The main deck's parts ended by 15:31. Still running at 16:45.
-* revision eco: a first run beside the base's was ended by the kernel (out of memory) at 14:49,
-  while the release's sign-off ran beside it; it was started again at 16:07 with three cores,
-  the extra deck split by sign-off into six parts, three at a time, from 16:27. Still running at
-  16:45.
+* Base: started at 14:10 with two cores. Sign-off then runs the extra deck flat on one core, as
+  one job (about 8.4 GB), from 14:33; it had not ended after 4 h 11 min (18:45), and writes
+  nothing before its end. The main deck's parts, which the release run had already passed,
+  ended here by 15:31.
+* Revision eco: a first run beside the base's was ended by the kernel (out of memory) at 14:49,
+  while the release's sign-off ran beside it. It was started again at 16:07 with three cores;
+  sign-off then splits the extra deck into six parts by rule, three at a time, from 16:27. By
+  18:45 four parts had ended with 0 errors each:
 
-Release 1.0's extra-rules run had not finished after 1 h 54 min. The kit's extra rules stay
-left out of the release's configurations, as for release 1.0.
+  ====  ===================================================  ==========
+  Part  Rules                                                Time (s)
+  ====  ===================================================  ==========
+  1     LU.a                                                 1,239
+  2     LU.d                                                 2,259
+  3     LU.d1                                                2,407
+  4     LU.c, LU.c1                                          6,380
+  0     well, active, gate, fill, implant and salicide       not ended after 2 h 17 min
+        rules (NW, PWB, NBL, Act, AFil, TGO, Gat, GFil,
+        pSD, nSDB, EXTB, Sal)
+  5     metal, via, fill and slot rules (M1 to M5, V1 to     not ended after 38 min
+        V4, metal fills, TM1Fil, TM2Fil, Slt)
+  ====  ===================================================  ==========
+
+  The main deck's wells part ended here at 18:27 with no marker; the rest of it had not ended.
+
+So the extra rules are judged clean on revision eco for the latch-up rules (LU.a, LU.c, LU.c1,
+LU.d, LU.d1) only; parts 0 and 5 of revision eco and the whole extra deck of the base stay
+open. Release 1.0's extra-rules run had not finished after 1 h 54 min. From the part times, a
+whole extra deck takes more than 6.3 h of one core on this die, so the next run gives each
+revision its six parts at once (``-j 6`` or more), alone on the machine. The kit's extra rules
+stay left out of the release's configurations, as for release 1.0.
 
 
 Release 1.0: both revisions from a clean checkout
