@@ -128,7 +128,7 @@ verdict** before the runs had to stop at 18:45; no marker was found in what ende
 * Revision eco: a first run beside the base's was ended by the kernel (out of memory) at 14:49,
   while the release's sign-off ran beside it. It was started again at 16:07 with three cores;
   sign-off then splits the extra deck into six parts by rule, three at a time, from 16:27. By
-  18:45 four parts had ended with 0 errors each:
+  18:45 five parts had ended with 0 errors each:
 
   ====  ===================================================  ==========
   Part  Rules                                                Time (s)
@@ -137,19 +137,19 @@ verdict** before the runs had to stop at 18:45; no marker was found in what ende
   2     LU.d                                                 2,259
   3     LU.d1                                                2,407
   4     LU.c, LU.c1                                          6,380
+  5     metal, via, fill and slot rules (M1 to M5, V1 to     1,774
+        V4, metal fills, TM1Fil, TM2Fil, Slt)
   0     well, active, gate, fill, implant and salicide       not ended after 2 h 17 min
         rules (NW, PWB, NBL, Act, AFil, TGO, Gat, GFil,
         pSD, nSDB, EXTB, Sal)
-  5     metal, via, fill and slot rules (M1 to M5, V1 to     not ended after 38 min
-        V4, metal fills, TM1Fil, TM2Fil, Slt)
   ====  ===================================================  ==========
 
   The main deck's wells part ended here at 18:27 with no marker; the rest of it had not ended.
 
 So the extra rules are judged clean on revision eco for the latch-up rules (LU.a, LU.c, LU.c1,
-LU.d, LU.d1) only; parts 0 and 5 of revision eco and the whole extra deck of the base stay
-open. Release 1.0's extra-rules run had not finished after 1 h 54 min. From the part times, a
-whole extra deck takes more than 6.3 h of one core on this die, so the next run gives each
+LU.d, LU.d1) and the metal, via, fill and slot rules of part 5; part 0 of revision eco and the
+whole extra deck of the base stay open. Release 1.0's extra-rules run had not finished after
+1 h 54 min. From the part times, a whole extra deck takes more than 6.2 h of one core on this die, so the next run gives each
 revision its six parts at once (``-j 6`` or more), alone on the machine. The kit's extra rules
 stay left out of the release's configurations, as for release 1.0.
 

@@ -66,7 +66,7 @@ figures are sign-off's, layout figures the flow's own.
 | `scan_en` in mode shift | timed (18.0 / 0.5 ns) | held at 1 | held at 1 | timed; shift setup +8.12 ns | timed; shift setup +7.74 ns |
 | Router violations, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | Static IR drop | 3% per rail | 0.076%, 0.074% | 0.077%, 0.074% | 0.055%, 0.076% | 0.061%, 0.076% |
-| DRC and LVS | clean | clean (extra rules left out) | clean (extra rules left out) | clean; extra rules not ended (see Open) | clean; extra rules: latch-up clean, two parts not ended |
+| DRC and LVS | clean | clean (extra rules left out) | clean (extra rules left out) | clean; extra rules not ended (see Open) | clean; extra rules: five parts of six clean, one not ended |
 | Power, workload at 111 MHz | 1.1: 20% below 1.0 | 140.8 mW | 141.7 mW | 91.6 mW (at most 112.6) | 92.5 mW (at most 113.3) |
 | Equivalence of the routed netlist with the RTL | proved | proved | proved | proved | proved |
 | ECO: existing cells moved | at most 400 | | 0 | | 8 (11 resized) |
@@ -107,8 +107,9 @@ Open (the first two in [signoff/pending](signoff/pending)):
   `close_delays` does not fit; the missing resets of `add_write` and
   `add_last` cannot be seen at the ports (verification plan).
 - The kit's DRC with its extra rules, run outside CI on the GDS of both
-  revisions, ended in no verdict: on revision eco the latch-up rules
-  ended clean and two parts of six did not end, and the base's flat run
+  revisions, ended in no verdict: on revision eco five parts of six
+  (latch-up, metal, via, fill and slot rules) ended clean and the well,
+  active, gate and implant part did not end, and the base's flat run
   did not end in 4 h 11 min (the sign-off record gives each part).
 - CI takes 44.5 minutes from a fresh clone on this machine, against a target
   of 30 (see Test command).
