@@ -114,44 +114,57 @@ view carries the fast corner's delays.
 DRC with the extra rules
 ------------------------
 
-The kit's DRC with its extra rules ran outside CI through sign-off's own drc check, with
-configurations that differ from the project's only in ``[decks] extra_rules = true``
-(``signoff run CONFIG --only drc``), on the GDS of both revisions built by the CI rehearsal's
-clone of 2061812. Those GDS equal the release run's record for record but for the dates in their
-library and cell headers, and their DEFs are byte for byte the same. **Neither run ended in a
-verdict** before the runs had to stop at 18:45; no marker was found in what ended.
+The kit's DRC with its extra rules ran outside CI in two runs on release 1.1. **No run has
+given a verdict on the whole extra deck**; every part that ended found no marker. The kit's
+extra rules stay left out of the release's configurations, as for release 1.0 (sign-off leaves
+them out of a release of over 10,000 cells).
 
-* Base: started at 14:10 with two cores. Sign-off then runs the extra deck flat on one core, as
-  one job (about 8.4 GB), from 14:33; it had not ended after 4 h 11 min (18:45), and writes
-  nothing before its end. The main deck's parts, which the release run had already passed,
-  ended here by 15:31.
-* Revision eco: a first run beside the base's was ended by the kernel (out of memory) at 14:49,
-  while the release's sign-off ran beside it. It was started again at 16:07 with three cores;
-  sign-off then splits the extra deck into six parts by rule, three at a time, from 16:27. By
-  18:45 five parts had ended with 0 errors each:
+Sign-off splits the extra deck of revision eco into six parts by rule, which run flat on one
+core each, as many at a time as ``-j`` allows; the base's extra deck ran as one flat job:
 
-  ====  ===================================================  ==========
-  Part  Rules                                                Time (s)
-  ====  ===================================================  ==========
-  1     LU.a                                                 1,239
-  2     LU.d                                                 2,259
-  3     LU.d1                                                2,407
-  4     LU.c, LU.c1                                          6,380
-  5     metal, via, fill and slot rules (M1 to M5, V1 to     1,774
-        V4, metal fills, TM1Fil, TM2Fil, Slt)
-  0     well, active, gate, fill, implant and salicide       not ended after 2 h 17 min
-        rules (NW, PWB, NBL, Act, AFil, TGO, Gat, GFil,
-        pSD, nSDB, EXTB, Sal)
-  ====  ===================================================  ==========
+====  ==========================================================  ==========  ==========
+Part  Rules                                                       First run   Second run
+                                                                  time (s)    time (s)
+====  ==========================================================  ==========  ==========
+1     LU.a                                                        1,239       1,290
+2     LU.d                                                        2,259       2,951
+3     LU.d1                                                       2,407       2,713
+4     LU.c, LU.c1                                                 6,380       7,317
+5     metal, via, fill and slot rules (M1 to M5, V1 to V4, metal  1,774       1,645
+      fills, TM1Fil, TM2Fil, Slt)
+0     well, active, gate, fill, implant, salicide, contact,       not ended   not ended
+      device, pad, seal ring and MIM rules (NW, PWB, NBL, Act,    (2 h 17     (4 h 17
+      AFil, TGO, Gat, GFil, pSD, nSDB, EXTB, Sal, Cnt, CntB,      min)        min)
+      npn, Rsil, Rppd, Rhi, nmosi, Pad, Seal, MIM)
+====  ==========================================================  ==========  ==========
 
-  The main deck's wells part ended here at 18:27 with no marker; the rest of it had not ended.
+Parts 1 to 5 ended with 0 errors in both runs.
 
-So the extra rules are judged clean on revision eco for the latch-up rules (LU.a, LU.c, LU.c1,
-LU.d, LU.d1) and the metal, via, fill and slot rules of part 5; part 0 of revision eco and the
-whole extra deck of the base stay open. Release 1.0's extra-rules run had not finished after
-1 h 54 min. From the part times, a whole extra deck takes more than 6.2 h of one core on this die, so the next run gives each
-revision its six parts at once (``-j 6`` or more), alone on the machine. The kit's extra rules
-stay left out of the release's configurations, as for release 1.0.
+* First run (2026-12-21, 14:10 to 18:45), through sign-off's drc check with configurations that
+  differ from the project's only in ``[decks] extra_rules = true`` (``signoff run CONFIG --only
+  drc``), on the GDS of both revisions built by the CI rehearsal's clone of 2061812 (equal to the
+  release run's record for record but for the dates in their headers). The base ran with two
+  cores from 14:10; its flat extra deck (about 8.4 GB) had not ended after 4 h 11 min, while the
+  main deck's parts ended by 15:31 with no marker. Revision eco's first attempt was ended by the
+  kernel (out of memory) at 14:49 beside the release's sign-off; started again at 16:07 with
+  three cores, it ended the parts above; the main deck's wells part ended with no marker.
+* Second run (from 2026-12-21 19:39), on the release run's own GDS of both revisions, with no
+  sign-off or flow beside it:
+
+  * revision eco through sign-off's drc check with ``extra_rules = true`` and ``-j 3``, from
+    20:26: parts 1 to 5 ended as above, and the main deck (wells, front and back end) ended by
+    23:31 with no marker; part 0, started at 20:36, had not ended when the run was stopped at
+    00:54 on 2026-12-22, after 4 h 17 min;
+  * both revisions through the kit's maximal deck itself, in the kit's deep (hierarchical) mode
+    with six threads, side by side from 19:39: neither had ended when both were stopped at
+    00:54, after 5 h 15 min. The deck writes its markers only at its end, and each run used
+    about one core (4 to 5 GB).
+
+So the extra rules are judged clean on revision eco for the latch-up rules and the metal, via,
+fill and slot rules, twice; part 0 of revision eco and the whole extra deck of the base stay open.
+Part 0 alone takes more than 4 h 17 min of one core on this die, so a verdict needs a run longer
+than the working window of this machine allows. Release 1.0's extra-rules run had not finished
+after 1 h 54 min.
 
 
 Release 1.0: both revisions from a clean checkout

@@ -66,7 +66,7 @@ figures are sign-off's, layout figures the flow's own.
 | `scan_en` in mode shift | timed (18.0 / 0.5 ns) | held at 1 | held at 1 | timed; shift setup +8.12 ns | timed; shift setup +7.74 ns |
 | Router violations, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | Static IR drop | 3% per rail | 0.076%, 0.074% | 0.077%, 0.074% | 0.055%, 0.076% | 0.061%, 0.076% |
-| DRC and LVS | clean | clean (extra rules left out) | clean (extra rules left out) | clean; extra rules not ended (see Open) | clean; extra rules: five parts of six clean, one not ended |
+| DRC and LVS | clean | clean (extra rules left out) | clean (extra rules left out) | clean; extra rules not ended (see Open) | clean; extra rules: five parts of six clean in two runs, one not ended |
 | Power, workload at 111 MHz | 1.1: 20% below 1.0 | 140.8 mW | 141.7 mW | 91.6 mW (at most 112.6) | 92.5 mW (at most 113.3) |
 | Equivalence of the routed netlist with the RTL | proved | proved | proved | proved | proved |
 | ECO: existing cells moved | at most 400 | | 0 | | 8 (11 resized) |
@@ -106,13 +106,15 @@ Open (the first two in [signoff/pending](signoff/pending)):
   because its bench already has the twelve runs that sign-off allows and
   `close_delays` does not fit; the missing resets of `add_write` and
   `add_last` cannot be seen at the ports (verification plan).
-- The kit's DRC with its extra rules, run outside CI on the GDS of both
-  revisions, ended in no verdict: on revision eco five parts of six
-  (latch-up, metal, via, fill and slot rules) ended clean and the well,
-  active, gate and implant part did not end, and the base's flat run
-  did not end in 4 h 11 min (the sign-off record gives each part).
-- CI takes 44.5 minutes from a fresh clone on this machine, against a target
-  of 30 (see Test command).
+- The kit's DRC with its extra rules, run outside CI twice on the GDS of
+  both revisions, has no verdict: on revision eco five parts of six
+  (latch-up, metal, via, fill and slot rules) ended clean in both runs,
+  and the well, active, gate, implant, device, pad and seal ring part had
+  not ended after 4 h 17 min on one core; the base's extra deck did not end,
+  flat in 4 h 11 min nor in the kit's deep mode in 5 h 15 min (the sign-off
+  record gives each part).
+- CI takes 44.5 to 50 minutes from a fresh clone on this machine, against a
+  target of 30 (see Test command).
 - Global routing leaves 34 tracks of overflow (25 in release 1.0)
   against the flow's rule of zero; detailed routing ends clean.
 - Five mutants of the sign-off draw survive; the verification plan gives why
@@ -173,7 +175,8 @@ sizes, nine runs one after the other on four threads each; run by itself
 (`--only routing`, beside the release's sign-off) it took 1,618 s on the
 base layout. With that check on both revisions, CI cannot
 come under 30 minutes on this machine, and the 30-minute target is open.
-An earlier rehearsal, of commit dc7a68b on the machine of the day before,
+CI of commit a284435, which changed only records, passed in 3,017 s (50 min)
+on the same machine. An earlier rehearsal, of commit dc7a68b on the machine of the day before,
 ended its last part after 29 min 40 s, with the routing check at about
 1,300 s. The sequential CI of release 1.0 took 44 minutes.
 
