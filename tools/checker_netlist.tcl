@@ -1,4 +1,4 @@
-set usage "usage: tclsh checker_netlist.tcl NETLIST OUTPUT \[-remove PORT..\] \[-tie CELL/PIN..\]"
+set usage "usage: tclsh checker_netlist.tcl NETLIST OUTPUT \[-remove PORT..\] \[-tie CELL/PIN..\] \[-rename FILE\]"
 if {[llength $argv] < 2} {
     puts stderr $usage
     exit 2
@@ -6,11 +6,13 @@ if {[llength $argv] < 2} {
 lassign $argv netlist output
 set ports {}
 set ties {}
+set renames {}
 set list ""
 foreach word [lrange $argv 2 end] {
     switch -- $word {
         -remove { set list ports }
         -tie { set list ties }
+        -rename { set list renames }
         default {
             if {$list eq ""} {
                 puts stderr $usage
@@ -106,7 +108,29 @@ if {[llength $ties] > 0} {
     set text [join $result \n]
 }
 
+# renamed instances
+# A file gives an instance and its new name on each line, as the layout database writes them.
+# Registers built from spare flops take the names of the registers that they stand for, so that
+# the check can pair them.
+set renamed 0
+foreach file $renames {
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        if {[llength $line] != 2} {
+            stop "$file: cannot read the line $line"
+        }
+        lassign [string map {\\ {}} $line] old new
+        set pattern "(?n)^(\\s*\\S+\\s+)\\\\?[string map {\[ \\\[ \] \\\] . \\. \$ \\\$} $old](\\s*\\()"
+        if {[regsub $pattern $text "\\1\\\\$new \\2" text] != 1} {
+            stop "$old is not one instance of $netlist"
+        }
+        incr renamed
+    }
+    close $channel
+}
+
 set channel [open $output w]
 puts -nonewline $channel $text
 close $channel
-puts "checker_netlist: ports removed: [llength $ports] ([join $ports { }]), open pins tied to 0: $tied"
+puts "checker_netlist: ports removed: [llength $ports] ([join $ports { }]), open pins tied to 0: $tied, instances renamed: $renamed"

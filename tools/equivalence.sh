@@ -217,7 +217,8 @@ echo "reference findings: $(grep -oE '^(x|z|undriven|latch|full_case|parallel_ca
 cat "$work/summary.txt"
 
 # netlist against the netlist it is proved through
-# Registers are paired by name. Between the placed and routed netlists scan_en is free, so the
+# Registers are paired by name, and PAIRED_RENAMES gives the new names of spare flops that a
+# metal-only ECO used. Between the placed and routed netlists scan_en is free, so the
 # scan chains and scan_out are compared too. A netlist without chains, such as a synthesized one,
 # needs PAIRED_HELD and PAIRED_REMOVED as in the check against the RTL.
 paired_status=0
@@ -228,8 +229,13 @@ if [ -n "$via" ]; then
         > "$paired/out/checker_golden.log" 2>&1 || fail "$(cat "$paired/out/checker_golden.log")"
     netlist_verilog=$(verilog_of "$netlist" "$paired/netlist.v") || exit 1
     mv "$paired/netlist.v.log" "$paired/out/netlist.log" 2> /dev/null
+    renames=()
+    if [ -n "${PAIRED_RENAMES:-}" ]; then
+        [ -f "$PAIRED_RENAMES" ] || fail "$PAIRED_RENAMES does not exist"
+        renames=(-rename "$PAIRED_RENAMES")
+    fi
     tclsh "$tools/checker_netlist.tcl" "$netlist_verilog" "$paired/in/net.v" -remove ${PAIRED_REMOVED:-} "${tie[@]}" \
-        > "$paired/out/checker_netlist.log" 2>&1 || fail "$(cat "$paired/out/checker_netlist.log")"
+        "${renames[@]}" > "$paired/out/checker_netlist.log" 2>&1 || fail "$(cat "$paired/out/checker_netlist.log")"
     paired_constants=$(constants_of ${PAIRED_HELD:-})
     if [ -n "$paired_constants" ]; then
         held="s|@CONSTANTS@|$paired_constants|"
