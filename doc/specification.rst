@@ -597,6 +597,56 @@ against 7,129, because the first word of every lane is a chain head.
 Utilization at global placement rises from 61.3% to 64.7% (run 17 of the
 run table), under the floorplan check's limit of 70%.
 
+Spare cells
+-----------
+
+The base layout carries spare cells, so that a functional fix found after its
+masks are made needs new metal masks only. They stand in islands, and every
+island holds the same mix: the kinds of the clipping patch (section Metal-only
+ECO of the ECO record), the gates that most fixes need, delay cells for hold
+repair and a scan flop.
+
+==========================  ======  ==============================================
+Kind                        Count   Use
+==========================  ======  ==============================================
+``sg13g2_nor4_1``           3       zero tests of four bits
+``sg13g2_and4_1``           1       joins four tests
+``sg13g2_and2_1``           2       two-input AND
+``sg13g2_or2_1``            2       two-input OR
+``sg13g2_or4_1``            1       four-input OR
+``sg13g2_a21o_1``           2       AND-OR, a bit set by a condition
+``sg13g2_inv_1``            1       inverter
+``sg13g2_buf_2``            1       buffer for a long or loaded net
+``sg13g2_nand2_1``          1       two-input NAND
+``sg13g2_nor2_1``           1       two-input NOR
+``sg13g2_a21oi_1``          2       AND-OR-invert
+``sg13g2_o21ai_1``          1       OR-AND-invert
+``sg13g2_xor2_1``           1       two-input XOR
+``sg13g2_mux2_1``           1       two-input multiplexer
+``sg13g2_dlygate4sd3_1``    2       hold delay
+``sg13g2_sdfrbpq_1``        1       scan flop with reset
+``sg13g2_tielo``            7       ties every input low, at most 8 inputs each
+==========================  ======  ==============================================
+
+Islands go where a fix is most likely to land: every register of each line's
+accumulate and write path (read data, add, write and pair registers and the
+filter output), of the estimators' peak search, of the ring's status and
+synchronizer registers and of the output merge must have a spare of every
+kind within 150 um, centre to centre. The flow covers these registers
+greedily with circles of 115 um about registers, legalizes the islands, and
+adds an island wherever a register is still out of reach. The floorplan and
+scan check measures the reach again on the placed and routed layouts.
+
+The spares go in after timing repair on the global routes, into free sites
+with every other cell locked, so the cells of the base keep the places that
+timing was closed on. Inputs are tied low through the island's tie cells,
+outputs are left open, the gates are ``dont_touch``, and the flops, which
+have their clock, data, scan and reset pins tied, are in no chain until a
+fix uses them. In release 1.2, 71 islands hold 1,633 spares and 568 tie
+cells, 1.3% of the base's 128,988 other cells (1.7% with the ties). Their
+26,022 um2 raise utilization at global placement from 64.7% to 65.6% of the
+core outside the macros (run 27 of the run table).
+
 Timing
 ------
 

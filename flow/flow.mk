@@ -60,7 +60,9 @@ endef
 # the floorplan and scan check, on the placed layout
 CHECK_DEF ?= $(FLOW_BUILD)/5_place.def
 CHECK_GLOBAL_DEF ?= $(FLOW_BUILD)/5_1_global_place.def
-CHECK_FLOORPLAN = CHECK_DEF=$(CHECK_DEF) CHECK_GLOBAL_DEF=$(CHECK_GLOBAL_DEF) \
+# a layout of revision eco may use spares (CHECK_SPARES_USED=1)
+CHECK_SPARES_USED ?= 0
+CHECK_FLOORPLAN = CHECK_DEF=$(CHECK_DEF) CHECK_GLOBAL_DEF=$(CHECK_GLOBAL_DEF) CHECK_SPARES_USED=$(CHECK_SPARES_USED) \
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
 .PHONY: synth floorplan place clock global-route route final trial test-floorplan-check stage-inputs
@@ -116,7 +118,7 @@ $(CLOCK_OUTPUTS) &: $(FLOW_BUILD)/5_place.odb stage-inputs
 GLOBAL_ROUTE_OUTPUTS = $(addprefix $(FLOW_BUILD)/,7_global_route.odb 7_global_route.def \
 	7_global_route_timing.rpt 7_global_route_congestion.txt)
 $(GLOBAL_ROUTE_OUTPUTS) &: $(FLOW_BUILD)/6_clock.odb stage-inputs
-	$(call stage,7_global_route,$< flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_plan.tcl) $(FLOW_SDC) \
+	$(call stage,7_global_route,$< flow/route.tcl flow/spares.tcl $(wildcard $(FLOW_HOOKS)/route_plan.tcl) $(FLOW_SDC) \
 		$(FLOW_SCRIPTS) $(LAYOUT_VIEWS),$(GLOBAL_ROUTE_OUTPUTS),$(LAYOUT_VERSION), \
 		$(LAYOUT) $(LAYOUT_LOG) $(FLOW_BUILD)/7_global_route.log flow/route.tcl)
 

@@ -6,9 +6,9 @@ import numpy
 import pya
 
 UNITS = ["line 0", "line 1", "line 2", "line 3", "line 4", "line 5",
-         "estimators", "register ring", "group input", "output merge", "other"]
+         "estimators", "register ring", "group input", "output merge", "spare cells", "other"]
 COLOURS = [0xe6194b, 0xf58231, 0xffe119, 0x3cb44b, 0x4363d8, 0x911eb4,
-           0x9a6324, 0x000000, 0x42d4f4, 0xf032e6, 0xa9a9a9]
+           0x9a6324, 0x000000, 0x42d4f4, 0xf032e6, 0x00ff7f, 0xa9a9a9]
 MACRO_FILL = 0xd8d8d8
 STRAP_COLOUR = (40, 40, 90, 45)
 WIDTH = 1200
@@ -24,7 +24,7 @@ def unit_of(name):
             return UNITS.index("estimators")
         return int(found.group(1))
     for prefix, unit in (("u_register_ring.", "register ring"), ("u_group_input.", "group input"),
-                         ("u_output_merge.", "output merge")):
+                         ("u_output_merge.", "output merge"), ("spare_", "spare cells")):
         if plain.startswith(prefix):
             return UNITS.index(unit)
     return None
@@ -239,6 +239,24 @@ for master in sorted({label[0] for label in labels}):
     painter.setFont(font(size, True))
     for _, box, text in same:
         painter.drawText(box, int(pya.Qt.AlignCenter), text)
+
+# Spare islands are small beside the units, so each gets a frame round its cells.
+islands = {}
+for name, master, x, y, orientation in components:
+    found = re.match(r"spare_(\d+)_", name)
+    if found:
+        size_x, size_y = placed_size(master, orientation)
+        box = islands.setdefault(found.group(1), [x, y, x, y])
+        box[0] = min(box[0], x)
+        box[1] = min(box[1], y)
+        box[2] = max(box[2], x + size_x * units_per_micron)
+        box[3] = max(box[3], y + size_y * units_per_micron)
+painter.setPen(pya.QPen(pya.QBrush(colour(COLOURS[UNITS.index("spare cells")])), 2))
+painter.setBrush(pya.QBrush())
+for left_x, bottom_y, right_x, top_y in islands.values():
+    corner_x, corner_y = to_pixels(left_x, top_y)
+    far_x, far_y = to_pixels(right_x, bottom_y)
+    painter.drawRect(pya.QRectF(corner_x - 1, corner_y - 1, far_x - corner_x + 2, far_y - corner_y + 2))
 
 # legend and scale bar
 painter.setFont(font(12))

@@ -5,15 +5,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# layer adjustments
-# Crowding Metal2 slows detailed routing most, since every pin is reached through it, so the
-# global route leaves part of its tracks free. Adjustments of 0.65, 0.5 and 0.15 overflowed
-# by 1,900 to 2,700 tracks at the junctions of the corridor with the bands and in the gaps of
-# the centre rows; 0.4, 0.3 and 0.1 left about 100.
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+set_routing_adjustments
 
 # coefficient bus
 # The 288 active coefficient bits leave the ring in the south-west of band B and run the length
@@ -52,16 +44,21 @@ repair_timing -setup -hold -hold_margin 0.03
 # once more, with a third of each capacitance limit in hand.
 repair_design -cap_margin 35 -slew_margin 10
 detailed_placement
+
+# spare cells
+# They go into the free sites once timing is repaired, with the other cells locked, so the base
+# keeps the placement that timing was closed on. Their tie nets join this incremental route.
+# That route reports some 490 tracks over the adjusted capacity, all on gcell edges with free
+# tracks, where a fresh route of every net reports about 50. The fresh routes loaded nets beyond
+# what repair had seen, and a repair on them cost 0.3 ns of setup in sign-off, so the
+# incremental routes stay.
+source $flow_dir/spares.tcl
 global_route -end_incremental
 
 # congestion
-# The router keeps the tracks and the use of each gcell in the database, where the use counts
-# the tracks that the adjustments hold back. They go to a file for the picture, and overflow
-# is the use over the tracks, summed over all gcells.
+# The use of each gcell counts the tracks that the adjustments hold back. Every gcell goes to
+# a file for the picture.
 set grid [$block getGCellGrid]
-set tech [[ord::get_db] getTech]
-set columns [llength [$grid getGridX]]
-set rows [llength [$grid getGridY]]
 set file [open $build_dir/7_global_route_congestion.txt w]
 puts $file "# written by flow/route.tcl: layer, column, row, tracks and use of each gcell"
 puts $file "grid [$block getDbUnitsPerMicron] [$grid getGridX]"
@@ -74,27 +71,14 @@ foreach inst [$block getInsts] {
         puts $file "macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     }
 }
-set overflow 0
-foreach name {Metal2 Metal3 Metal4 Metal5} {
-    set layer [$tech findLayer $name]
-    for {set row 0} {$row < $rows} {incr row} {
-        for {set column 0} {$column < $columns} {incr column} {
-            set tracks [expr {int([$grid getCapacity $layer $column $row])}]
-            set use [expr {int([$grid getUsage $layer $column $row])}]
-            puts $file "$name $column $row $tracks $use"
-            if {$use > $tracks} {
-                incr overflow [expr {$use - $tracks}]
-            }
-        }
-    }
-}
+set overflow [global_route_overflow $file]
 close $file
 puts "route: overflow $overflow tracks"
 
 # timing on the global routes
 estimate_parasitics -global_routing
 set figures [report_stage_timing 7_global_route "propagated clocks, global routes"]
-lappend figures overflow $overflow
+lappend figures overflow $overflow {*}$spare_figures
 
 save_stage 7_global_route
 write_figures 7_global_route $figures

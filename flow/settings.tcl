@@ -21,3 +21,25 @@ set utilization_limit 70.0
 # routing
 set bottom_signal_layer Metal2
 set top_signal_layer Metal5
+
+# spare cells
+# One island holds these kinds and counts. The clipping patch's own kinds come first, then the
+# kinds that most fixes need, delay cells for hold and a scan flop.
+set spare_island {
+    sg13g2_nor4_1 3 sg13g2_and4_1 1 sg13g2_and2_1 2 sg13g2_or2_1 2 sg13g2_or4_1 1 sg13g2_a21o_1 2
+    sg13g2_inv_1 1 sg13g2_buf_2 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_a21oi_1 2 sg13g2_o21ai_1 1
+    sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_dlygate4sd3_1 2 sg13g2_sdfrbpq_1 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_prefix spare_
+
+# Every register of these groups must have a spare of every kind within this distance, centre
+# to centre.
+set spare_reach 150.0
+set spare_targets {
+    {gen_line\[\d+\]\.u_line\.(add_|read_data_|write_data|write_address|write_enable|write_inverted|write_last|write_rotation_end|u_filter\.filtered|pair_)}
+    {gen_line\[\d+\]\.u_estimator\.(group_best|group_valid|lag|window_complete)}
+    {u_register_ring\.(shift_status|u_\w+_sync|request|acknowledge|table_loaded)}
+    {u_output_merge\.}
+}

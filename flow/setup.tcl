@@ -42,6 +42,42 @@ proc run_hook {name} {
     }
 }
 
+# layer adjustments of every global route
+# Crowding Metal2 slows detailed routing most, since every pin is reached through it, so the
+# global route leaves part of its tracks free. Adjustments of 0.65, 0.5 and 0.15 overflowed
+# by 1,900 to 2,700 tracks at the junctions of the corridor with the bands and in the gaps of
+# the centre rows; 0.4, 0.3 and 0.1 left about 100.
+proc set_routing_adjustments {} {
+    set_global_routing_layer_adjustment Metal2 0.4
+    set_global_routing_layer_adjustment Metal3 0.3
+    set_global_routing_layer_adjustment Metal4 0.1
+    set_global_routing_layer_adjustment Metal5 0.1
+}
+
+# The router keeps the tracks and the use of each gcell in the database, and overflow is the
+# use over the tracks, summed over all gcells. With a file, each gcell goes to it as well.
+proc global_route_overflow {{file ""}} {
+    set grid [[ord::get_db_block] getGCellGrid]
+    set tech [[ord::get_db] getTech]
+    set overflow 0
+    foreach name {Metal2 Metal3 Metal4 Metal5} {
+        set layer [$tech findLayer $name]
+        for {set row 0} {$row < [llength [$grid getGridY]]} {incr row} {
+            for {set column 0} {$column < [llength [$grid getGridX]]} {incr column} {
+                set tracks [expr {int([$grid getCapacity $layer $column $row])}]
+                set use [expr {int([$grid getUsage $layer $column $row])}]
+                if {$file ne ""} {
+                    puts $file "$name $column $row $tracks $use"
+                }
+                if {$use > $tracks} {
+                    incr overflow [expr {$use - $tracks}]
+                }
+            }
+        }
+    }
+    return $overflow
+}
+
 proc save_stage {name} {
     write_db $::build_dir/$name.odb
     write_def $::build_dir/$name.def

@@ -295,6 +295,223 @@ foreach bterm [$block getBTerms] {
 }
 verdict routing-layers $problems "signals on $bottom_signal_layer to $top_signal_layer, nothing on TopMetal2"
 
+# spares
+# A spare is free when every input is on a net that only a spare tie drives and its outputs are
+# open. Every spare of the base layout must be free. An ECO layout is checked with
+# CHECK_SPARES_USED=1, and then its used spares are counted and held to the scan rules instead.
+# Reach is measured to every spare, used ones too, because it is a rule of the islands' placement.
+set spares_used [expr {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) eq "1"}]
+set tie_name "^${spare_prefix}(\\d+)_tie_\\d+\$"
+set spare_name "^${spare_prefix}(\\d+)_(\\w+)_(\\d+)\$"
+set problems {}
+set islands [dict create]
+set island_counts [dict create]
+set spare_centres [dict create]
+set free_spares [dict create]
+set used_kinds [dict create]
+set ties {}
+set spare_count 0
+foreach inst $cells {
+    set name [$inst getName]
+    if {![string match $spare_prefix* $name]} continue
+    set master_name [[$inst getMaster] getName]
+    if {[regexp $tie_name $name -> island]} {
+        if {$master_name ne $spare_tie} {
+            lappend problems "$name is a $master_name, not a $spare_tie"
+        }
+        lappend ties $inst
+        continue
+    }
+    if {![regexp $spare_name $name -> island short copy]} {
+        lappend problems "$name has the spare prefix but no island, kind and copy in its name"
+        continue
+    }
+    if {"sg13g2_$short" ne $master_name} {
+        lappend problems "$name is a $master_name"
+    }
+    incr spare_count
+    dict set islands $island 1
+    dict incr island_counts $island,$master_name
+    set box [$inst getBBox]
+    dict lappend spare_centres $master_name [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+
+    set connections {}
+    set faults {}
+    set drives 0
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "INPUT"} {
+            if {$net eq "NULL"} {
+                lappend connections "[$mterm getName] open"
+                lappend faults "[$mterm getName] open"
+                continue
+            }
+            set drivers {}
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend drivers [[$other getInst] getName]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                lappend drivers "port [$bterm getName]"
+            }
+            if {![llength $drivers]} {
+                lappend faults "[$mterm getName] on [$net getName], which nothing drives"
+            }
+            if {[llength $drivers] != 1 || ![regexp $tie_name [lindex $drivers 0]]} {
+                lappend connections "[$mterm getName] on [$net getName]"
+            }
+        } elseif {$net ne "NULL"} {
+            lappend connections "[$mterm getName] drives [$net getName]"
+            incr drives
+        }
+    }
+    if {![llength $connections]} {
+        dict set free_spares $inst 1
+    } elseif {$spares_used} {
+        # a used spare has every input driven and its output on a net
+        if {!$drives} {
+            lappend faults "its output is open"
+        }
+        if {[llength $faults]} {
+            lappend problems "$name is used with [join $faults {, }]"
+        }
+        dict incr used_kinds $master_name
+    } else {
+        lappend problems "$name is used: [join $connections {, }]"
+    }
+}
+
+# ties
+foreach tie $ties {
+    set loads {}
+    foreach iterm [$tie getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads [[$load getInst] getName]
+            }
+        }
+    }
+    if {[llength $loads] > $spare_tie_fanout} {
+        lappend problems "[$tie getName] drives [llength $loads] inputs, over $spare_tie_fanout"
+    }
+    if {!$spares_used} {
+        foreach load $loads {
+            if {![regexp $spare_name $load] || [regexp $tie_name $load]} {
+                lappend problems "[$tie getName] drives $load, which is no spare"
+            }
+        }
+    }
+}
+
+# islands
+# The islands go in after timing repair on the global routes, so a placed layout, which has no
+# detailed routes, may hold none.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set island_count [expr {[llength [dict keys $islands]] ? [tcl::mathfunc::max {*}[dict keys $islands]] + 1 : 0}]
+if {!$island_count && $routed} {
+    lappend problems "the layout has detailed routes and no spare cell"
+}
+for {set island 0} {$island < $island_count} {incr island} {
+    foreach {kind count} $spare_island {
+        set found [expr {[dict exists $island_counts $island,$kind] ? [dict get $island_counts $island,$kind] : 0}]
+        if {$found != $count} {
+            lappend problems "island $island holds $found $kind, not $count"
+        }
+    }
+}
+dict for {key found} $island_counts {
+    lassign [split $key ,] island kind
+    if {![dict exists $spare_island $kind]} {
+        lappend problems "island $island holds $found $kind, a kind that no island has"
+    }
+}
+
+# reach
+# The database marks no master as sequential when it is read from LEF and DEF, so a register is
+# a cell whose Liberty has a register clock pin.
+set register_masters [dict create]
+foreach cell [get_lib_cells */*] {
+    foreach port [get_lib_pins -of_objects $cell] {
+        if {[get_property $port is_register_clock]} {
+            dict set register_masters [get_property $cell name] 1
+        }
+    }
+}
+
+proc nearest {x y points} {
+    set best Inf
+    foreach {px py} $points {
+        set distance [expr {($px - $x) * ($px - $x) + ($py - $y) * ($py - $y)}]
+        if {$distance < $best} {
+            set best $distance
+        }
+    }
+    return [expr {sqrt($best)}]
+}
+
+set target_count 0
+set worst -1.0
+set worst_at "none"
+foreach inst $cells {
+    if {![dict exists $register_masters [[$inst getMaster] getName]]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set matched 0
+    foreach pattern $spare_targets {
+        if {[regexp "^$pattern" $name]} {
+            set matched 1
+            break
+        }
+    }
+    if {!$matched} continue
+    incr target_count
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    foreach {kind count} $spare_island {
+        if {![dict exists $spare_centres $kind]} continue
+        set distance [um [nearest $x $y [dict get $spare_centres $kind]]]
+        if {$distance > $worst} {
+            set worst $distance
+            set worst_at "$name, $kind"
+        }
+        if {$distance > $spare_reach} {
+            lappend problems [format "%s has its nearest %s at %.1f um" $name $kind $distance]
+        }
+    }
+}
+if {!$target_count} {
+    lappend problems "no register matches the spare targets"
+}
+
+if {!$island_count && !$routed} {
+    set detail "no spare cell in a layout without detailed routes, $target_count target registers"
+} else {
+    set detail [format "%d islands, %d spares, %d ties, %d target registers, worst reach %.1f um (%s), limit %.0f um" \
+        $island_count $spare_count [llength $ties] $target_count $worst $worst_at $spare_reach]
+}
+if {$spares_used} {
+    set used {}
+    dict for {kind found} $used_kinds {
+        lappend used "$kind $found"
+    }
+    if {[llength $used]} {
+        append detail ", used: [join $used {, }]"
+    } else {
+        append detail ", none used"
+    }
+}
+verdict spares $problems $detail
+
 # scan flops
 # A flop is a scan flop, or a plain flop that shifts behind another flop: its D is that flop's
 # Q through repeaters at most, both have the same clock source, no other plain flop follows the
@@ -302,6 +519,7 @@ verdict routing-layers $problems "signals on $bottom_signal_layer to $top_signal
 # scan flop and clock gate comes from the scan_en port.
 # A repeater is a cell of one input and one output whose Liberty function is that input or its
 # inverse. Hold repair puts delay cells between the flops of a shift register, and they count.
+# Spare flops are in no chain and are left out, except the used ones of an ECO layout.
 set repeaters [dict create]
 foreach cell [get_lib_cells */*] {
     set inputs {}
@@ -370,8 +588,15 @@ set plain_flops 0
 set gates 0
 set predecessor_of [dict create]
 set scan_heads [dict create]
+set spare_flops 0
 foreach inst $cells {
     set master_name [[$inst getMaster] getName]
+    if {[string match $spare_prefix* [$inst getName]] && (!$spares_used || [dict exists $free_spares $inst])} {
+        if {[dict exists $register_masters $master_name]} {
+            incr spare_flops
+        }
+        continue
+    }
     if {[string match sg13g2_sdfrbpq_* $master_name] || $master_name in $clock_gate_cells} {
         if {$master_name in $clock_gate_cells} {
             incr gates
@@ -435,7 +660,7 @@ dict for {inst predecessor} $predecessor_of {
 if {!$scan_flops} {
     lappend problems "the layout holds no scan flop"
 }
-verdict scan-flops $problems "$scan_flops scan flops and $gates clock gates enabled from scan_en, $plain_flops plain flops behind them"
+verdict scan-flops $problems "$scan_flops scan flops and $gates clock gates enabled from scan_en, $plain_flops plain flops behind them, $spare_flops spare flops left out"
 
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed} {

@@ -16,6 +16,19 @@ proc spread {values} {
     return [list $count $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # {group {times}} at one corner. The line flops are the registers of the six lines on clk.
 proc clock_arrivals {scene {groups {}}} {
     set block [ord::get_db_block]
@@ -29,6 +42,8 @@ proc clock_arrivals {scene {groups {}}} {
             set kind sram
             set pins [list $name/A_CLK $name/B_CLK]
         } elseif {[string match sg13g2_*df* $master_name]} {
+            # a free spare flop has its clock pin tied
+            if {[tied [$inst findITerm CLK]]} continue
             set kind flop
             set pins [list $name/CLK]
         } elseif {[string match sg13g2_*lgcp* $master_name]} {

@@ -3,6 +3,7 @@
 
 bad_inputs.py CASE SOURCE TARGET, where CASE is one of the names in CASES.
 """
+import os
 import re
 import sys
 
@@ -121,6 +122,106 @@ def chain_from_logic(text):
     return text[: found.end() - 1] + pin + text[found.end() - 1:]
 
 
+def setting(name):
+    """A number set in the flow's settings."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "settings.tcl")
+    with open(path) as stream:
+        return float(re.search(rf"^set {name} (\S+)", stream.read(), re.M).group(1))
+
+
+def far_spare(text):
+    """Every spare nand2 within reach of a register of line 0 takes the place of an ordinary nand2
+    at least 400 um further east (or west, past the middle of the die)."""
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    reach = (setting("spare_reach") + 20) * units
+    step = 400 * units
+    middle = die_right(text) // 2
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS")
+    placed = re.compile(r"^(\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )(\w+)( ;)", re.M)
+    registers = []
+    spares = []
+    ordinary = []
+    for found in placed.finditer(text, start, end):
+        name, master = found.group(2), found.group(3)
+        x, y = int(found.group(4)), int(found.group(5))
+        if re.match(r"spare_\d+_nand2_1_\d+$", name):
+            spares.append(found)
+        elif master == "sg13g2_nand2_1" and not name.startswith("spare_"):
+            ordinary.append((x, y, found.group(7)))
+        elif name.startswith(r"gen_line\[0\].u_line.") and re.match(r"sg13g2_s?dfrbpq_", master):
+            registers.append((x, y))
+    moves = []
+    for found in spares:
+        x, y = int(found.group(4)), int(found.group(5))
+        if not any((x - rx) ** 2 + (y - ry) ** 2 <= reach ** 2 for rx, ry in registers):
+            continue
+        direction = 1 if x < middle else -1
+        places = [place for place in ordinary if (place[0] - x) * direction >= step]
+        if not places:
+            continue
+        to_x, to_y, orientation = min(places, key=lambda p: (p[0] - x - direction * step) ** 2 + (p[1] - y) ** 2)
+        moves.append((found, f"{found.group(1)}{to_x} {to_y}{found.group(6)}{orientation}{found.group(8)}"))
+    for found, line in reversed(moves):
+        text = text[: found.start()] + line + text[found.end():]
+    return text
+
+
+def hook_spare(text, spare_name, pin_name):
+    """Pin pin_name of the first spare whose name matches spare_name moves from its tie onto the
+    output net of a logic gate."""
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS")
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+) ", text[start:end], re.M))
+    spare = next((name for name in masters if re.match(spare_name, name)), None)
+    nets_start = text.index("\nNETS ")
+    nets_end = text.index("\nEND NETS")
+    logic = None
+    for entry in re.split(r"\n\s*- ", text[nets_start:nets_end])[1:]:
+        net = entry.split(None, 1)[0]
+        pins = re.findall(r"\( (\S+) (\S+) \)", entry.split(" + ", 1)[0])
+        if any(pin in ("X", "Y") and not inst.startswith("spare_")
+               and re.match(r"sg13g2_(nand|nor|and|or|xor|xnor|a2|o2)", masters.get(inst, ""))
+               for inst, pin in pins):
+            logic = net
+            break
+    if spare is None or logic is None:
+        return text
+    pin = f" ( {spare} {pin_name} )"
+    at = text.index(pin, nets_start)
+    text = text[:at] + text[at + len(pin):]
+    found = re.compile(rf"\n\s*- {re.escape(logic)} ").search(text, nets_start)
+    return text[: found.end() - 1] + pin + text[found.end() - 1:]
+
+
+def used_spare(text):
+    """Input A of the first spare nand2 moves from its tie onto the output net of a logic gate."""
+    return hook_spare(text, r"spare_\d+_nand2_1_\d+$", "A")
+
+
+def used_spare_flop(text):
+    """D of the first spare flop moves from its tie onto the output net of a logic gate. It is
+    checked as an ECO layout, where a used spare flop is held to the scan rules."""
+    return hook_spare(text, r"spare_\d+_sdfrbpq_1_\d+$", "D")
+
+
+def open_used_spare(text):
+    """The first spare nand2 is used on its input A, and its input B is left open. It is checked
+    as an ECO layout, where a used spare must have every input driven."""
+    text = hook_spare(text, r"spare_\d+_nand2_1_\d+$", "A")
+    found = re.search(r"^\s*- (spare_\d+_nand2_1_\d+) ", text, re.M)
+    pin = f" ( {found.group(1)} B )"
+    nets_start = text.index("\nNETS ")
+    at = text.index(pin, nets_start)
+    return text[:at] + text[at + len(pin):]
+
+
+def no_spares(text):
+    """Every spare and spare tie is taken out, with its pins on the nets."""
+    text = re.sub(r"\n\s*- spare_\d+_\w+ sg13g2_\w+ [^;]*;", "", text)
+    return re.sub(r" \( spare_\d+_\w+ \w+ \)", "", text)
+
+
 def overfull(text):
     """Every cell of the global placement is there twenty times."""
     start = text.index("\nCOMPONENTS ")
@@ -140,6 +241,11 @@ CASES = {
     "logic_before_plain_flop": (logic_before_plain_flop, "scan-flops"),
     "chain_from_logic": (chain_from_logic, "scan-flops"),
     "overfull": (overfull, "utilization"),
+    "far_spare": (far_spare, "spares"),
+    "used_spare": (used_spare, "spares"),
+    "used_spare_flop": (used_spare_flop, "scan-flops"),
+    "open_used_spare": (open_used_spare, "spares"),
+    "no_spares": (no_spares, "spares"),
 }
 
 if __name__ == "__main__":

@@ -7,8 +7,19 @@ layouts=${CHECK_LAYOUTS:-"$build/5_place.def $build/9_final.def"}
 global=$build/5_1_global_place.def
 jobs=${CHECK_JOBS:-4}
 cases="moved_pin cell_in_halo flipped_macro pin_on_top_metal open_scan_enable logic_before_plain_flop chain_from_logic overfull"
+spare_cases="far_spare used_spare used_spare_flop open_used_spare no_spares"
 folder=$build/floorplan_check
 mkdir -p "$folder"
+
+# The spare cases need a layout with spares, and the base gets them after timing repair on the
+# global routes.
+cases_of() {
+    if grep -q -m1 -E '^\s*- spare_[0-9]+_' "$1"; then
+        echo $cases $spare_cases
+    else
+        echo $cases
+    fi
+}
 
 run_case() {
     local layout=$1 case=$2 label
@@ -23,7 +34,11 @@ run_case() {
         check_def=$bad
         python3 tests/floorplan_check/bad_inputs.py "$case" "$layout" "$bad" > "$log" 2>&1
     fi || { echo "Error: no bad copy of $layout for $case" >> "$log"; return; }
-    CHECK_DEF=$check_def CHECK_GLOBAL_DEF=$check_global \
+    local spares_used=0
+    if [ "$case" = used_spare_flop ] || [ "$case" = open_used_spare ]; then
+        spares_used=1
+    fi
+    CHECK_DEF=$check_def CHECK_GLOBAL_DEF=$check_global CHECK_SPARES_USED=$spares_used \
         openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl >> "$log" 2>&1
     echo "exit $?" >> "$log"
     rm -f "$bad"
@@ -34,7 +49,7 @@ for layout in $layouts; do
     if [ ! -f "$layout" ]; then
         continue
     fi
-    for case in $cases; do
+    for case in $(cases_of "$layout"); do
         while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do
             wait -n
         done
@@ -46,6 +61,7 @@ wait
 # verdicts
 passed=0
 failed=0
+not_run=0
 for layout in $layouts; do
     label=$(basename "$layout" .def)
     if [ ! -f "$layout" ]; then
@@ -53,7 +69,14 @@ for layout in $layouts; do
         failed=$((failed + 1))
         continue
     fi
-    for case in $cases; do
+    run=$(cases_of "$layout")
+    for case in $spare_cases; do
+        if [[ " $run " != *" $case "* ]]; then
+            echo "NOT RUN $label $case: the layout holds no spare cell"
+            not_run=$((not_run + 1))
+        fi
+    done
+    for case in $run; do
         check=$(python3 -c "import sys; sys.path.insert(0, 'tests/floorplan_check'); import bad_inputs; print(bad_inputs.CASES['$case'][1])")
         log=$folder/$label.$case.log
         status=$(sed -n 's/^exit //p' "$log")
@@ -69,5 +92,5 @@ for layout in $layouts; do
     done
 done
 
-echo "floorplan_check: $passed passed, $failed failed"
+echo "floorplan_check: $passed passed, $failed failed, $not_run not run"
 [ $failed -eq 0 ]
