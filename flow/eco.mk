@@ -28,6 +28,11 @@ $(ECO_BUILD)/1_synth.v: eco-source stage-inputs
 		SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO_BUILD)/synth_stages SYNTH_REPORTS=$(ECO_BUILD)/reports \
 		SYNTH_THREADS=$(ECO_THREADS) $(SYNTHESIS) > $(ECO_BUILD)/1_synth.log 2>&1)
 
+# ECO_KIND is metal (the base's spare cells, with metal and vias only) or layout (new cells,
+# legalized among the base's).
+ECO_KIND ?= metal
+ifeq ($(ECO_KIND),layout)
+
 # changed cones, copied into the routed database
 ECO_CONES = CONE_PROOF="$(CONE_PROOF)" PROOF_THREADS=$(ECO_THREADS) $(PYTHON) scripts/eco_cones.py
 PATCH_OUTPUTS = $(addprefix $(ECO_BUILD)/,2_patch.odb 2_patch.def 2_patch_cones.txt 2_patch_nets.txt 2_patch.figures)
@@ -53,12 +58,33 @@ $(ECO_PLACE_OUTPUTS) &: $(ECO_BUILD)/3_scan.odb stage-inputs
 		flow/eco_place.tcl flow/eco_common.tcl $(FLOW_SDC) $(FLOW_SCRIPTS) $(LAYOUT_VIEWS),$(ECO_PLACE_OUTPUTS),$(LAYOUT_VERSION), \
 		$(ECO_LAYOUT) $(ECO_BUILD)/5_place.log flow/eco_place.tcl)
 
+else
+
+# metal-only: the patch built from the base's spare cells, on nets of the base proved to carry
+# what it reads
+SPARE_NETS = $(ECO_BUILD)/2_spare_nets.txt
+$(SPARE_NETS): $(ECO_START:.odb=.v) stage-inputs
+	$(call eco_stage,2_spare_nets,$(ECO_START:.odb=.v) scripts/eco_spare_nets.py scripts/eco_cones.py $(STDCELL_LIB) \
+		$(STDCELL_LEF) $(MACRO_LEFS),$@,$(PYTHON) --version, \
+		$(PYTHON) scripts/eco_spare_nets.py $(ECO_START:.odb=.v) 6 $@ $(STDCELL_LIB) $(STDCELL_LEF) $(MACRO_LEFS) \
+		> $(ECO_BUILD)/2_spare_nets.log 2>&1)
+
+SPARES_OUTPUTS = $(addprefix $(ECO_BUILD)/,2_spares.odb 2_spares.def 2_spares_nets.txt 2_spares_used.txt 2_spares_registers.txt \
+	chains.txt)
+$(SPARES_OUTPUTS) &: $(ECO_START) $(SPARE_NETS) stage-inputs
+	$(call eco_stage,2_spares,$(ECO_START) $(SPARE_NETS) $(FLOW_BUILD)/chains.txt flow/eco_spares.tcl flow/eco_common.tcl \
+		$(FLOW_SCRIPTS) $(LAYOUT_VIEWS),$(SPARES_OUTPUTS),$(LAYOUT_VERSION), \
+		$(ECO_LAYOUT) $(ECO_BUILD)/2_spares.log flow/eco_spares.tcl)
+
+endif
+
 # routes of the changed nets
+ECO_ROUTE_START = $(if $(filter metal,$(ECO_KIND)),2_spares,5_place)
 ECO_ROUTE_OUTPUTS = $(addprefix $(ECO_BUILD)/,8_route.odb 8_route.def)
-$(ECO_ROUTE_OUTPUTS) &: $(ECO_BUILD)/5_place.odb stage-inputs
-	$(call eco_stage,8_route,$(ECO_BUILD)/5_place.odb $(ECO_BUILD)/5_place_nets.txt flow/eco_route.tcl flow/eco_common.tcl \
-		$(FLOW_SDC) $(FLOW_SCRIPTS) $(LAYOUT_VIEWS),$(ECO_ROUTE_OUTPUTS),$(LAYOUT_VERSION), \
-		$(ECO_LAYOUT) $(ECO_BUILD)/8_route.log flow/eco_route.tcl)
+$(ECO_ROUTE_OUTPUTS) &: $(ECO_BUILD)/$(ECO_ROUTE_START).odb stage-inputs
+	$(call eco_stage,8_route,$(ECO_BUILD)/$(ECO_ROUTE_START).odb $(ECO_BUILD)/$(ECO_ROUTE_START)_nets.txt flow/eco_route.tcl \
+		flow/eco_common.tcl $(FLOW_SDC) $(FLOW_SCRIPTS) $(LAYOUT_VIEWS),$(ECO_ROUTE_OUTPUTS),$(LAYOUT_VERSION), \
+		ECO_ROUTE_START=$(ECO_ROUTE_START) $(ECO_LAYOUT) $(ECO_BUILD)/8_route.log flow/eco_route.tcl)
 
 # the base's final step on the ECO's routes
 ECO_FINAL_OUTPUTS = $(addprefix $(ECO_BUILD)/,9_final.odb 9_final.def 9_final.v 9_final_timing.rpt 9_final_clocks.rpt)
@@ -79,3 +105,15 @@ $(ECO_BUILD)/9_final.gds: $(ECO_BUILD)/9_final.def stage-inputs
 eco-scan-shift: $(ECO_BUILD)/9_final.def
 	$(MAKE) scan-shift SCAN_DEF=$(ECO_BUILD)/9_final.def SCAN_CHAINS=$(ECO_BUILD)/chains.txt \
 		SCAN_BUILD=$(ECO_BUILD)/scan_shift
+
+# masks of the metal spin: the GDS layers that differ from the base's, with the base's grid,
+# cells and pins held exactly
+.PHONY: eco-masks test-eco-masks
+eco-masks: $(FLOW_BUILD)/9_final.gds $(ECO_BUILD)/9_final.gds
+	$(PYTHON) scripts/def_sections.py $(FLOW_BUILD)/9_final.def $(ECO_BUILD)/9_final.def SPECIALNETS COMPONENTS PINS
+	klayout -b -r scripts/mask_layers.py -rd base=$(FLOW_BUILD)/9_final.gds -rd revision=$(ECO_BUILD)/9_final.gds \
+		-rd report=$(ECO_BUILD)/mask_layers.txt > $(ECO_BUILD)/mask_layers.log 2>&1
+	@grep -E 'differs|mask_layers:' $(ECO_BUILD)/mask_layers.log
+
+test-eco-masks: $(FLOW_BUILD)/9_final.def
+	bash tests/mask_check/run.sh $(FLOW_BUILD)/9_final.def $(ECO_BUILD)/mask_check

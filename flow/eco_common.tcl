@@ -165,3 +165,32 @@ proc sweep {net} {
         sweep $input
     }
 }
+
+# The element behind a scan or data pin, through buffers, hold delay cells and pairs of
+# inverters: {port NAME}, {pin INST PIN}, or nothing for logic or an odd number of inverters.
+proc behind_buffers {net} {
+    set inverted 0
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        if {[llength [$net getBTerms]]} {
+            return [expr {$inverted ? {} : [list port [[lindex [$net getBTerms] 0] getName]]}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_inv_\d+$} $master_name]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^sg13g2_(buf_\d+|dlygate\w+)$} $master_name]} {
+            return [expr {$inverted ? {} : [list pin $inst [[$driver getMTerm] getName]]}]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return {}
+}

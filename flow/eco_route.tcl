@@ -2,20 +2,19 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/eco_common.tcl
 set_thread_count $::env(ECO_THREADS)
 
-read_db $build_dir/5_place.odb
+# A layout ECO starts from its legalized cells, a metal-only ECO from its rewired spares.
+set start $::env(ECO_ROUTE_START)
+read_db $build_dir/$start.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+set_routing_adjustments
 
 # changed nets
 set nets {}
-set file [open $build_dir/5_place_nets.txt]
+set file [open $build_dir/${start}_nets.txt]
 while {[gets $file line] >= 0} {
     if {[string match "#*" $line]} continue
     set net [$block findNet [lindex $line 1]]
@@ -37,7 +36,8 @@ foreach net $nets {
         odb::dbWire_destroy $wire
         incr destroyed
     }
-    # a port buffer is dont_touch, so another pin is taken where there is one
+    # a port buffer is dont_touch, so another pin is taken where there is one, and a spare's
+    # tie net is dont_touch while it is changed
     set iterm ""
     foreach candidate [$net getITerms] {
         if {![[$candidate getInst] isDoNotTouch]} {
@@ -51,10 +51,13 @@ foreach net $nets {
     if {$iterm ne ""} {
         set inst [$iterm getInst]
         set held [$inst isDoNotTouch]
+        set net_held [$net isDoNotTouch]
         $inst setDoNotTouch 0
+        $net setDoNotTouch 0
         $iterm disconnect
         $iterm connect $net
         $inst setDoNotTouch $held
+        $net setDoNotTouch $net_held
     }
 }
 global_route -end_incremental
@@ -68,8 +71,8 @@ set antennas [check_antennas -report_file $build_dir/8_route_antennas.rpt]
 puts "route: $antennas antenna violations after detailed route"
 
 # Diodes need room in the rows, so the new fillers make way for them, and the changed nets are
-# routed again.
-if {$antennas > 0} {
+# routed again. A metal-only ECO adds no cell, so its antenna violations stay for the record.
+if {$antennas > 0 && $start ne "2_spares"} {
     repair_antennas sg13g2_antennanp -ratio_margin 30
     detailed_placement
     filler_placement -prefix ECO_FILLER_ {sg13g2_fill_2 sg13g2_fill_1}

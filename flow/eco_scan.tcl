@@ -130,33 +130,6 @@ global_connect
 # Each scan flop's SCD is traced back through buffers, hold delay cells and pairs of inverters
 # to the tail of the element before it, or to a scan_in port. Plain flops follow the flop whose
 # Q reaches their D.
-proc behind_buffers {net} {
-    set inverted 0
-    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
-        if {[llength [$net getBTerms]]} {
-            return [expr {$inverted ? {} : [list port [[lindex [$net getBTerms] 0] getName]]}]
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
-            return {}
-        }
-        set inst [$driver getInst]
-        set master_name [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_inv_\d+$} $master_name]} {
-            set inverted [expr {!$inverted}]
-        } elseif {![regexp {^sg13g2_(buf_\d+|dlygate\w+)$} $master_name]} {
-            return [expr {$inverted ? {} : [list pin $inst [[$driver getMTerm] getName]]}]
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return {}
-}
-
 set next_plain [dict create]
 set after_tail [dict create]
 set chain_start [dict create]

@@ -4,12 +4,81 @@ ECO of revision eco
 
 Revision eco clips both accumulator fields to +32,767 and -32,767 and adds a sticky overflow
 flag on ring status bit 2 (the ECO revision's specification, sections Accumulate and Overflow
-flag). The change was made as a layout ECO on the final routed database of run 13, which it
-reads and never writes, with the flow in ``flow/eco.mk``. This record is the ECO run: the
-patched RTL at the commit that adds ``eco/rtl.patch``, on run 13's database.
+flag). From release 1.2 it is a metal-only ECO: the patch is built from the spare cells of the
+base's routed layout, and only metal and vias change. Releases 1.0 and 1.1 made it as a layout
+ECO, recorded from section Layout ECO on.
+
+Metal-only ECO
+==============
+
+``flow/eco.mk`` with ``ECO_KIND = metal`` (the default) reads the base's final routed
+database and never writes it. Four steps follow synthesis of the patched RTL, which sign-off
+needs as the ECO's synthesized netlist.
+
+#. ``scripts/eco_spare_nets.py`` finds the nets of the base that the patch reads besides
+   register pins, the positive overflow of each line's two adders. It simulates every net of
+   the write registers' input cones on 4,096 random register values against the adders'
+   arithmetic, after checking that the D pins of the write registers carry the saturated sum.
+   A net matches if it equals the overflow wherever the saturated sum is not -32,768, where
+   the patch clips anyway. The final equivalence proof of the routed ECO netlist against the
+   patched RTL is the proof that each reused net carries what the patch reads.
+#. ``flow/eco_spares.tcl`` builds the patch from spares by query. Clipping changes only bit 0
+   of each field (-32,768 is 0x8000, -32,767 is 0x8001), so the test for -32,768 reads the D
+   nets of the 16 write registers of a field, and bit 0's register takes ``sat[0] |
+   minimum``. Every gate of one field's test comes from one island, the nearest to the
+   field's write registers that still has the kinds free; the other gates are the nearest free
+   spare of their kind. The nine flops are spare flops: their clock, reset and scan enable
+   pins join the nearest leaf with room under the fanout limit of 8, and each goes into a
+   chain ahead of the nearest scan flop of its clock, one per core chain at most.
+#. ``flow/eco_route.tcl`` destroys the wires of every net whose pins changed, routes them
+   again in the global and detailed router, and adds no diode.
+#. ``flow/eco_final.tcl`` checks and extracts as in the base, and the GDS is written.
+
+The patch
+---------
+
+=========================================  =========================================
+Function, per field (12 fields)            Spares
+=========================================  =========================================
+bits 0 to 11 zero                          3 ``nor4``
+bits 12 and 13 zero                        ``nor2``
+bits 0 to 13 zero                          ``and4``
+bit 15 set, bit 14 clear                   ``inv``, ``and2``
+bit 0 of the write register                ``a21o``: (zero and top) or ``sat[0]``
+field not clipped                          ``a21oi``: not ((zero and top) or overflow)
+overflow tap                               ``buf_2`` or ``inv`` beside the overflow's
+                                           driver, or a copy of its driver where every
+                                           overflow net is at the fanout limit
+=========================================  =========================================
+
+Each line then takes ``write_clipped`` = ``add_write`` and not (both fields not clipped), an
+``a21oi`` with an inverter on ``add_write``, into a spare flop beside the later field. The flag
+is a spare flop beside the ring's synchronizers, set through two ``or4`` gates by any line's
+``write_clipped``, and two more spare flops on ``ring_clk`` carry it into status bit 2 through
+an ``a21o`` before ``u_register_ring.shift_status[2]``.
+
+The test for -32,768 follows the latest bits of the adder, since the overflow selects every
+bit of the saturated sum. Three measures keep it in the cycle:
+
+* Each overflow net is tapped through a spare beside its driver, because a wire to a far gate
+  slowed every bit of the saturated sum.
+* The forwarding gates of the accumulate loop that sit behind hold delay cells on the nets to
+  the banks' write data move to the write register's own output. Hold repair had put those
+  delays on the shared nets; the forwarding path's shortest route still runs through the
+  adder, so it needs no hold delay.
+* The line's flag gate and flop are taken beside the field with less setup slack in the base,
+  and a field's ``a21oi`` drives a longer wire through a spare buffer.
+
+Layout ECO
+==========
+
+Releases 1.0 and 1.1 made the change as a layout ECO on the base's final routed database, with
+the same flow and ``ECO_KIND = layout``. This part records the ECO run of release 1.0, the
+patched RTL at the commit that adds ``eco/rtl.patch`` on run 13's database, and then release
+1.1's.
 
 Patch
-=====
+-----
 
 Synthesis of the patched RTL uses the base's script and settings. It restructures logic far
 from the change: of 51,170 cone ends, 4,798 differ in their gates, and copying them as they
@@ -55,7 +124,7 @@ Flop                                                       Leaf net
 =========================================================  ==========================
 
 Figures
-=======
+-------
 
 ======================================  ===========================================
 Figure                                  ECO run
@@ -91,7 +160,7 @@ layout's setup in the flow's timing is +0.660 ns (base +0.660) and its hold +0.0
 fast corner (base +0.013). Detailed routing ended with no violation and no antenna violation.
 
 Checks
-======
+------
 
 * ``make eco-equivalence``: the patched RTL against the ECO's synthesized netlist (mode
   replace, with the ECO synthesis's stages as hints, 42 s), then that netlist against the
@@ -114,7 +183,7 @@ Checks
   record).
 
 What failed on the way
-======================
+----------------------
 
 The first routed ECO failed ``make eco-equivalence``. The ECO's synthesized netlist proved
 equal to the patched RTL, but the paired check of the routed ECO netlist against it found five
@@ -145,7 +214,7 @@ delay cells on scan paths broke the first tracing of the chains. A greedy choice
 made a hop of 2.1 mm, which the exact assignment replaced (the longest hop is now 538 um).
 
 Release 1.1
-===========
+-----------
 
 Release 1.1 runs the same ECO on run 17, the base with the history in clock-gated lanes. The
 patch applies to the new base unchanged in content. Its figures (ECO4 in the run table):

@@ -72,8 +72,8 @@ reason = "the update stage is copied into the active stage only while the synchr
 # status of revision eco
 [[crossing]]
 scheme = "synchroniser"
-from = ["overflow"]
-reason = "the sticky overflow flag reaches bit 2 of the ring's status through u_register_ring.u_overflow_sync"
+from = ["eco_overflow"]
+reason = "the sticky overflow flag, a spare flop whose output is the net eco_overflow, reaches bit 2 of the ring's status through two spare flops on ring_clk"
 
 # scan is stitched after placement
 [[inserted]]
@@ -87,12 +87,23 @@ reason = "scan flops and chains are added by the layout flow"
 [decks]
 extra_rules = false
 
-# The ECO starts from the base's routed layout, whose pins, outline and clock tree it keeps.
+# The ECO changes metal and vias only. It starts from the base's routed layout and keeps its
+# cells in their places, fill included, its pins, outline and clock tree, and the grid's
+# TopVia1 and TopMetal1.
 [frozen]
 start = "build/flow/9_final.def"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["*write_clipped*", "overflow*", "u_register_ring.u_overflow_sync.*"]
-reason = "the nine flops of revision eco are new sinks on existing leaf nets of clk and ring_clk; no clock buffer is added, moved or removed"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1"]
+except = ["spare_*"]
+reason = "the nine flops of revision eco are spare flops of the base, which join existing leaf nets of clk and ring_clk by metal; no clock buffer is added, moved or removed"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
