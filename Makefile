@@ -11,6 +11,7 @@ include scripts/ring_flops.mk
 include eco/eco.mk
 include flow/eco.mk
 include scripts/macro_placement.mk
+include scripts/route_check.mk
 include scripts/pin_order.mk
 include scripts/power_breakdown.mk
 include scripts/workload_activity.mk
@@ -51,7 +52,7 @@ check-floorplan: $(FLOW_BUILD)/5_place.odb
 # that the layout keeps most of the machine.
 CI_JOBS ?= 6
 CI_PARTS = ci-eco layout-checks equivalence-checks test-floorplan-check routed-checks final placed-checks \
-	early trial bench eco-bench model-test eco-model-test test-power-breakdown
+	early trial bench eco-bench model-test eco-model-test test-power-breakdown test-route-check
 
 ci:
 	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target --no-print-directory BENCH_CORES=4 $(CI_PARTS)
@@ -66,8 +67,9 @@ ci-eco: $(FLOW_BUILD)/9_final.odb $(ECO_BUILD)/1_synth.v
 placed-checks: $(FLOW_BUILD)/5_place.def
 	$(MAKE) check-floorplan scan-shift test-scan-shift
 
-# ring flops, reset and pins of the routed layout
+# spares, ring flops, reset and pins of the routed layout
 routed-checks: $(FLOW_BUILD)/9_final.def
+	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_BUILD)/9_final.def
 	$(MAKE) ring-flops test-ring-flops RING_PLACED=$(FLOW_BUILD)/9_final.def
 	$(MAKE) reset-x RESET_X_NETLIST=$(FLOW_BUILD)/9_final.v
 	$(MAKE) test-reset-x
@@ -83,14 +85,22 @@ eco-equivalence-checks: $(ECO_BUILD)/9_final.def
 	$(MAKE) eco-equivalence
 	$(MAKE) test-eco-equivalence
 
-# placement, macros, supplies, routes and slack of the routed layout; signoff/pending lists
-# what may fail
+# Placement, macros, supplies and slack of the routed layout, with signoff/pending listing what
+# may fail. Unrouted nets and router violations are taken from the routed layout and the router's
+# own check of it in the final step, instead of sign-off's routing check, which takes about 30
+# minutes a revision and stays in make signoff.
 layout-checks: $(FLOW_BUILD)/9_final.def
-	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid,routing,slack --out build/signoff-layout
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid,slack --out build/signoff-layout || status=1; \
+	$(call check_routes,$(FLOW_BUILD)/9_final.def,$(FLOW_BUILD)/9_final_drc.rpt,router-violations) || status=1; \
+	exit $$status
 
-# the ECO layout: frozen items, placement, macros, supplies, routes and slack
+# the ECO layout: frozen items, placement, macros, supplies, slack and the router's results
 eco-layout-checks: $(ECO_BUILD)/9_final.def
-	$(SIGNOFF) run $(ECO_CONFIG) --only frozen,placement,macros,grid,routing,slack --out build/signoff-eco-layout
+	@status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) --only frozen,placement,macros,grid,slack --out build/signoff-eco-layout || status=1; \
+	$(call check_routes,$(ECO_BUILD)/9_final.def,$(ECO_BUILD)/9_final_drc.rpt,eco-router-violations) || status=1; \
+	exit $$status
 
 # the project's own checks on the routed layout of each revision
 base-checks: $(FLOW_BUILD)/9_final.def
@@ -98,8 +108,8 @@ base-checks: $(FLOW_BUILD)/9_final.def
 		RING_PLACED=$(FLOW_BUILD)/9_final.def RESET_X_NETLIST=$(FLOW_BUILD)/9_final.v
 
 eco-checks: $(ECO_BUILD)/9_final.def
-	$(MAKE) check-floorplan CHECK_DEF=$(ECO_BUILD)/9_final.def
-	$(MAKE) eco-scan-shift eco-macros check-pin-order
+	$(MAKE) check-floorplan CHECK_DEF=$(ECO_BUILD)/9_final.def CHECK_SPARES_USED=1
+	$(MAKE) eco-scan-shift eco-macros check-pin-order eco-masks test-eco-masks
 	$(MAKE) ring-flops RING_NETLIST=$(ECO_BUILD)/1_synth.v RING_PLACED=$(ECO_BUILD)/9_final.def
 	$(MAKE) reset-x RTL_FILES="$(ECO_RTL_FILES)" RESET_X_NETLIST=$(ECO_BUILD)/9_final.v \
 		RESET_X_BUILD=build/checks/eco_reset_x
