@@ -110,7 +110,8 @@ base-checks: $(FLOW_BUILD)/9_final.def
 eco-checks: $(ECO_BUILD)/9_final.def
 	$(MAKE) check-floorplan CHECK_DEF=$(ECO_BUILD)/9_final.def CHECK_SPARES_USED=1
 	$(MAKE) eco-scan-shift eco-macros check-pin-order eco-masks test-eco-masks
-	$(MAKE) ring-flops RING_NETLIST=$(ECO_BUILD)/1_synth.v RING_PLACED=$(ECO_BUILD)/9_final.def
+	$(MAKE) ring-flops RING_NETLIST=$(ECO_BUILD)/1_synth.v RING_PLACED=$(ECO_BUILD)/9_final.def \
+		RING_RENAMES=$(if $(filter metal,$(ECO_KIND)),$(ECO_BUILD)/2_spares_registers.txt)
 	$(MAKE) reset-x RTL_FILES="$(ECO_RTL_FILES)" RESET_X_NETLIST=$(ECO_BUILD)/9_final.v \
 		RESET_X_BUILD=build/checks/eco_reset_x
 
