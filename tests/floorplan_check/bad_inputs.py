@@ -200,9 +200,15 @@ def used_spare(text):
 
 
 def used_spare_flop(text):
-    """D of the first spare flop moves from its tie onto the output net of a logic gate. It is
-    checked as an ECO layout, where a used spare flop is held to the scan rules."""
-    return hook_spare(text, r"spare_\d+_sdfrbpq_1_\d+$", "D")
+    """D of the first spare flop moves from its tie onto the output net of a logic gate, and its
+    Q drives a net of its own. It is checked as an ECO layout, where a used spare flop is held to
+    the scan rules."""
+    text = hook_spare(text, r"spare_\d+_sdfrbpq_1_\d+$", "D")
+    found = re.search(r"^\s*- (spare_\d+_sdfrbpq_1_\d+) ", text, re.M)
+    header = re.search(r"^NETS (\d+) ;", text, re.M)
+    net = f"\n    - spare_flop_output ( {found.group(1)} Q ) + USE SIGNAL ;"
+    text = text[:header.start()] + f"NETS {int(header.group(1)) + 1} ;" + net + text[header.end():]
+    return text
 
 
 def open_used_spare(text):
