@@ -17,10 +17,12 @@ eco-patch: $(ECO_BUILD)/2_patch.odb
 eco-scan: $(ECO_BUILD)/3_scan.odb
 eco-place: $(ECO_BUILD)/5_place.odb
 eco-route: $(ECO_BUILD)/8_route.odb
-eco-final: $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.gds
+eco-final: $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.gds $(ECO_BUILD)/1_synth.v
 eco-layout: eco-final
 
 # synthesis of the patched RTL, with the base's script and settings
+# Sign-off and the equivalence check read it. The metal-only ECO does not, so eco-final asks for
+# it.
 $(ECO_BUILD)/1_synth.v: eco-source stage-inputs
 	$(call eco_stage,1_synth,$(ECO_RTL_FILES) $(FLOW_SDC) tools/synth.tcl $(TECH_LEF) $(STDCELL_LEF) \
 		$(MACRO_LEFS) $(STDCELL_LIB) $(MACRO_LIBS),$@,$(SYNTHESIS_VERSION), \
