@@ -12,7 +12,11 @@ unless the row says otherwise. Rows 28 to 32 come from a review of release
 1.1's history in clock-gated lanes, which ran the old and the new line unit
 side by side in a four-state simulation on random firings (five seeds of
 100,000 cycles on lines 0, 3 and 5, with starts off the rotation boundary and
-core resets in mid-firing) besides reading the design.
+core resets in mid-firing) besides reading the design. Rows 33 to 43 come from
+a review of release 1.2's spare cells and metal-only ECO, which worked its
+cases on the routed layouts of base run 24 and run ECO10 with the layout tool
+and sign-off's slack and electrical checks (the spares record and the ECO
+record).
 
 .. list-table::
    :header-rows: 1
@@ -271,4 +275,99 @@ core resets in mid-firing) besides reading the design.
        the shift register.
      - low
      - Updated with the change.
+     - None (documents).
+   * - 33
+     - Three line flags of the ECO missed setup in sign-off, by up to 0.157 ns
+       (line 2). In line 5 the island of the sum field had one buffer, which
+       the other field's overflow tap took, so the field's output went through
+       a buffer 199 um the wrong way: 887 um of wire for a 349 um hop, about
+       0.95 ns.
+     - high
+     - A buffer is taken only on the way from driver to load. Each field keeps
+       its home island's buffer for its output, and the line's gate and flop
+       are taken in the home island of the field with less slack.
+     - Run ECO12: sign-off setup +0.076 ns; the release run.
+   * - 34
+     - ``spare_30_sdfrbpq_1_0/Q`` drove 325 fF against 300 fF: its net ran
+       1,634 um with two sinks, and the cutting of long nets only took nets
+       with one sink. Three more such nets were over 1.2 mm.
+     - high
+     - Every sink over 600 um from its driver moves behind a spare buffer on
+       the way. Three nets under 2 mm found none and are listed by the step.
+     - Run ECO12: sign-off electrical passes.
+   * - 35
+     - The base of run 24 failed capacitance in sign-off
+       (``rebuffer9170/X`` 317 fF, ``u_register_ring.shift_table[242]`` 313
+       fF), which release 1.1 passed.
+     - medium
+     - The fresh global route after the spares was dropped (run 27): the
+       repair's incremental routes stay, with 492 tracks of overflow over the
+       adjusted capacity recorded.
+     - Run 27: sign-off electrical passes.
+   * - 36
+     - The clock leaves that take a spare flop are routed again whole, and
+       the new branches load them: existing sinks arrived up to 107.5 ps later,
+       1,463 of them by over 5 ps, and the new flop's clock slew read 137 ps
+       against 150 ps.
+     - high
+     - Partly. A spare flop is now chosen among the eight nearest to its logic
+       by the distance to its leaf as well. In run ECO12, 21 sinks still
+       arrive over 50 ps later (at most 110 ps, ``u_output_merge.second_pair``)
+       and 902 over 5 ps. A free sink on a leaf beside each island's flop in
+       the base would cure it, and is open.
+     - Sign-off timing and clock checks on run ECO12 and in the release run.
+   * - 37
+     - The overflow synchronizer's two stages stood 594 um apart, because each
+       island has one flop and the flag took the nearest one.
+     - low
+     - The second stage is the free flop nearest the first: 136 um in run
+       ECO12. Two flops an island were not taken up, since the base was
+       signed off with one.
+     - Sign-off crossings in the release run.
+   * - 38
+     - ``make eco-checks`` ran the floorplan check without
+       ``CHECK_SPARES_USED=1``, so it failed on all used spares and left the
+       used flops out of the scan rules.
+     - medium
+     - The target sets it.
+     - ``make eco-checks``.
+   * - 39
+     - In an ECO layout the spares check took a used spare with an open input
+       as good.
+     - medium
+     - A used spare must have every input on a driven net and its output on a
+       net.
+     - Bad-input case ``open_used_spare`` of the floorplan check's test.
+   * - 40
+     - No step repairs hold or slew from spares: 3,227 of 15,154 flops have no
+       spare delay cell within 150 um, for example 246 um from
+       ``gen_line[0].u_line.lanes[300]``.
+     - medium
+     - None. Run ECO12 meets hold with no repair (+0.039 ns in sign-off), so no
+       delay cell was needed. A repair step that stops where no delay cell is
+       in reach is open.
+     - Sign-off hold of revision eco.
+   * - 41
+     - The core chains stayed within one flop of each other only because one
+       new flop happened to lie near the short chain; the metal-only script had
+       no balance rule.
+     - low
+     - New flops go into the shortest chains first, each pair of flop and chain
+       by the least distance, and the step stops if the chains differ by more
+       than one flop.
+     - Run ECO12: chains of 924 and 925 flops; scan shift of every chain.
+   * - 42
+     - Nine masks change, Metal5 and Via4 among them, because 62 changed nets
+       had Metal5 wiring and are routed again whole; the claim that the grid
+       is unchanged was not checked.
+     - medium
+     - Sign-off's frozen check holds TopVia1 and TopMetal1, and ``make
+       eco-masks`` finds the grid, cells and pins of both DEFs the same. Holding
+       the changed nets' Metal5 wiring was not tried and is open.
+     - ``make eco-masks`` and its bad-input test; sign-off frozen.
+   * - 43
+     - The specification kept placeholders and cited a missing section, and
+       the run table and the ECO record had no figures of release 1.2.
+     - low
+     - Filled in.
      - None (documents).

@@ -11,18 +11,20 @@ and clock tree:
 ========  =====================================  ====================================
 Revision  Layout                                 Function
 ========  =====================================  ====================================
-base      run 17 of the run table                accumulators saturate at -32,768
+base      run 27 of the run table                accumulators saturate at -32,768
                                                  and +32,767
-eco       the ECO4 run, on the database of       both fields clip to -32,767 and
-          run 17                                 +32,767, and a sticky overflow flag
+eco       the ECO12 run, a metal-only ECO on     both fields clip to -32,767 and
+          the database of run 27                 +32,767, and a sticky overflow flag
                                                  is read in ring bit 2
 ========  =====================================  ====================================
 
-These are the layouts of release 1.1. Its RTL changed inside the block, so
-both layouts are new, with the outline, pins, SRAM places and register ring
-of release 1.0. At the boundary the revisions differ only in ring bit 2, the
-chain lengths and the timing of their views. The figures below come from
-the flow's own reports of each layout unless a sign-off run is named.
+These are the layouts of release 1.2. Its base is release 1.1's with spare
+cells in the free sites, and revision eco is built from those spares with
+new metal and vias only, so the two revisions have the same cells in the same
+places and differ in nine masks (section Metal spin). At the boundary they
+differ only in ring bit 2, the chain lengths and the timing of their views.
+The figures below come from the flow's own reports of each layout unless a
+sign-off run or another release is named.
 
 Pins
 ====
@@ -39,8 +41,9 @@ Every pin is listed in the section Pin order, which ``make pin-order``
 generates from the routed base layout. ``make check-pin-order`` fails when
 that list differs from the base layout, or when the pins or the outline of
 the ECO layout differ from those of the base. The list was generated from
-run 13, the base layout of release 1.0. Both checks pass on run 17 and the
-ECO4 run, so the list serves both revisions of release 1.1 unchanged.
+run 13, the base layout of release 1.0. Both checks pass on runs 17 and 27
+and the ECO4 and ECO12 runs, so the list serves both revisions of releases
+1.1 and 1.2 unchanged.
 
 No signal of the block uses a layer above Metal5.
 
@@ -100,12 +103,12 @@ both corners.
 ======================  ========  ======  =======================  =======================
 Sinks                   Layout    Pins    Slow (ns)                Fast (ns)
 ======================  ========  ======  =======================  =======================
-``clk`` registers       run 17    13,859  2.396 (2.260 to 2.546)   1.057 (1.007 to 1.098)
-\                       ECO4 run  13,866  2.398 (2.265 to 2.565)   1.058 (1.008 to 1.105)
-SRAM clock pins         run 17    36      1.423 (1.348 to 1.497)   0.661 (0.643 to 0.710)
-\                       ECO4 run  36      1.424 (1.350 to 1.499)   0.662 (0.644 to 0.711)
-``ring_clk`` registers  run 17    1,295   2.330 (2.267 to 2.409)   1.004 (0.978 to 1.020)
-\                       ECO4 run  1,297   2.331 (2.265 to 2.405)   1.005 (0.984 to 1.019)
+``clk`` registers       run 27    13,859  2.400 (2.263 to 2.558)   1.061 (1.009 to 1.105)
+\                       ECO12     13,866  2.402 (2.268 to 2.558)   1.061 (1.010 to 1.116)
+SRAM clock pins         run 27    36      1.420 (1.345 to 1.483)   0.660 (0.642 to 0.701)
+\                       ECO12     36      1.421 (1.347 to 1.483)   0.661 (0.643 to 0.702)
+``ring_clk`` registers  run 27    1,295   2.317 (2.250 to 2.397)   0.999 (0.975 to 1.015)
+\                       ECO12     1,297   2.317 (2.248 to 2.395)   0.999 (0.975 to 1.014)
 ======================  ========  ======  =======================  =======================
 
 The port budgets count from the mean clock arrival at the block's registers.
@@ -197,40 +200,43 @@ the chains shift and 0 in a capture cycle. ``scan_out`` reads 0 while
 ``scan_mode`` is 0. Chain lengths, from the stitching report of each layout:
 
 ===========  ==============  ===============
-Chain        Run 17 (flops)  ECO4 run (flops)
+Chain        Run 27 (flops)  ECO12 (flops)
 ===========  ==============  ===============
-0            924             924
-1 to 3       924             925
-4 to 7       924             924
-8, 9         924             925
-10           924             924
-11           924             925
-12, 13       924             924
+0, 1         924             925
+2            924             924
+3, 4         924             925
+5 to 8       924             924
+9, 10        924             925
+11 to 13     924             924
 14           923             924
 15           1,295           1,297
 total        15,154          15,163
 ===========  ==============  ===============
 
-The ECO4 run adds nine flops: the six lines' ``write_clipped`` and
-``overflow`` on chains 1, 2, 3, 8, 9, 11 and 14, and the two flops that
-carry the flag into the ring domain on chain 15. A full load takes 1,295
-``ring_clk`` cycles in the base revision and 1,297 in the ECO revision, and
-the ``clk`` chains are full after 924 and 925 cycles.
+The ECO12 run uses nine spare flops: the six lines' ``write_clipped`` and
+``overflow`` on chains 0, 1, 3, 4, 9, 10 and 14, and the two flops that
+carry the flag into the ring domain on chain 15. The 62 spare flops left
+free in revision eco, and all 71 in the base, are in no chain. A full load
+takes 1,295 ``ring_clk`` cycles in the base revision and 1,297 in the ECO
+revision, and the ``clk`` chains are full after 924 and 925 cycles.
 
 ``scan_en`` drives the scan select of every scan flop and the test enable of
 every clock gate in both clock domains, through a buffer tree that the
-layout builds from the port. That is 8,142 pins in run 17 (8,054 flops and
-88 gates, 654 of the pins on ``ring_clk``) and 8,150 in the ECO4 run, where
-the second flop of the flag's synchronizer is a plain flop. The
+layout builds from the port. That is 8,142 pins in run 27 (8,054 flops and
+88 gates, 654 of the pins on ``ring_clk``) and 8,151 in the ECO12 run, whose
+nine new flops are all scan flops. The
 tester switches ``scan_en`` while both clocks run, so mode ``shift`` times
 every change against ``clk`` at the ``clk`` flops and against ``ring_clk``
 at the ``ring_clk`` flops. The top must bring each change to the pin within
 its budget of section Port budgets against both clocks at once. That is only
 possible when both clocks come from the tester's one 40 ns time base in
 phase, which is how the block's shift constraints take them. A timing
-session on sign-off's extraction of each layout, with these constraints and
-propagated clocks, gives ``scan_en`` the following worst slack at the flops
-and clock gates of each clock:
+session on sign-off's extraction of each layout of release 1.1, with these
+constraints and propagated clocks, gave ``scan_en`` the following worst
+slack at the flops and clock gates of each clock. Release 1.2 keeps the cells
+and clock trees of release 1.1's base, and its sign-off times ``scan_en`` in
+mode ``shift`` (the sign-off record), but this table was not made again for
+it:
 
 ======  ========  ==============  ==============  ==============  ==============
 Corner  Layout    Setup, ``clk``  Setup,          Hold, ``clk``   Hold,
@@ -253,6 +259,34 @@ synchronizers and opens ``scan_out``. The shift constraints fix it at 1 by
 case analysis, so no change of it is timed, and the top must not change it
 while either clock runs.
 
+Metal spin
+==========
+
+Revision eco is a metal-only change of the base. ``make eco-masks`` compares
+the GDS files of the two revisions layer by layer and finds these masks
+changed, all others the same:
+
+===========  ==========
+GDS layer    Layer
+===========  ==========
+8/0          Metal1
+19/0         Via1
+10/0         Metal2
+29/0         Via2
+30/0         Metal3
+49/0         Via3
+50/0         Metal4
+66/0         Via4
+67/0         Metal5
+===========  ==========
+
+The grid, the cells with their places and the fill, and the pins are the
+same text in both DEF files, and TopVia1 and TopMetal1, which carry the
+block's supply pins, do not change. A top that has taken the base's
+abstract and views needs no change of its own for the metal spin beyond the
+new timing views. Later fixes can use the 1,471 spares that revision eco
+leaves free (the combiner specification, section Spare cells).
+
 Keep-outs
 =========
 
@@ -266,8 +300,8 @@ layer.
 Views
 =====
 
-``make handoff-base`` writes the views of run 17 into
-``build/flow/handoff``, and ``make handoff-eco`` those of the ECO4 run into
+``make handoff-base`` writes the views of run 27 into
+``build/flow/handoff``, and ``make handoff-eco`` those of the ECO12 run into
 ``build/eco/flow/handoff``. ``make handoff`` writes both.
 
 ==================================  ====================================================
@@ -286,11 +320,12 @@ File                                Content
 The functional timing views leave out the crossing bounds between ``clk``
 and ``ring_clk``. The SPEF files are one RC model, so sign-off's own
 extraction (in its folder after ``make signoff``) is the one to use for the
-corners. The abstracts of run 17 and the ECO4 run are the same.
+corners. The abstracts of the base and the ECO layout are the same.
 
-The functional views of run 17 give the following arcs at the tables'
-smallest input slew and load. Those of the ECO4 run differ from them by less
-than 0.02 ns.
+The functional views of run 17 (release 1.1) gave the following arcs at the
+tables' smallest input slew and load, and those of the ECO4 run differed from
+them by less than 0.02 ns. The views of release 1.2 are made by the same
+step and were not tabulated again.
 
 =========================  ============  ==============  ==============  ==============
 Arc                        Clock pin     Slow (ns)       Typical (ns)    Fast (ns)
@@ -325,8 +360,8 @@ constraints (both clocks at 40 ns, ``scan_mode`` at 1 by case analysis,
 SPEF of its corner. The arcs count from the block's clock pins and contain
 the block's clock trees, so the top propagates its clocks to ``clk`` and
 ``ring_clk`` and sets no latency for the block. With ideal clocks a timer
-takes the block's clock tree (up to 2.32 ns on ``clk`` at the slow corner in
-run 17) off these arcs. ``combiner_shift.sdc`` records the block's own
+takes the block's clock tree (up to 2.56 ns on ``clk`` at the slow corner in
+run 27) off these arcs. ``combiner_shift.sdc`` records the block's own
 constraints in this mode and is not read at the top.
 
 The top's shift constraints must:

@@ -66,8 +66,123 @@ bit of the saturated sum. Three measures keep it in the cycle:
   the banks' write data move to the write register's own output. Hold repair had put those
   delays on the shared nets; the forwarding path's shortest route still runs through the
   adder, so it needs no hold delay.
-* The line's flag gate and flop are taken beside the field with less setup slack in the base,
-  and a field's ``a21oi`` drives a longer wire through a spare buffer.
+* The line's flag gate and flop are taken in the home island of the field with less setup
+  slack in the base, and the other field's ``a21oi`` reaches it through the buffer of its own
+  home island.
+
+Long new nets are cut at a spare buffer on the way wherever a sink lies more than 600 um from
+its driver. A spare flop is chosen among the eight free flops nearest its logic so that the flop
+and the nearest clock leaf with room are close together, and the core chains take the new
+flops shortest first, which keeps them within one flop of each other.
+
+Runs
+----
+
+Each run below is the whole ECO on a base of the spares record, and each one routed with no
+violation and no antenna violation. Timing is the flow's, on its extraction, unless it says
+sign-off.
+
+=======  ====  ============================================  ===========  ================
+Run      Base  Change                                        Setup (ns)   Worst end
+=======  ====  ============================================  ===========  ================
+ECO5     21    nearest spare of each kind for each gate,     -2.225       line 2 flag;
+               four ``nor4``, ``and4``, ``and2``, ``or2``                 accumulate loop
+               per field                                                  -1.236
+ECO6     21    one home island per field, ``a21o`` for       -1.177       line 2 flag
+               bit 0
+ECO7     21    overflow taps beside their drivers            -0.849       line 2 flag
+ECO8     21    forwarding gates ahead of hold delays, the    -0.243       line 2 flag
+               flag through two ``a21oi``
+ECO9     21    a buffer after each field's ``a21oi``         -0.030       line 2 flag
+ECO10    24    the line's gate beside the later field        +0.033;      line 2 flag
+                                                             sign-off
+                                                             -0.157
+ECO11    27    buffers only on the way, every far sink of a  -0.200       line 2 flag
+               net buffered, flops by clock leaf, the
+               line's gate in the later field's island,
+               chains shortest first
+ECO12    27    each field's output through its own home      +0.166;
+               island's buffer                               sign-off
+                                                             +0.076
+=======  ====  ============================================  ===========  ================
+
+In ECO5 the test for -32,768 took 2.3 ns after the last bit of the saturated sum: ``nor4_1``
+gates from four islands drove wires to an ``and4`` in a fifth, and the sum bits' own drivers
+slowed under the new loads. Line 2's sum field had 0.99 ns of slack in the base, on a
+forwarding path that runs through a 0.78 ns hold delay (``hold31878``) which hold repair had
+put on the net from ``write_data[17]`` to the banks' write data:
+
+::
+
+    gen_line[2].u_line.write_data[17]$_DFF_P_/Q     2.77
+    rebuffer5381/Y (inv_1)                          2.94
+    hold31878/X (dlygate4sd3_1)                     3.72
+    rebuffer5383/Y (inv_8)                          3.83
+    ...  forwarding, adder, saturation  ...
+    _108811_/Y (a21oi_1)                            9.76   write_data[16] D, slack 0.99
+
+Moving the forwarding gates to the registers' outputs (ECO8) gained that delay on 59 such
+gates. In ECO10 sign-off read 0.19 ns less than the flow on the line flags, and the flag of
+line 3 drove 325 fF against 300 over a 1.6 mm net with two sinks, which the cutting of long
+nets had left out. ECO11 lost the line 2 flag's margin again, because the difference field's
+``a21oi`` drove 70 fF to a buffer 200 um away. The independent review of ECO10 gave the
+changes of ECO11 and ECO12 (design review, rows 33 to 43).
+
+Figures of ECO12
+----------------
+
+======================================  ===========================================
+Figure                                  ECO12
+======================================  ===========================================
+spares used                             162 of 1,633: 36 ``nor4``, 12 ``nor2``,
+                                        12 ``and4``, 14 ``and2``, 13 ``a21o``,
+                                        18 ``a21oi``, 22 ``inv``, 24 ``buf_2``,
+                                        2 ``or4``, 9 flops
+reused nets of the base                 12 overflow nets (one copied from its
+                                        driver's inputs, where every match was at
+                                        the fanout limit) and the 192 write
+                                        registers' D nets
+base connections moved                  59 forwarding gates, 12 bit-0 write
+                                        registers, ``shift_status[2]``
+nets routed again                       655: 162 new, 208 that lost a pin, 285
+                                        that only gained pins
+cells added, moved, removed             0, 0, 0 (sign-off's frozen check)
+long nets without a spare buffer on     ``eco_overflow_lines`` and two buffer
+the way                                 outputs, each under 2 mm
+scan chains                             924 and 925 (core), 1,297 (ring)
+clock                                   9 new sinks on existing leaf nets
+setup, hold (flow)                      +0.166 ns, +0.040 ns
+setup, hold (sign-off, slow and fast)   +0.076 ns, +0.039 ns
+accumulate loop (flow)                  +0.416 ns (base +1.842 ns)
+======================================  ===========================================
+
+Masks
+-----
+
+``make eco-masks`` compares the two revisions' GDS files layer by layer, and the DEFs' grid,
+cells and pins as text. The grid (SPECIALNETS), the cells with their places and the fill
+(COMPONENTS) and the pins are the same in both, and sign-off's frozen check holds the cells,
+TopVia1 and TopMetal1. The metal spin changes nine masks:
+
+==========  ==========  =========================================================
+GDS layer   Layer       Why it changes
+==========  ==========  =========================================================
+8/0         Metal1      pin connections of the used spares and moved gates
+19/0        Via1
+10/0        Metal2      routes of the 655 changed nets
+29/0        Via2
+30/0        Metal3
+49/0        Via3
+50/0        Metal4
+66/0        Via4        62 changed nets had Metal5 wiring in the base (clock,
+67/0        Metal5      reset and scan enable leaves, and the banks' write data
+                        nets that lost a forwarding gate), and the router builds
+                        a changed net again as a whole
+==========  ==========  =========================================================
+
+Activ, GatPoly, the implants, Cont, TopVia1 and TopMetal1 are unchanged. No attempt was made
+to hold the Metal5 wiring of the changed nets, which would need their old wires kept and only
+the new connections added.
 
 Layout ECO
 ==========

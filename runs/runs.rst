@@ -11,86 +11,128 @@ platform's rules for both corners. Sign-off's own figures are in the run records
 Area is the standard-cell area without fill. Utilization is that area over the core outside
 the macros (2,815,456 um2 in runs 3 to 7).
 
-====  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
-Run   RTL     Stage       WNS (ns)     TNS (ns)    Hold (ns)   Overflow  DRC    Area (um2)
-====  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
-1     ac71c8  placement   -0.594       -4.640      -0.271                       1,772,923
-2     779b62  placement   0.17         0           -0.262                       1,790,769
-3     23a61e  global      0.397        0           0.039       1,876                   
-              route
-4     23a61e  detailed    0.604        0           0.030       89        0      1,815,487
-              route
-5     23a61e  detailed    0.367        0           0.011       118       0      1,857,739
-              route
-6     23a61e  detailed    0.647        0           0.036       150       0      1,836,300
-              route
-7     23a61e  placement   -0.141       -0.265      -0.345                       1,764,526
-7     23a61e  clock tree  0.779        0           0.030                        1,823,586
-7     23a61e  global      0.284        0           0.042       97               1,837,278
-              route
-7     23a61e  detailed    0.453        0           0.004       97        0      1,837,283
-              route
-8     23a61e  detailed    0.425        0           0.032       102       0      1,858,205
-              route
-9     23a61e  placement   -0.141       -0.265      -0.345                       1,764,577
-9     23a61e  clock tree  0.546        0           0.030                        1,818,428
-9     23a61e  global      0.770        0           0.036       102              1,847,183
-              route
-9     23a61e  detailed    0.640        0           0.034       102       0      1,847,188
-              route
-10    23a61e  global      0.783        0           0.038       63               1,831,608
-              route
-11    23a61e  detailed    0.701        0           0.032       30        0      1,831,613
-              route
-12    23a61e  global      0.684        0           0.039       35               1,827,128
-              route
-13    23a61e  placement   0.141        0           -0.342                       1,765,558
-13    23a61e  clock tree  0.809        0           0.030                        1,814,610
-13    23a61e  global      0.639        0           0.043       25               1,834,395
-              route
-13    23a61e  detailed    0.660        0           0.013       25        0      1,834,411
-              route
-ECO   eco     ECO         0.325        0           0.028                        1,842,725
-              placement
-ECO   eco     detailed    0.660        0           0.013                 0      1,842,725
-              route
-14    19513a  placement   0.362        0           -0.339                       1,866,119
-14    19513a  clock tree  0.622        0           0.033                        1,914,783
-14    19513a  global      0.285        0           0.041       27               1,931,921
-              route
-14    19513a  detailed    0.278        0           0.013       27        0      1,931,921
-              route
-15    4519b2  placement   -0.440       -0.440      -0.329                       1,863,490
-15    4519b2  clock tree  0.238        0           0.045                        1,916,444
-15    4519b2  global      0.594        0           0.050       18               1,961,412
-              route
-15    4519b2  detailed    0.698        0           0.044       18        0      1,961,455
-              route
-ECO2  eco     ECO         -0.354       -0.354      0.049                        1,969,680
-              placement
-ECO2  eco     detailed    0.381        0           0.043                 0      1,969,680
-              route
-16    55a983  placement   0.048        0           -0.343                       1,865,314
-16    55a983  clock tree  0.458        0           0.031                        1,923,558
-16    55a983  global      0.698        0           0.047       32               1,962,549
-              route
-16    55a983  detailed    0.474        0           0.043       32        0      1,962,549
-              route
-ECO3  eco     ECO         0.244        0           0.039                        1,970,943
-              placement
-ECO3  eco     detailed    0.481        0           0.042                 0      1,970,943
-              route
-17    8244ab  placement   -0.340       -2.567      -0.347                       1,860,840
-17    8244ab  clock tree  0.332        0           0.036                        1,911,915
-17    8244ab  global      0.079        0           0.040       34               1,944,215
-              route
-17    8244ab  detailed    0.384        0           0.040       34        0      1,944,220
-              route
-ECO4  eco     ECO         0.159        0           0.035                        1,952,703
-              placement
-ECO4  eco     detailed    0.384        0           0.040                 0      1,952,703
-              route
-====  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
+=====  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
+Run    RTL     Stage       WNS (ns)     TNS (ns)    Hold (ns)   Overflow  DRC    Area (um2)
+=====  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
+1      ac71c8  placement   -0.594       -4.640      -0.271                       1,772,923
+2      779b62  placement   0.17         0           -0.262                       1,790,769
+3      23a61e  global      0.397        0           0.039       1,876                   
+               route
+4      23a61e  detailed    0.604        0           0.030       89        0      1,815,487
+               route
+5      23a61e  detailed    0.367        0           0.011       118       0      1,857,739
+               route
+6      23a61e  detailed    0.647        0           0.036       150       0      1,836,300
+               route
+7      23a61e  placement   -0.141       -0.265      -0.345                       1,764,526
+7      23a61e  clock tree  0.779        0           0.030                        1,823,586
+7      23a61e  global      0.284        0           0.042       97               1,837,278
+               route
+7      23a61e  detailed    0.453        0           0.004       97        0      1,837,283
+               route
+8      23a61e  detailed    0.425        0           0.032       102       0      1,858,205
+               route
+9      23a61e  placement   -0.141       -0.265      -0.345                       1,764,577
+9      23a61e  clock tree  0.546        0           0.030                        1,818,428
+9      23a61e  global      0.770        0           0.036       102              1,847,183
+               route
+9      23a61e  detailed    0.640        0           0.034       102       0      1,847,188
+               route
+10     23a61e  global      0.783        0           0.038       63               1,831,608
+               route
+11     23a61e  detailed    0.701        0           0.032       30        0      1,831,613
+               route
+12     23a61e  global      0.684        0           0.039       35               1,827,128
+               route
+13     23a61e  placement   0.141        0           -0.342                       1,765,558
+13     23a61e  clock tree  0.809        0           0.030                        1,814,610
+13     23a61e  global      0.639        0           0.043       25               1,834,395
+               route
+13     23a61e  detailed    0.660        0           0.013       25        0      1,834,411
+               route
+ECO    eco     ECO         0.325        0           0.028                        1,842,725
+               placement
+ECO    eco     detailed    0.660        0           0.013                 0      1,842,725
+               route
+14     19513a  placement   0.362        0           -0.339                       1,866,119
+14     19513a  clock tree  0.622        0           0.033                        1,914,783
+14     19513a  global      0.285        0           0.041       27               1,931,921
+               route
+14     19513a  detailed    0.278        0           0.013       27        0      1,931,921
+               route
+15     4519b2  placement   -0.440       -0.440      -0.329                       1,863,490
+15     4519b2  clock tree  0.238        0           0.045                        1,916,444
+15     4519b2  global      0.594        0           0.050       18               1,961,412
+               route
+15     4519b2  detailed    0.698        0           0.044       18        0      1,961,455
+               route
+ECO2   eco     ECO         -0.354       -0.354      0.049                        1,969,680
+               placement
+ECO2   eco     detailed    0.381        0           0.043                 0      1,969,680
+               route
+16     55a983  placement   0.048        0           -0.343                       1,865,314
+16     55a983  clock tree  0.458        0           0.031                        1,923,558
+16     55a983  global      0.698        0           0.047       32               1,962,549
+               route
+16     55a983  detailed    0.474        0           0.043       32        0      1,962,549
+               route
+ECO3   eco     ECO         0.244        0           0.039                        1,970,943
+               placement
+ECO3   eco     detailed    0.481        0           0.042                 0      1,970,943
+               route
+17     8244ab  placement   -0.340       -2.567      -0.347                       1,860,840
+17     8244ab  clock tree  0.332        0           0.036                        1,911,915
+17     8244ab  global      0.079        0           0.040       34               1,944,215
+               route
+17     8244ab  detailed    0.384        0           0.040       34        0      1,944,220
+               route
+ECO4   eco     ECO         0.159        0           0.035                        1,952,703
+               placement
+ECO4   eco     detailed    0.384        0           0.040                 0      1,952,703
+               route
+18     8244ab  global      -0.202       -1.681      0.039       27
+               route
+18     8244ab  detailed    -0.168       -1.279      0.037       27        0
+               route
+19     8244ab  global      -0.195       -0.264      0.009       22
+               route
+19     8244ab  detailed    -0.156       -0.176      0.040       22        0
+               route
+20     8244ab  global      -0.466       -7.501      0.041       39
+               route
+21     8244ab  detailed    0.353        0           0.041       94        0
+               route
+22     8244ab  global                                           189
+               route
+23     8244ab  global                                           504
+               route
+24     8244ab  detailed    0.395        0           0.043       55        0
+               route
+25     8244ab  detailed    0.179        0           0.043       42        0
+               route
+26     8244ab  detailed    0.213        0           0.042       40        0
+               route
+27     8244ab  global      0.067        0           0.041       492              1,970,237
+               route
+27     8244ab  detailed    0.367        0           0.040       492       0      1,970,237
+               route
+ECO5   eco     detailed    -2.225       -8.665      0.041                 0
+               route
+ECO6   eco     detailed    -1.177       -2.339      0.041                 0
+               route
+ECO7   eco     detailed    -0.849       -1.607      0.041                 0
+               route
+ECO8   eco     detailed    -0.243       -0.413      0.041                 0
+               route
+ECO9   eco     detailed    -0.030       -0.030      0.041                 0
+               route
+ECO10  eco     detailed    0.033        0           0.043                 0
+               route
+ECO11  eco     detailed    -0.200       -0.200      0.040                 0      1,970,237
+               route
+ECO12  eco     detailed    0.166        0           0.040                 0      1,970,237
+               route
+=====  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
 
 Run 1 is trial 1 of the trial placement record. Run 2 is the same flow on the registered
 weights, with the scan chains not yet stitched: utilization 61.8% at global placement. Runs 3
@@ -153,3 +195,15 @@ routing leaves 34 tracks of overflow, and detailed routing ends clean. Its place
 are with ideal clocks. The flow's drop estimate is 0.50% on VDD and 0.64% on VSS. The ECO4 run
 is revision eco's layout ECO on run 17, whose repair may resize the base gates that drive
 patched nets (11 resized, 8 moved). Run 17 and ECO4 are the layouts of release 1.1.
+
+Runs 18 to 27 are release 1.2's spare cells in the base, recorded in the spares record. Runs 18
+to 20 put the islands in before the timing repair on the global routes, and the filter's
+products missed setup. From run 21 on the islands go into free sites after that repair, and
+the runs differ in how the ties are routed: the overflow column is after the spares, over the
+adjusted capacity, on edges with free tracks. Runs 22 and 23 stopped after their global route.
+Run 27 is the base of release 1.2: sign-off setup +0.237 ns and hold +0.039 ns. The area of
+runs 18 to 26 was not kept.
+
+ECO5 to ECO12 are revision eco as a metal-only ECO, recorded in the ECO record: ECO5 to ECO9 on
+run 21, ECO10 on run 24, and ECO11 and ECO12 on run 27. They add no cell, so their area is the
+base's. ECO12 is revision eco of release 1.2: sign-off setup +0.076 ns and hold +0.039 ns.

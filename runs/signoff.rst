@@ -2,6 +2,72 @@
 Sign-off
 ==========
 
+Release 1.2: the base from a clean checkout, revision eco after a fix
+======================================================================
+
+``make signoff SIGNOFF_OPTIONS=--record`` in a fresh clone of commit 7eb576f with an empty
+``build/``, on a machine of 15 cores and 47 GB, started at 04:00:04. It rebuilt the base from
+synthesis to GDS (run 27 of the run table, identical to the run in the working tree) and
+revision eco's metal-only ECO on it (ECO12), then ran the whole sign-off of the base and the
+project's own checks on it. ``make test-floorplan-check`` and ``make handoff`` ran beside it.
+The verdict line of the base::
+
+    SIGNOFF PASS combiner-base: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its checks, each with the second after the start at which it ended::
+
+    design 2, bench 40, coverage 45, size 61, placement 118, structure 215, grid 317,
+    antenna 384, macros 456, mutants 554, equiv 611, crossings 629, parasitics 698,
+    electrical 699, slack 759, corners 766, gatesim 828, exceptions 1472, constrained 1472,
+    clocks 1473, sdc 1570, power 1608, ir 2246, rtl 2372, routing 2907, lvs 3419, drc 3682
+
+The lock check has nothing to compare in a clone outside the project's working folder, where
+the locked limits are not found; ``signoff run signoff/combiner.toml --only lock`` in the
+working checkout passed (3 of 3 items). The base's own checks then passed: the floorplan, scan
+and spare check (7 of 7), scan shift through all 16 chains, the ring (1,945 flops) and the
+four-state reset simulation.
+
+Revision eco's sign-off in the same run stopped with two errors, ``size`` and ``equiv``, both
+``files.synth: there is no file build/eco/flow/1_synth.v``: the metal-only ECO does not read the
+patched RTL's synthesis, so nothing in ``make signoff`` built it. Commit f043422 makes
+``eco-final`` build it. In the same clone, pulled to f043422 (which changes only that rule and
+a bad-input test since 7eb576f), ``make eco-final`` synthesized the patched RTL, kept the ECO
+layout, and ``make signoff-eco SIGNOFF_OPTIONS=--record`` ran revision eco's whole sign-off
+and own checks again, from 05:27 to 06:33 (make status 0)::
+
+    SIGNOFF PASS combiner-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Revision eco's frozen check found no change in ``base_layers``, ``pins``, ``pin_order``,
+``outline``, ``clock_tree``, TopVia1 and TopMetal1 (the nine new clock sinks under ``except``),
+with 0 cells added, 0 moved, 0 removed and 676 nets rerouted, and the goals passed: cells_added
+0, cells_moved 0 (at most 0 and at most 400), power 91.938 mW (at most 113.3). Its own checks
+passed: the floorplan, scan and spare check with the used spares (7 of 7), scan shift through
+all 16 chains, the macros, pin order, the mask list, the ring (1,947 flops) and the four-state
+reset simulation.
+
+So release 1.2 is not one clean ``make signoff`` of both revisions: the base passed in one,
+and revision eco in a second run of its half from the same checkout after the fix.
+
+=================================  ================================  ================================
+Figure                             Base (run 27)                     ECO (ECO12)
+=================================  ================================  ================================
+setup slack, func, slow corner     +0.237 ns                         +0.076 ns
+setup slack, shift, slow corner    +8.08 ns                          +7.25 ns
+hold slack, func and shift, fast   +0.039 ns                         +0.039 ns
+port skew, clock skew              0.157 ns, 0.274 ns                0.155 ns, 0.270 ns
+clock arrival (``clk``), func      2.61 ns slow, 1.14 ns fast        2.61 ns slow, 1.14 ns fast
+power, workload at 111 MHz         91.6 mW (goal at most 112.6)      91.9 mW (goal at most 113.3)
+of it SRAMs, clock, flops,         29.9, 11.5, 32.9, 17.3 mW         29.9, 11.5, 33.0, 17.5 mW
+combinational
+static drop, VDD and VSS           0.67 mV (0.055%), 0.93 mV         0.70 mV (0.058%), 0.93 mV (0.077%)
+                                   (0.077%)
+cells placed, cell area            131,189 (1,633 spares, 568        the base's
+                                   ties), 1.970 mm2
+registers                          15,154 (and 71 free spare flops)  15163
+wire length, vias                  6.40 m, 1,011,251                 6.46 m, 1,013,428
+DRC, LVS                           clean (extra rules left out)      clean (extra rules left out)
+=================================  ================================  ================================
+
 Release 1.1: both revisions from a clean checkout
 =================================================
 

@@ -8,70 +8,86 @@ accumulates sum (harmonic) and difference (fundamental) fields into two
 1024x32 banks per line. One flat block in IHP SG13G2 at 111 MHz, with 12
 two-port 1024x32 banks and 6 two-port 512x32 reference stores. It is
 delivered in two revisions: base, whose accumulators saturate at -32,768 and
-+32,767, and eco, a layout ECO on the base's routed database that clips both
-fields to +-32,767 and adds a sticky overflow flag on ring status bit 2.
++32,767, and eco, which clips both fields to +-32,767 and adds a sticky
+overflow flag on ring status bit 2. From release 1.2 the base carries spare
+cells, and eco is a metal-only ECO built from them: the two revisions have the
+same cells in the same places and differ in nine metal and via masks.
 
 ![routed layout](runs/layout.png)
 
-The routed base layout of release 1.1 (run 17), coloured by unit. Revision
-eco has the same macros, pins and clock tree.
+The routed base layout of release 1.2 (run 27), coloured by unit, with the
+71 spare islands framed. Revision eco has the same cells, macros, pins and
+clock tree.
 
 ## Releases
 
-Release 1.1 is commit 2061812; later commits change only documents and
-records. Its layouts are run 17 and the ECO4 run. One `make signoff` from a
-clean checkout of 2061812 gave **SIGNOFF PASS** for both revisions, with both
-power goals met and the project's own checks passing
-([sign-off record](runs/signoff.rst)). Its RTL, constraints and layout scripts
-are those of commit 46c34c2.
+Release 1.2 is commit f043422. Its layouts are run 27 and the ECO12 run.
+`make signoff` from a clean checkout of 7eb576f gave **SIGNOFF PASS** for the
+base (28 checks) with the project's own checks passing, and stopped revision
+eco's sign-off on two errors: the metal-only ECO did not build the patched
+RTL's synthesis, which sign-off reads. f043422 builds it, and in the same
+checkout `make signoff-eco` then gave **SIGNOFF PASS** for revision eco (29
+checks, goals included) with its own checks passing
+([sign-off record](runs/signoff.rst)). Both revisions are signed off, but not
+yet by one clean `make signoff`, which stays open.
 
-Release 1.0 is commit 3d638f1: one `make signoff` from a clean checkout of
-that commit gave **SIGNOFF PASS** for both revisions, with the project's own
-checks passing ([sign-off record](runs/signoff.rst)). It stays buildable from
-its commit.
+Release 1.1 is commit 2061812 (layouts run 17 and ECO4) and release 1.0 is
+commit 3d638f1 (run 13 and the ECO run). For each, one `make signoff` from a
+clean checkout gave **SIGNOFF PASS** for both revisions with the project's own
+checks passing, and each stays buildable from its commit.
 
-Release 1.1 does the same work for less power at the same clock, outline,
-pins and memories. The sample history of each line is eight lanes behind
-clock gates, of which one is clocked per cycle, in place of a 65-word shift
-register that moved every cycle; the estimators' group peaks are clocked only
-when a window completes; and a first firing's first group reads no bank
-([power record](runs/power.rst)). Release 1.1 also times `scan_en` in mode
-shift, tests one more mutant, keeps the outline and pins of release 1.0 in
-the floorplan, and runs CI's parts side by side.
+Release 1.2 has the RTL, constraints and function of release 1.1. It adds 71
+spare-cell islands to the base (1,633 spares and 568 tie cells, 26,022 um2)
+in free sites after the last timing repair, where every register of the
+accumulate and write path, the estimators' peak search, the ring's status
+registers and the output merge has a spare of every kind within 150 um
+([spares record](runs/spares.rst)). Revision eco is made from 162 of them on
+the base's routed database, with no cell added, moved or removed
+([ECO record](runs/eco.rst)); a metal spin of it changes Metal1 to Metal5 and
+Via1 to Via4. CI takes unrouted nets and router violations from the router's
+own results instead of sign-off's routing check.
+
+Release 1.1 did the same work as 1.0 for less power at the same clock,
+outline, pins and memories, with the sample history in clock-gated lanes
+([power record](runs/power.rst)).
 
 ## Targets and results
 
-Release 1.1 figures are from its release run at commit 2061812
-(run 17 and the ECO4 run of the [run table](runs/runs.rst)); release 1.0
-figures from its release run at 3d638f1 (run 13 and the ECO run). Sign-off
-figures are sign-off's, layout figures the flow's own.
+Release 1.2 figures are from its release runs at 7eb576f and f043422 (run 27
+and the ECO12 run of the [run table](runs/runs.rst)), release 1.1 figures from
+its release run at 2061812 (run 17 and ECO4), and release 1.0 figures from
+its release run at 3d638f1 (run 13 and the ECO run). Sign-off figures are
+sign-off's, layout figures the flow's own. Bench, coverage and mutant figures
+of release 1.2 equal release 1.1's, because the RTL and bench are the same.
 
-| Target | Specification | 1.0 base | 1.0 ECO | 1.1 base | 1.1 ECO |
-|---|---|---|---|---|---|
-| Pair rate, six lines | at least 83.25 MS/s | 83.25 MS/s | 83.25 MS/s | 83.25 MS/s | 83.25 MS/s |
-| Bench runs against the model | all pass | 11 of 11 | 12 of 12 | 12 of 12 (with `close_delays`) | 12 of 12 (with `clipping`) |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants, all and control | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% |
-| Output latency | fixed, at most 12 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles |
-| Lag update latency | at most 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles |
-| Accumulate loop | one cycle | +1.940 ns (flow) | +1.362 ns (flow) | +1.848 ns (flow) | +1.294 ns (flow) |
-| Ring | under 2,000 bits, flops | 1,945 flops | 1,947 flops | 1,945 flops | 1,947 flops |
-| Cells | about 105,000 placed, 18 SRAMs | 103,277 synthesized | 102,985 synthesized, ECO adds 792 | 109,021 synthesized | 109,983 synthesized; the ECO adds 813, removes 19 |
-| Outline | about 1.8:1, at most 7.0 mm2, fixed at RTL freeze | 3,513.60 x 1,984.50 um, 6.973 mm2 | the same | the same | the same |
-| Pin order | fixed | doc/pin_order.rst | the base's | release 1.0's | the base's |
-| Starting utilization | 62% | 61.3% at global placement | the same | 64.7% | the same |
-| Global-route overflow | none (flow rule) | 25 tracks | 5 tracks before reroute | 34 tracks | 4 tracks before reroute |
-| Setup, both modes, every corner (5% OCV, 0.27 ns uncertainty) | not negative | +0.483 ns | +0.477 ns | +0.264 ns | +0.227 ns |
-| Hold, both modes, every corner (50 ps uncertainty) | not negative | +0.024 ns | +0.024 ns | +0.041 ns | +0.040 ns |
-| `scan_en` in mode shift | timed (18.0 / 0.5 ns) | held at 1 | held at 1 | timed; shift setup +8.12 ns | timed; shift setup +7.74 ns |
-| Router violations, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| Static IR drop | 3% per rail | 0.076%, 0.074% | 0.077%, 0.074% | 0.055%, 0.076% | 0.061%, 0.076% |
-| DRC and LVS | clean | clean (extra rules left out) | clean (extra rules left out) | clean; extra rules not ended (see Open) | clean; extra rules: five parts of six clean in two runs, one not ended |
-| Power, workload at 111 MHz | 1.1: 20% below 1.0 | 140.8 mW | 141.7 mW | 91.6 mW (at most 112.6) | 92.5 mW (at most 113.3) |
-| Equivalence of the routed netlist with the RTL | proved | proved | proved | proved | proved |
-| ECO: existing cells moved | at most 400 | | 0 | | 8 (11 resized) |
-| ECO: frozen clock tree, SRAM places, pins | unchanged | | unchanged | | unchanged (sign-off frozen, own checks) |
-| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| Target | Specification | 1.0 base | 1.0 ECO | 1.1 base | 1.1 ECO | 1.2 base | 1.2 ECO |
+|---|---|---|---|---|---|---|---|
+| Pair rate, six lines | at least 83.25 MS/s | 83.25 MS/s | 83.25 MS/s | 83.25 MS/s | 83.25 MS/s | 83.25 MS/s | 83.25 MS/s |
+| Bench runs against the model | all pass | 11 of 11 | 12 of 12 | 12 of 12 (with `close_delays`) | 12 of 12 (with `clipping`) | 12 of 12 (with `close_delays`) | 12 of 12 (with `clipping`) |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants, all and control | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% |
+| Output latency | fixed, at most 12 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles |
+| Lag update latency | at most 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles |
+| Accumulate loop | one cycle | +1.940 ns (flow) | +1.362 ns (flow) | +1.848 ns (flow) | +1.294 ns (flow) | +1.842 ns (flow) | +0.416 ns (flow) |
+| Ring | under 2,000 bits, flops | 1,945 flops | 1,947 flops | 1,945 flops | 1,947 flops | 1,945 flops | 1,947 flops |
+| Cells | about 105,000 placed, 18 SRAMs | 103,277 synthesized | 102,985 synthesized, ECO adds 792 | 109,021 synthesized | 109,983 synthesized; the ECO adds 813, removes 19 | 109,021 synthesized; 1,633 spares and 568 ties | the base's; 162 spares used |
+| Outline | about 1.8:1, at most 7.0 mm2, fixed at RTL freeze | 3,513.60 x 1,984.50 um, 6.973 mm2 | the same | the same | the same | the same | the same |
+| Pin order | fixed | doc/pin_order.rst | the base's | release 1.0's | the base's | release 1.0's | the base's |
+| Starting utilization | 62% | 61.3% at global placement | the same | 64.7% | the same | 64.7%, 65.6% with the spares | the same |
+| Global-route overflow | none (flow rule) | 25 tracks | 5 tracks before reroute | 34 tracks | 4 tracks before reroute | 492 tracks over the adjusted capacity, all on edges with free tracks | none reported by the incremental route |
+| Spare cells | about 1%, at most 2% of the cells, every kind within 150 um of the listed registers | | | | | 1.3% (1.7% with ties); worst reach 141.5 um | 1,471 left free |
+| Setup, both modes, every corner (5% OCV, 0.27 ns uncertainty) | not negative | +0.483 ns | +0.477 ns | +0.264 ns | +0.227 ns | +0.237 ns | +0.076 ns |
+| Hold, both modes, every corner (50 ps uncertainty) | not negative | +0.024 ns | +0.024 ns | +0.041 ns | +0.040 ns | +0.039 ns | +0.039 ns |
+| `scan_en` in mode shift | timed (18.0 / 0.5 ns) | held at 1 | held at 1 | timed; shift setup +8.12 ns | timed; shift setup +7.74 ns | timed | timed |
+| Router violations, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Static IR drop | 3% per rail | 0.076%, 0.074% | 0.077%, 0.074% | 0.055%, 0.076% | 0.061%, 0.076% | 0.055%, 0.077% | 0.058%, 0.077% |
+| DRC and LVS | clean | clean (extra rules left out) | clean (extra rules left out) | clean; extra rules not ended (see Open) | clean; extra rules: five parts of six clean in two runs, one not ended | clean (extra rules not run) | clean (extra rules not run) |
+| Power, workload at 111 MHz | 1.1: 20% below 1.0 | 140.8 mW | 141.7 mW | 91.6 mW (at most 112.6) | 92.5 mW (at most 113.3) | 91.6 mW (at most 112.6) | 91.9 mW (at most 113.3) |
+| Equivalence of the routed netlist with the RTL | proved | proved | proved | proved | proved | proved | proved |
+| ECO: existing cells moved | at most 400; 1.2: none, and none added | | 0 | | 8 (11 resized) | | 0 moved, 0 added, 0 removed |
+| ECO: frozen clock tree, SRAM places, pins | unchanged | | unchanged | | unchanged (sign-off frozen, own checks) | | unchanged, with all cells, fill, TopVia1 and TopMetal1 (sign-off frozen) |
+| ECO: masks of a metal spin | as few as the routing allows | | | | | | 9: Metal1 to Metal5, Via1 to Via4 |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 
 Power by part, sign-off's check on the workload (base revision; the
 [power record](runs/power.rst) has units and register groups):
@@ -86,17 +102,17 @@ Power by part, sign-off's check on the workload (base revision; the
 
 ## Closed and open
 
-Closed in release 1.1: the power goal of both revisions (91.6 and
-92.5 mW against at most 112.6 and 113.3), with the history in
-clock-gated lanes reviewed (design review rows 28 to 32), the power
-breakdown by unit, kind and register group ([power record](runs/power.rst)),
-`scan_en` timed in mode shift with its arcs in the shift views, the
-first-group survivor of the second mutant draw caught in the base by the
-new scenario `close_delays`, the outline and pin order of release 1.0 held
-by the floorplan, revision eco's layout ECO on the new base
-([ECO record](runs/eco.rst)), one clean `make signoff` with SIGNOFF PASS for
-both revisions, and `make handoff` with the views of both revisions.
-Release 1.0's closed items stand.
+Closed in release 1.2: spare islands in the base with their mix, count,
+places and reason in the specification and a reach check of the project's
+own in the floorplan and scan check; revision eco as a metal-only ECO from
+those spares, proved equal to the patched RTL, with sign-off's frozen check
+holding every cell, the fill, the pins, the outline, the clock tree and the
+grid's top layers; the mask list of the metal spin (`make eco-masks`); an
+independent review of both (design review rows 33 to 43); CI without
+sign-off's routing check (see Test command); SIGNOFF PASS of both
+revisions, with the power goals met (91.6 and 91.9 mW), and `make handoff`
+with the views of both revisions of release 1.2. Release 1.0's
+and 1.1's closed items stand.
 
 Open (the first two in [signoff/pending](signoff/pending)):
 
@@ -106,17 +122,25 @@ Open (the first two in [signoff/pending](signoff/pending)):
   because its bench already has the twelve runs that sign-off allows and
   `close_delays` does not fit; the missing resets of `add_write` and
   `add_last` cannot be seen at the ports (verification plan).
-- The kit's DRC with its extra rules, run outside CI twice on the GDS of
-  both revisions, has no verdict: on revision eco five parts of six
-  (latch-up, metal, via, fill and slot rules) ended clean in both runs,
-  and the well, active, gate, implant, device, pad and seal ring part had
-  not ended after 4 h 17 min on one core; the base's extra deck did not end,
-  flat in 4 h 11 min nor in the kit's deep mode in 5 h 15 min (the sign-off
-  record gives each part).
-- CI takes 44.5 to 50 minutes from a fresh clone on this machine, against a
-  target of 30 (see Test command).
-- Global routing leaves 34 tracks of overflow (25 in release 1.0)
-  against the flow's rule of zero; detailed routing ends clean.
+- The kit's DRC with its extra rules has no verdict. On release 1.1's
+  revision eco five parts of six ended clean in two runs, and the well,
+  active, gate, implant, device, pad and seal ring part had not ended after
+  4 h 17 min on one core; the base's extra deck did not end in 5 h 15 min
+  (the sign-off record). It was not run on release 1.2's GDS in this run;
+  it is to start at the beginning of a session, beside other work, and run
+  until a stop must land.
+- Global routing leaves 492 tracks of overflow over the adjusted capacity
+  with the spares' ties in the incremental route (34 in release 1.1), all on
+  gcell edges with free tracks; a fresh route leaves about 50 but loads nets
+  beyond the repair's view (spares record). Detailed routing ends clean.
+- The clock leaves that take revision eco's nine flops are routed again whole:
+  21 existing sinks arrive over 50 ps later, at most 110 ps (design review
+  row 36). Sign-off's timing and clock checks pass with it.
+- No ECO step repairs hold or slew from spares; revision eco meets hold
+  without one, and 3,227 flops have no spare delay cell within 150 um
+  (design review row 40).
+- The metal spin changes Metal5 and Via4, because 62 changed nets had
+  Metal5 wiring; holding it was not tried.
 - Five mutants of the sign-off draw survive; the verification plan gives why
   the ports cannot show them.
 - Each equivalence proof is a chain of two checks, joined by argument.
@@ -127,10 +151,12 @@ Open (the first two in [signoff/pending](signoff/pending)):
   reason); the split of the 3% drop between the block and the top (1% and
   2%) is a proposal in doc/integration.rst.
 - Only a core reset clears the overflow flag of revision eco.
-- Utilization at global placement is 64.7%, above the 62% that set the
-  outline at RTL freeze, because the lane selection added 0.059 mm2 of cells
-  in the fixed outline.
-
+- Utilization at global placement is 64.7% (65.6% with the spares), above
+  the 62% that set the outline at RTL freeze, because the lane selection of
+  release 1.1 added 0.059 mm2 of cells in the fixed outline.
+- Release 1.2 was signed off in two runs of one checkout, the base's at
+  7eb576f and revision eco's after the fix of f043422, not in one clean
+  `make signoff`.
 
 The locked limits misstate the requirements in four places, each kept as
 locked: `cells = 210000` against about 105,000; no budget for the scan ports
@@ -155,30 +181,21 @@ It runs one make with its parts side by side (`-j 6`): for the base
 revision, the model tests, the bench vectors,
 `signoff run signoff/combiner.toml --only lock,design,bench,coverage,mutants`,
 the flow at full size through detailed routing, `signoff run --early` on the
-placed DEF, the floorplan and scan check, the scan shift simulation, sign-off's
-placement, macro, grid, routing and slack checks on the routed layout, the ring
-flop count, the four-state reset simulation, the equivalence check of the
-routed netlist against the RTL and the power breakdown's test; and for revision
-eco, the patched model tests, the patched bench with coverage and mutants, the
-layout ECO, sign-off's frozen and layout checks, the project's own checks on
-the ECO layout, and its equivalence check against the patched RTL. Each of the
-project's own checks runs with its bad-input test. `.ci/run` installs what it
-needs and calls it.
+placed DEF, the floorplan, scan and spare check on the placed and routed
+layouts, the scan shift simulation, sign-off's placement, macro, grid and
+slack checks on the routed layout, the unrouted nets and router violations
+of the routed layout and the router's final check, the ring flop count, the
+four-state reset simulation, the equivalence check of the routed netlist
+against the RTL and the power breakdown's test; and for revision eco, the
+patched model tests, the patched bench with coverage and mutants, the
+metal-only ECO, sign-off's frozen and layout checks, the same route check,
+the project's own checks on the ECO layout with its mask list, and its
+equivalence check against the patched RTL. Each of the project's own checks
+runs with its bad-input test. `.ci/run` installs what it needs and calls it.
 
-A rehearsal of CI from a fresh clone of commit 2061812, alone on this machine
-(15 cores, 47 GB) with an empty `HOME`, passed in 44 min 31 s. Its longest
-path is revision eco: the base layout to GDS (7 minutes), the layout ECO
-(5 minutes), then sign-off's layout checks on the ECO layout, of which the
-routing check took 1,946 s (1,948 s on the base layout beside it). That
-check runs the router's checker over three strips of the die at three tile
-sizes, nine runs one after the other on four threads each; run by itself
-(`--only routing`, beside the release's sign-off) it took 1,618 s on the
-base layout. With that check on both revisions, CI cannot
-come under 30 minutes on this machine, and the 30-minute target is open.
-CI of commit a284435, which changed only records, passed in 3,017 s (50 min)
-on the same machine. An earlier rehearsal, of commit dc7a68b on the machine of the day before,
-ended its last part after 29 min 40 s, with the routing check at about
-1,300 s. The sequential CI of release 1.0 took 44 minutes.
+Sign-off's routing check runs the router's checker over the die in nine
+strip runs, one after the other, and took 1,618 to 1,946 s a revision; it
+stays in `make signoff`. @CI_TIME@
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS and runs
 the whole sign-off of each, then the project's own checks on the same
