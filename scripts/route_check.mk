@@ -13,6 +13,6 @@ check-routes:
 	$(call check_routes,$(ROUTES_DEF),$(ROUTES_DRC),$(ROUTES_PENDING_KEY))
 
 # copies with one net unrouted, one violation added or a report cut short must fail
-test-route-check:
+test-route-check: $(FLOW_BUILD)/9_final.def
 	ROUTES_DEF=$(ROUTES_DEF) ROUTES_DRC=$(ROUTES_DRC) ROUTES_PENDING_KEY=$(ROUTES_PENDING_KEY) \
 		ROUTE_CHECK_BUILD=$(FLOW_BUILD)/route_check bash tests/route_check/run.sh

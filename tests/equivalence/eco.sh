@@ -34,11 +34,18 @@ run() {
     return 1
 }
 
-# one gate that the patch added to the routed layout (named eco__*)
+# one gate of the patch in the routed layout: a layout ECO names its gates eco__*, and a
+# metal-only ECO lists the spares that it used
 # The difference found must lie in the fanout of that gate, so a difference elsewhere in the
 # layout does not pass the case.
+prefix=eco__
+used=$(dirname "$netlist")/2_spares_used.txt
+if [ -f "$used" ]; then
+    prefix=$(awk '$2 == "sg13g2_and2_1" {print $1; exit}' "$used")
+    [ -n "$prefix" ] || { echo "FAIL: $used lists no sg13g2_and2_1"; exit 1; }
+fi
 mutant=$folder/mutants/eco_routed.${netlist##*.}
-changed=$(tclsh tests/equivalence/mutate.tcl "$netlist" "$mutant" eco__) || exit 1
+changed=$(tclsh tests/equivalence/mutate.tcl "$netlist" "$mutant" "$prefix") || exit 1
 echo "$changed"
 instance=$(echo "$changed" | awk '{print $2}')
 if run mutant_eco_routed "$mutant" paired "not equivalent"; then
