@@ -195,7 +195,12 @@ runs with its bad-input test. `.ci/run` installs what it needs and calls it.
 
 Sign-off's routing check runs the router's checker over the die in nine
 strip runs, one after the other, and took 1,618 to 1,946 s a revision; it
-stays in `make signoff`. @CI_TIME@
+stays in `make signoff`. A rehearsal of CI from a fresh clone of commit 8b86cd1, alone on this
+machine (15 cores, 47 GB) with an empty `HOME`, passed in 22 min 39 s (1,359 s), under
+the 30-minute target. An earlier rehearsal, of f043422, ended in 24 min 30 s
+and failed two tests of the project's own checks (the route check's test ran
+before the routed layout existed, and the ECO equivalence test looked for a
+gate of the layout ECO), which 8b86cd1 mends.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS and runs
 the whole sign-off of each, then the project's own checks on the same
