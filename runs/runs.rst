@@ -207,3 +207,5 @@ runs 18 to 26 was not kept.
 ECO5 to ECO12 are revision eco as a metal-only ECO, recorded in the ECO record: ECO5 to ECO9 on
 run 21, ECO10 on run 24, and ECO11 and ECO12 on run 27. They add no cell, so their area is the
 base's. ECO12 is revision eco of release 1.2: sign-off setup +0.076 ns and hold +0.039 ns.
+The release run of debb0ae (sign-off record) built run 27 and ECO12 again from a clean checkout
+on another machine of the same size, with every sign-off figure unchanged.

@@ -2,8 +2,78 @@
 Sign-off
 ==========
 
-Release 1.2: the base from a clean checkout, revision eco after a fix
-======================================================================
+Release 1.2: both revisions from one clean checkout
+===================================================
+
+``make signoff SIGNOFF_OPTIONS="--record -j 6"`` in a fresh clone of commit debb0ae with an
+empty ``build/``, on a new machine of 15 cores and 47 GB, started at 11:34:47 on 2026-12-22 and
+ended at 12:39:55 (1 h 5 min) with make status 0. Its RTL, constraints, layout scripts and
+sign-off configurations are those of f043422, release 1.2's commit; the later commits change
+only records, a bad-input test and the make rule of the route check's test. The run rebuilt the base from synthesis to GDS (run 27 of the run table)
+and revision eco's metal-only ECO on it (ECO12): both layouts were ready at 11:38:38, four
+minutes after the start, on this machine. Then came the base's whole sign-off (11:38:39 to
+12:05:45) and its own checks, and revision eco's whole sign-off (12:07:23 to 12:37:34) and its
+own checks, one after the other, with nothing else on the machine. Both modes at the slow,
+typical and fast corners, the decks' extra rules left out as the configurations say (they are
+recorded below). The verdict lines::
+
+    SIGNOFF PASS combiner-base: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS combiner-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The checks with the second after the start of each sign-off at which each ended::
+
+    check         base    eco       check         base    eco
+    design           2      1       corners        379    341
+    bench           13     13       frozen           -    466
+    coverage        15     14       constrained    664    682
+    size            18     17       clocks         664    682
+    placement       33     40       exceptions     665    683
+    structure       65     66       sdc            678    684
+    antenna        121    116       power          795    796
+    grid           142    126       ir            1368   1057
+    crossings      228    220       gatesim       1360   1193
+    equiv          272    399       lvs           1171   1281
+    macros         283    350       routing       1542   1308
+    parasitics     374    332       drc           1297   1471
+    electrical     375    334       mutants       1625   1524
+    slack          377    340       rtl           1114   1811
+                                    goals            0      0
+
+The lock check has nothing to compare in a clone outside the project's working folder;
+``signoff run signoff/combiner.toml --only lock`` in the working checkout passes. Revision eco's
+frozen check found 0 changes in ``base_layers``, ``pins``, ``pin_order``, ``outline``,
+``clock_tree`` (the nine new clock sinks under ``except``), TopVia1 and TopMetal1, with 0 cells
+added, 0 removed, 0 resized, 0 moved and 676 nets rerouted. The goals passed: pair rate 83.25
+MS/s, die area, cells_added 0, cells_moved 0 (at most 0 and at most 400), power 91.571 mW (at
+most 112.6) and 91.938 mW (at most 113.3).
+
+The project's own checks on the same layouts, from the same make run, all passed:
+
+==================================  ===============================  ===============================
+Check                               Base                             ECO
+==================================  ===============================  ===============================
+floorplan, scan and spare check     7 of 7: 64.7% utilization, 71    7 of 7, with 162 spares used
+                                    islands, worst reach 141.5 um    and 62 spare flops left free
+scan shift, every chain             16 of 16 (923 to 1,295 flops)    16 of 16 (924 to 1,297 flops)
+ring flops, synthesized and routed  1,945                            1,947
+four-state reset, RTL and netlist   pass
+SRAM placement against the base                                      18 of 18 unchanged
+pin order and outline                                                equal to the base's (219 pins)
+COMPONENTS, SPECIALNETS, PINS                                        equal to the base's
+mask list and its bad-input test                                     9 of 33 GDS layers differ
+==================================  ===============================  ===============================
+
+The figures that the run wrote to ``runs/signoff.csv`` equal those of the two runs below row for
+row, so the file is unchanged: the layouts and every sign-off figure repeat exactly on the new
+machine. Setup +0.237 and +0.076 ns, hold +0.039 and +0.039 ns, static drop 0.055%/0.077% and
+0.058%/0.077%; the table below holds the rest. ``make handoff`` in the same clone then wrote the
+views of both revisions in 1 min 31 s (status 0), beside the extra-rules DRC runs below.
+
+This run closes release 1.2's sign-off from one clean ``make signoff``; the two runs below are
+kept as the first record.
+
+Release 1.2, first record: the base from a clean checkout, revision eco after a fix
+===================================================================================
 
 ``make signoff SIGNOFF_OPTIONS=--record`` in a fresh clone of commit 7eb576f with an empty
 ``build/``, on a machine of 15 cores and 47 GB, started at 04:00:04. It rebuilt the base from

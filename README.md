@@ -21,15 +21,15 @@ clock tree.
 
 ## Releases
 
-Release 1.2 is commit f043422. Its layouts are run 27 and the ECO12 run.
-`make signoff` from a clean checkout of 7eb576f gave **SIGNOFF PASS** for the
-base (28 checks) with the project's own checks passing, and stopped revision
-eco's sign-off on two errors: the metal-only ECO did not build the patched
-RTL's synthesis, which sign-off reads. f043422 builds it, and in the same
-checkout `make signoff-eco` then gave **SIGNOFF PASS** for revision eco (29
-checks, goals included) with its own checks passing
-([sign-off record](runs/signoff.rst)). Both revisions are signed off, but not
-yet by one clean `make signoff`, which stays open.
+Release 1.2 is commit debb0ae, whose design, constraints, layout scripts and
+sign-off configurations are those of f043422. Its layouts are run 27 and the
+ECO12 run. One `make signoff` from a clean checkout of debb0ae rebuilt both
+revisions to GDS and gave **SIGNOFF PASS** for the base (28 checks) and for
+revision eco (29 checks, goals included), with the project's own checks
+passing on the same layouts, in 1 h 5 min on this machine
+([sign-off record](runs/signoff.rst)). Its figures equal those of the first
+record of release 1.2 (the base at 7eb576f, revision eco after the synthesis
+fix of f043422) row for row.
 
 Release 1.1 is commit 2061812 (layouts run 17 and ECO4) and release 1.0 is
 commit 3d638f1 (run 13 and the ECO run). For each, one `make signoff` from a
@@ -53,8 +53,8 @@ outline, pins and memories, with the sample history in clock-gated lanes
 
 ## Targets and results
 
-Release 1.2 figures are from its release runs at 7eb576f and f043422 (run 27
-and the ECO12 run of the [run table](runs/runs.rst)), release 1.1 figures from
+Release 1.2 figures are from its release run at debb0ae (run 27 and the
+ECO12 run of the [run table](runs/runs.rst)), release 1.1 figures from
 its release run at 2061812 (run 17 and ECO4), and release 1.0 figures from
 its release run at 3d638f1 (run 13 and the ECO run). Sign-off figures are
 sign-off's, layout figures the flow's own. Bench, coverage and mutant figures
@@ -110,8 +110,9 @@ holding every cell, the fill, the pins, the outline, the clock tree and the
 grid's top layers; the mask list of the metal spin (`make eco-masks`); an
 independent review of both (design review rows 33 to 43); CI without
 sign-off's routing check (see Test command); SIGNOFF PASS of both
-revisions, with the power goals met (91.6 and 91.9 mW), and `make handoff`
-with the views of both revisions of release 1.2. Release 1.0's
+revisions from one clean `make signoff`, with the power goals met (91.6 and
+91.9 mW), and `make handoff` with the views of both revisions of release
+1.2. Release 1.0's
 and 1.1's closed items stand.
 
 Open (the first two in [signoff/pending](signoff/pending)):
@@ -154,9 +155,6 @@ Open (the first two in [signoff/pending](signoff/pending)):
 - Utilization at global placement is 64.7% (65.6% with the spares), above
   the 62% that set the outline at RTL freeze, because the lane selection of
   release 1.1 added 0.059 mm2 of cells in the fixed outline.
-- Release 1.2 was signed off in two runs of one checkout, the base's at
-  7eb576f and revision eco's after the fix of f043422, not in one clean
-  `make signoff`.
 
 The locked limits misstate the requirements in four places, each kept as
 locked: `cells = 210000` against about 105,000; no budget for the scan ports
