@@ -135,7 +135,7 @@ cells placed, cell area            131,189 (1,633 spares, 568        the base's
                                    ties), 1.970 mm2
 registers                          15,154 (and 71 free spare flops)  15163
 wire length, vias                  6.40 m, 1,011,251                 6.46 m, 1,013,428
-DRC, LVS                           clean (extra rules left out)      clean (extra rules left out)
+DRC, LVS                           clean; extra rules clean (below)  clean; extra rules clean (below)
 =================================  ================================  ================================
 
 Release 1.1: both revisions from a clean checkout
@@ -250,10 +250,41 @@ view carries the fast corner's delays.
 DRC with the extra rules
 ------------------------
 
-The kit's DRC with its extra rules ran outside CI in two runs on release 1.1. **No run has
-given a verdict on the whole extra deck**; every part that ended found no marker. The kit's
-extra rules stay left out of the release's configurations, as for release 1.0 (sign-off leaves
-them out of a release of over 10,000 cells).
+Release 1.2: the kit's DRC with its extra rules gave a verdict on both revisions, clean.
+Sign-off's drc check ran with configurations that differ from the project's only in ``[decks]
+extra_rules = true`` (``signoff run CONFIG --only drc -j 4``, one run for each revision, side
+by side), from a clone of debb0ae that held copies of the release run's GDS of both revisions
+(SHA-1 9c4f05ee for the base, 3ad949e4 for revision eco). Both started at 14:13:05 on
+2026-12-22 and ended with status 0 at 15:53:36 and 15:53:40 (1 h 41 min), each with::
+
+    PASS  drc          3 of 3 items passed, 6027 s (base), 6031 s (eco)
+          gds/wires: 0 shapes of the database are missing from the GDS
+          gds/cells: 0 cells differ between the GDS and the database
+          deck: ran 862 KLayout rules
+
+Every part ended with no marker in either revision (part times in seconds):
+
+====  ===========  ===========
+Part  Base         ECO
+====  ===========  ===========
+1     464          465
+2     987          983
+3     952          961
+4     2,128        2,107
+5     579          577
+0     5,577        5,580
+main  269 + 448    264 + 446
+deck  + 804        + 793
+====  ===========  ===========
+
+Part 0, which had not ended after 4 h 17 min on the earlier machine, ended here in 1 h 33 min
+on one core. The release configurations keep ``extra_rules = false`` as sign-off's default for a
+design of over 10,000 cells, so the release run's drc check leaves the extra rules out and this
+run stands beside it as its own record. The density rules were not checked in either run
+(sign-off's note).
+
+On release 1.1 the extra rules ran outside CI in two runs and gave no verdict on the whole extra
+deck; every part that ended found no marker:
 
 Sign-off splits the extra deck of revision eco into six parts by rule, which run flat on one
 core each, as many at a time as ``-j`` allows; the base's extra deck ran as one flat job:

@@ -81,7 +81,7 @@ of release 1.2 equal release 1.1's, because the RTL and bench are the same.
 | `scan_en` in mode shift | timed (18.0 / 0.5 ns) | held at 1 | held at 1 | timed; shift setup +8.12 ns | timed; shift setup +7.74 ns | timed | timed |
 | Router violations, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | Static IR drop | 3% per rail | 0.076%, 0.074% | 0.077%, 0.074% | 0.055%, 0.076% | 0.061%, 0.076% | 0.055%, 0.077% | 0.058%, 0.077% |
-| DRC and LVS | clean | clean (extra rules left out) | clean (extra rules left out) | clean; extra rules not ended (see Open) | clean; extra rules: five parts of six clean in two runs, one not ended | clean (extra rules not run) | clean (extra rules not run) |
+| DRC and LVS | clean | clean (extra rules left out) | clean (extra rules left out) | clean; extra rules not ended (see Open) | clean; extra rules: five parts of six clean in two runs, one not ended | clean; extra rules clean in a run of their own | clean; extra rules clean in a run of their own |
 | Power, workload at 111 MHz | 1.1: 20% below 1.0 | 140.8 mW | 141.7 mW | 91.6 mW (at most 112.6) | 92.5 mW (at most 113.3) | 91.6 mW (at most 112.6) | 91.9 mW (at most 113.3) |
 | Equivalence of the routed netlist with the RTL | proved | proved | proved | proved | proved | proved | proved |
 | ECO: existing cells moved | at most 400; 1.2: none, and none added | | 0 | | 8 (11 resized) | | 0 moved, 0 added, 0 removed |
@@ -123,13 +123,11 @@ Open (the first two in [signoff/pending](signoff/pending)):
   because its bench already has the twelve runs that sign-off allows and
   `close_delays` does not fit; the missing resets of `add_write` and
   `add_last` cannot be seen at the ports (verification plan).
-- The kit's DRC with its extra rules has no verdict. On release 1.1's
-  revision eco five parts of six ended clean in two runs, and the well,
-  active, gate, implant, device, pad and seal ring part had not ended after
-  4 h 17 min on one core; the base's extra deck did not end in 5 h 15 min
-  (the sign-off record). It was not run on release 1.2's GDS in this run;
-  it is to start at the beginning of a session, beside other work, and run
-  until a stop must land.
+- The kit's DRC with its extra rules is clean on both revisions of
+  release 1.2 in a run of sign-off's drc check of its own (1 h 41 min, the
+  sign-off record), but the release configurations keep them left out, as
+  sign-off does by default at this size, so the release run does not repeat
+  it; density was not checked. Release 1.1's extra deck has no verdict.
 - Global routing leaves 492 tracks of overflow over the adjusted capacity
   with the spares' ties in the incremental route (34 in release 1.1), all on
   gcell edges with free tracks; a fresh route leaves about 50 but loads nets
