@@ -16,7 +16,7 @@ include scripts/pin_order.mk
 include scripts/power_breakdown.mk
 include scripts/workload_activity.mk
 
-.PHONY: all vectors model-test bench early check-floorplan layout-checks eco-layout-checks base-checks eco-checks \
+.PHONY: all vectors model-test test-grades bench early check-floorplan layout-checks eco-layout-checks base-checks eco-checks \
 	placed-checks routed-checks equivalence-checks eco-equivalence-checks ci ci-eco signoff signoff-base \
 	signoff-eco clean
 
@@ -32,6 +32,10 @@ vectors:
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
+
+# the 125 MHz grade's design files differ from the 111 MHz ones in the core period alone
+test-grades:
+	PYTHON=$(PYTHON) bash tests/grades/run.sh
 
 # design, bench, coverage and mutants on the RTL, with the locked limits
 BENCH_CORES ?= $(shell nproc)
@@ -52,7 +56,7 @@ check-floorplan: $(FLOW_BUILD)/5_place.odb
 # that the layout keeps most of the machine.
 CI_JOBS ?= 6
 CI_PARTS = ci-eco layout-checks equivalence-checks test-floorplan-check routed-checks final placed-checks \
-	early trial bench eco-bench model-test eco-model-test test-power-breakdown test-route-check
+	early trial bench eco-bench model-test eco-model-test test-power-breakdown test-route-check test-grades
 
 ci:
 	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target --no-print-directory BENCH_CORES=4 $(CI_PARTS)

@@ -16,7 +16,13 @@ FUNC_SDC = $(addprefix constraints/func/,clocks.sdc mode.sdc environment.sdc gro
 FLOW_SDC = $(patsubst constraints/func/mode.sdc,constraints/flow/mode.sdc,$(FUNC_SDC)) \
 	constraints/flow/scan_ports.sdc
 
-export DESIGN_TOP DESIGN_PARAMETERS RTL_FILES RTL_INCLUDE FLOW_BUILD FLOW_SDC FLOW_HOOKS
+# The constraints read the core period of the grade being built. It is part of every stage's
+# record, so a build folder made at another period is never kept.
+ifeq ($(origin CORE_PERIOD_NS),undefined)
+CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+endif
+
+export DESIGN_TOP DESIGN_PARAMETERS RTL_FILES RTL_INCLUDE FLOW_BUILD FLOW_SDC FLOW_HOOKS CORE_PERIOD_NS
 export SDC_FILES = $(FLOW_SDC)
 export SYNTH_NETLIST = $(FLOW_BUILD)/1_synth.v
 export SYNTH_STAGES = $(FLOW_BUILD)/synth_stages
@@ -44,7 +50,7 @@ FLOW_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/views.tcl
 # $(call stage,NAME,INPUT FILES,OUTPUTS,VERSION COMMAND,COMMAND)
 define stage
 	@mkdir -p $(FLOW_BUILD) && exec 9> $(FLOW_BUILD)/$(1).lock && flock 9 && \
-	{ echo '$(subst ','\'',$(5) $(DESIGN_TOP) $(DESIGN_PARAMETERS) $(RTL_INCLUDE))'; \
+	{ echo '$(subst ','\'',$(5) $(DESIGN_TOP) $(DESIGN_PARAMETERS) $(RTL_INCLUDE) $(CORE_PERIOD_NS))'; \
 		$(4); sha256sum $(2); } > $(FLOW_BUILD)/$(1).sha256.new && \
 	if cmp -s $(FLOW_BUILD)/$(1).sha256.new $(FLOW_BUILD)/$(1).sha256 && \
 		( for output in $(3); do test -e $$output || exit 1; done ); then \

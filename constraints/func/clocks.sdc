@@ -1,4 +1,4 @@
-create_clock -name clk -period 9.009 [get_ports clk]
+create_clock -name clk -period $::env(CORE_PERIOD_NS) [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 0.27 [all_clocks]

@@ -11,6 +11,6 @@ set_output_delay {*}$outside -min 0.0 [get_ports ring_out]
 # delay only names a clock, and the bound below times it.
 set_input_delay {*}$outside 0.0 [get_ports ring_rst_n]
 # the path into the reset synchronizer is bounded like a crossing
-set_max_delay 9.0 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay [expr {floor($::env(CORE_PERIOD_NS) * 10) / 10}] -ignore_clock_latency -from [get_ports ring_rst_n]
 # an asynchronous assertion has no hold check
 set_false_path -hold -from [get_ports ring_rst_n]
