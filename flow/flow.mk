@@ -71,7 +71,7 @@ CHECK_SPARES_USED ?= 0
 CHECK_FLOORPLAN = CHECK_DEF=$(CHECK_DEF) CHECK_GLOBAL_DEF=$(CHECK_GLOBAL_DEF) CHECK_SPARES_USED=$(CHECK_SPARES_USED) \
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place clock global-route route final trial test-floorplan-check stage-inputs
+.PHONY: synth floorplan place clock global-route route final trial path-groups test-floorplan-check stage-inputs
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/4_pdn.odb
@@ -171,6 +171,12 @@ runs/trial_placement.png: $(FLOW_BUILD)/5_place.def stage-inputs
 	$(call stage,picture,$< flow/picture.py $(STDCELL_LEF) $(MACRO_LEFS),$@,klayout -v, \
 		mkdir -p runs && klayout -zz -r flow/picture.py -rd placed=$< -rd png=$@ \
 		-rd lefs="$(STDCELL_LEF) $(MACRO_LEFS)" > $(FLOW_BUILD)/picture.log 2>&1)
+
+# slack by path group and the worst distinct paths of a stage
+PATH_GROUPS_STAGE ?= 7_global_route
+path-groups: $(FLOW_BUILD)/$(PATH_GROUPS_STAGE).odb
+	PATH_GROUPS_STAGE=$(PATH_GROUPS_STAGE) $(LAYOUT) $(LAYOUT_LOG) $(FLOW_BUILD)/$(PATH_GROUPS_STAGE)_groups.log \
+		flow/path_groups.tcl
 
 test-floorplan-check: $(FLOW_BUILD)/5_place.odb $(FLOW_BUILD)/9_final.odb
 	FLOW_BUILD=$(FLOW_BUILD) bash tests/floorplan_check/run.sh
