@@ -5,7 +5,9 @@ read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-if {$stage eq "7_global_route"} {
+if {$stage eq "9_final"} {
+    extract_parasitics -ext_model_file $platform_views/rcx_patterns.rules -for_timing
+} elseif {$stage eq "7_global_route"} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
@@ -76,10 +78,14 @@ proc path_group {path} {
     set line ""
     regexp {^gen_line\[([0-9])\]} $end -> line
     switch -regexp -- $end {
-        {u_line\.u_filter\.} {return "filter products and adder tree"}
+        {u_line\.u_filter\.partial} {return "filter products and sums of four"}
+        {u_line\.u_filter\.filtered} {return "filter final sum and saturation"}
+        {u_line\.u_filter\.} {return "filter weight select"}
         {u_line\.(lanes|stream_|filter_depth|filter_offset)} {return "history lanes and line stream"}
-        {u_line\.} {return "accumulate loop and forwarding, line $line"}
-        {u_estimator\.(first_sum|second_sum)} {return "estimator correlators"}
+        {u_line\.write_data\[} {return "accumulate loop and forwarding, line $line"}
+        {u_line\.} {return "line address and control pipeline"}
+        {u_estimator\.first_sum} {return "estimator correlators, first pass"}
+        {u_estimator\.second_sum} {return "estimator correlators, second pass"}
         {u_estimator\.(group_best|group_valid)} {return "peak search"}
         {u_estimator\.lag} {return "lag update"}
         {u_estimator\.} {return "estimator store and window"}
