@@ -415,9 +415,11 @@ Clock           Port      Period            Sinks
 ==============  ========  ================  ===================================
 
 There is no scan clock port and no clock multiplexer. Crossings are bounded
-by ``set_max_delay 9.0 -ignore_clock_latency`` with a false hold path. The
-update-to-active crossing is qualified by the synchronized request, and the
-status bits cross through two-flop synchronizers.
+by ``set_max_delay -ignore_clock_latency`` with a false hold path, at one core
+period taken to the 0.1 ns below it (9.0 ns at 111 MHz, 8.0 ns at 125 MHz).
+The constraints read the core period from the variable ``CORE_PERIOD_NS`` of
+their mode. The update-to-active crossing is qualified by the synchronized
+request, and the status bits cross through two-flop synchronizers.
 
 The SRAM clock pins are clocked about 0.9 ns (slow corner) and 0.4 ns (fast
 corner) ahead of the line flops. Read data, at 7.41 to 7.71 ns after the SRAM
@@ -662,6 +664,51 @@ serializer outputs, 3.6 ns outside            output register at the east edge
 ring ports, 18 ns of 40 outside               first and last flop by the south channel
 trial placement                               worst slack -0.45 ns or better
 ===========================================  ========================================
+
+Timing at 125 MHz
+~~~~~~~~~~~~~~~~~
+
+The 125 MHz grade keeps every latency, so timing is gained only by moving logic between the
+existing registers, by faster forms of the same arithmetic, and in the layout. Trial T1 of the
+run table (release 1.2's RTL synthesized at 8.000 ns, base flow to the repaired global routes)
+misses by 0.275 ns on 35 ends, all in two groups: the estimator's correlators (-0.275 ns) and
+the filter's products with their sums of four (-0.177 ns). Every other group has slack, the
+tightest being the SRAM read (+0.107 ns), the filter's weight select (+0.195 ns), the scan
+ports in the flow (+0.267 ns), the estimator's store and window (+0.288 ns) and the reset
+recovery (+0.372 ns, +0.035 ns once routed).
+
+The RTL changes planned for the grade:
+
+* Correlators. The clear multiplexer at the end of the accumulate moves ahead of the
+  arithmetic: a clear zeroes the operand and the selected accumulator, which come from
+  registers in parallel with the multiplier, so the sum is zero without a multiplexer behind
+  the adder. The subtraction joins the multiplier's partial products in one carry-save tree
+  with a single carry-propagate adder. ``second_pass`` and ``sample_value`` get one register
+  copy for each group of multipliers, loaded alike, in place of the 1.4 to 2.5 ns of buffers on
+  their fanout.
+* Filter. The last adder level of the products moves into cycle 4: ``partial`` holds four sums
+  of two products instead of two sums of four (50 more flops a line), and cycle 4, which adds
+  them, rounds and saturates, has +0.746 ns in T1. The lane count that selects the taps gets a
+  register copy for each group of taps, because each bit of the one-hot count gates 128 tap
+  bits.
+* Weights. The lag's fanout to the 72 weight select flops of its line (4.8 ns of buffers) is
+  cut by register copies of the lag phase in the same cycle.
+
+These close in the layout: the SRAM read, with the SRAM clock lead raised from 0.9 to about
+1.2 ns (the SRAM inputs have +4.5 ns of setup slack, and an earlier SRAM clock eases their
+hold), the reset recovery, with a shallower core reset tree (45 buffer stages on the worst
+path of T1), and the
+scan ports, which only the flow times at 18/40 of the period.
+
+Cycle-exact retiming has room in cycle 4 of the filter (+0.75 ns), the output merge (+2.9 ns),
+the group input registers (+6.5 ns) and the SRAM inputs (+4.5 ns). It has none in the lag
+loop, which uses all 10 cycles (peak search +0.567 ns, lag update +0.643 ns), or in the
+accumulate loop, which uses its one cycle (+1.268 ns at the global routes, +1.189 ns routed).
+Revision eco's metal-only patch cost the write registers 0.66 to 1.60 ns by line at 111 MHz,
+and its clipped-write flops had +0.166 ns. At 8 ns the same patch would leave line 5's loop
+about 0.2 ns short and the clipped-write flops about 0.8 ns short, so the grade needs about
+0.5 ns more in the base's loop (the saturating adders' overflow from the carries, beside the
+sum) and the patch's flops placed with their field's spare island.
 
 Power
 -----

@@ -116,6 +116,10 @@ ECO4   eco     detailed    0.384        0           0.040                 0     
                route
 27     8244ab  detailed    0.367        0           0.040       492       0      1,970,237
                route
+T1     8244ab  global      -0.275       -3.496      0.035       308              2,017,709
+               route
+T1     8244ab  detailed    -0.230       -1.360      0.038       308       0      2,017,709
+               route
 ECO5   eco     detailed    -2.225       -8.665      0.041                 0
                route
 ECO6   eco     detailed    -1.177       -2.339      0.041                 0
@@ -209,3 +213,9 @@ run 21, ECO10 on run 24, and ECO11 and ECO12 on run 27. They add no cell, so the
 base's. ECO12 is revision eco of release 1.2: sign-off setup +0.076 ns and hold +0.039 ns.
 The release run of debb0ae (sign-off record) built run 27 and ECO12 again from a clean checkout
 on another machine of the same size, with every sign-off figure unchanged.
+
+Run T1 is a trial of the 125 MHz grade: release 1.2's RTL synthesized at 8.000 ns and laid out
+by the base flow (commit e3acb94), with the clock at 8.000 ns in every figure of its rows. The
+trial ends at the timing repair on the global routes, and its detailed-route row is the same
+run carried on, without sign-off. Its path groups, worst paths and the cost of revision eco's
+patch are in the 125 MHz trial record.
