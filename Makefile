@@ -1,6 +1,8 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/combiner.toml
+# core periods in ps that the bench vectors are made for, each in its own folder
+VECTOR_PERIODS ?= 9009 8000
 
 include flow/flow.mk
 include flow/handoff.mk
@@ -16,7 +18,7 @@ include scripts/pin_order.mk
 include scripts/power_breakdown.mk
 include scripts/workload_activity.mk
 
-.PHONY: all vectors model-test test-grades bench early check-floorplan layout-checks eco-layout-checks base-checks eco-checks \
+.PHONY: all vectors model-test test-grades bench bench-125 eco-bench-125 early check-floorplan layout-checks eco-layout-checks base-checks eco-checks \
 	placed-checks routed-checks equivalence-checks eco-equivalence-checks ci ci-eco signoff signoff-base \
 	signoff-eco clean
 
@@ -25,10 +27,25 @@ all: trial
 # bench vectors: scenarios, then the reference model
 # close_delays came after the bench's scenarios were frozen, and revision eco's bench patch
 # rewrites make_vectors.sh, so its vectors are made here
-vectors:
-	PYTHON=$(PYTHON) bash tests/cases/make_vectors.sh
-	$(PYTHON) tests/cases/close_delays.py build/vectors/stimulus
-	$(PYTHON) model/vectors.py build/vectors/stimulus build/vectors close_delays
+vectors: $(addprefix vectors-,$(VECTOR_PERIODS))
+
+vectors-%:
+	PYTHON=$(PYTHON) bash tests/cases/make_vectors.sh $*
+	$(PYTHON) tests/cases/close_delays.py --core-period-ps $* build/vectors/$*/stimulus
+	$(PYTHON) model/vectors.py --core-period-ps $* build/vectors/$*/stimulus build/vectors/$* close_delays
+
+# At 9009 ps every vector file of both revisions is release 1.2's, whose sums
+# tests/vectors/release_sums.sh made from that release's commit.
+.PHONY: vectors-release test-vectors-release
+vectors-release: vectors-9009 eco-vectors-9009
+	@status=0; \
+	bash tests/vectors/compare.sh tests/vectors/release_1.2.sha256 build/vectors/9009 || status=1; \
+	bash tests/vectors/compare.sh tests/vectors/release_1.2_eco.sha256 $(ECO_VECTORS)/9009 || status=1; \
+	exit $$status
+
+# a copy with one vector line changed must fail
+test-vectors-release: vectors-9009
+	PYTHON=$(PYTHON) bash tests/vectors/run.sh
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -41,6 +58,14 @@ test-grades:
 BENCH_CORES ?= $(shell nproc)
 bench: vectors
 	$(SIGNOFF) run $(CONFIG) -j $(BENCH_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-bench
+
+# the bench of the 125 MHz grade, at 8 ns on the RTL of both revisions
+bench-125: vectors
+	$(SIGNOFF) run signoff/combiner-125.toml -j $(BENCH_CORES) --only lock,design,bench --out build/signoff-bench-125
+
+eco-bench-125: eco-vectors
+	$(SIGNOFF) run signoff/combiner-125-eco.toml -j $(ECO_BENCH_CORES) --only lock,design,bench \
+		--out build/signoff-eco-bench-125
 
 # constraints and taps on the placed layout
 early: $(FLOW_BUILD)/5_place.def
@@ -56,7 +81,8 @@ check-floorplan: $(FLOW_BUILD)/5_place.odb
 # that the layout keeps most of the machine.
 CI_JOBS ?= 6
 CI_PARTS = ci-eco layout-checks equivalence-checks test-floorplan-check routed-checks final placed-checks \
-	early trial bench eco-bench model-test eco-model-test test-power-breakdown test-route-check test-grades
+	early trial bench eco-bench model-test eco-model-test test-power-breakdown test-route-check test-grades \
+	vectors-release test-vectors-release bench-125 eco-bench-125
 
 ci:
 	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target --no-print-directory BENCH_CORES=4 $(CI_PARTS)

@@ -11,14 +11,18 @@ netlist) and compares every output in every cycle.
 Bench timing
 ============
 
-All times are in picoseconds. The clocks are fixed so that no edge of one
-clock comes within 498 ps of an edge or input change of the other, which
-makes the crossing outcomes exact in the model and in any simulator.
+All times are in picoseconds. The core period *P* is a setting of the
+stimulus, the model and the testbench. The testbench takes it from
+``+period_ns`` (9.009 when the plusarg is absent) as *P* = round(1000
+``period_ns``), and the scenarios and the model take ``--core-period-ps``
+(9009 by default). The ring clock, the input delays and the compare leads
+are the same at every period.
 
 ==========================  =============================================
 Event                       Time
 ==========================  =============================================
-``clk`` rising edge *k*     T\ :sub:`k` = 9009 *k*, *k* >= 1 (high for 4504)
+``clk`` rising edge *k*     T\ :sub:`k` = *P* *k*, *k* >= 1 (high for
+                            floor(*P*/2))
 core cycle *k*              T\ :sub:`k-1` to T\ :sub:`k`, with T\ :sub:`0` = 0
 core inputs of cycle *k*    applied at T\ :sub:`k-1` + 2000
 core outputs of cycle *k*   compared at T\ :sub:`k` - 1000
@@ -29,19 +33,31 @@ ring inputs of cycle *j*    applied at R\ :sub:`j-1` + 2000
 ``ring_out`` of cycle *j*   compared at R\ :sub:`j` - 1000
 ==========================  =============================================
 
-The ring period of 40.04 ns is 4 4/9 core periods, so the ring edges fall on
-nine phases of the core clock, 1.001 ns apart. ``rst_n`` and ``ring_rst_n``
-are inputs of their domain's cycle like any other, so their asynchronous
-assertion also lands at a known time. ``scan_en``, ``scan_mode`` and
-``scan_in`` are 0 in every functional run.
+At 9009 ps the ring period of 40.04 ns is 4 4/9 core periods, so the ring
+edges fall on nine phases of the core clock, 1.001 ns apart, and no edge of
+one clock comes within 498 ps of an edge or input change of the other. At
+8000 ps the ring period is five core periods and 40 ps, so the ring edges
+drift over the core clock in 40 ps steps, and the nearest come 20 ps from a
+core edge or input change. No two events of the two clocks coincide at
+either period, and the model orders them by time, so the crossing outcomes
+are exact in the model and in any simulator without delays. ``rst_n`` and
+``ring_rst_n`` are inputs of their domain's cycle like any other, so their
+asynchronous assertion also lands at a known time. ``scan_en``,
+``scan_mode`` and ``scan_in`` are 0 in every functional run.
 
 Vector files
 ============
 
-A scenario writes ``NAME.core.in``, ``NAME.ring.in`` and ``NAME.info.in`` into
-``build/vectors/stimulus``, with the input fields only. The model reads them
-and writes ``NAME.core``, ``NAME.ring`` and ``NAME.info`` into
-``build/vectors`` with the expected fields appended. Every line of a
+Each core period has its own folder of vectors, ``build/vectors/P`` for *P*
+in ps, and ``make vectors`` makes those of 9009 and 8000 (the make variable
+``VECTOR_PERIODS``). A scenario writes ``NAME.core.in``, ``NAME.ring.in`` and
+``NAME.info.in`` into the folder's ``stimulus``, with the input fields only.
+The model reads them and writes ``NAME.core``, ``NAME.ring`` and
+``NAME.info`` into the folder with the expected fields appended, and
+``core_period`` with the line ``core_period_ps P``. The testbench reads the
+folder of its period under ``build/vectors``, or under the folder that
+``+vectors=DIR`` gives, and fails before the first cycle when that folder has
+no ``core_period`` file or the file states another period. Every line of a
 ``.core`` file is one core cycle, from cycle 1, as hexadecimal fields
 separated by single spaces:
 
@@ -123,7 +139,24 @@ pair of line *L* leaves exactly 10 cycles after the port cycle of that line's
 group 7 (the output latency). Assertions in the RTL check the lag latency
 (the new lag reaches the write register within 10 cycles of the window's last
 reference sample) and that the coefficients are stable during every inverted
-firing.
+firing. In the workload the bench computes the pair rate from the period
+that it applies, and fails below the full rate of six lines rounded down to
+0.01 MS/s: 83.25 MS/s at 9.009 ns and 93.75 MS/s at 8.0 ns.
+
+Some scenarios place an event by time, which at another period can land in
+another cycle: a table update that the next first-firing start must copy
+(``accumulate``, ``back_to_back``, ``close_delays``, ``core_reset``,
+``ring_reset``, ``ring_update`` and ``starts``), an update 3, 2, 1 or 0 core
+cycles before a start, one during an inverted firing and one while
+``update_pending`` is 1 (``ring_update``), the ring reset while pairs leave
+and during a copy (``ring_reset``), a status capture that reads
+``table_loaded`` after a core reset and a core reset between ``acknowledge``
+and the ring's clearing of ``request`` (``core_reset``), and the captures
+that cover the end of the last handshake (``starts``). Each scenario works
+out from the handshake of the specification (section Handshake) and the
+times above whether the event lands in its intended cycle at the period that
+it is given, and stops with a message if it does not. Resets and accesses
+placed by a count of cycles of their own clock land alike at every period.
 
 The project's own checks
 ========================
@@ -147,6 +180,10 @@ clock report        insertion delay, skew and the SRAM clock lead at both corner
 equivalence         the placed, stitched netlist against the RTL with ``scan_en`` at 0,
                     then the routed netlist against it with registers paired by name
                     and scan compared
+release vectors     every vector file made for 9009 ps, in both revisions, byte for byte
+                    that of release 1.2, by the SHA-256 sums that
+                    ``tests/vectors/release_sums.sh`` made at that release's commit
+                    (debb0ae)
 ==================  ==================================================================
 
 The output latency is held by the bench's own check and the lag latency by

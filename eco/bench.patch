@@ -1,15 +1,16 @@
 diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
---- a/tb/combiner_tb.sv	2026-12-20 23:04:33.241565238 +0000
-+++ b/tb/combiner_tb.sv	2026-12-20 23:04:33.249749254 +0000
-@@ -73,13 +73,15 @@
+--- a/tb/combiner_tb.sv	2026-12-22 20:12:54.702375454 +0000
++++ b/tb/combiner_tb.sv	2026-12-22 20:19:54.827762780 +0000
+@@ -70,7 +70,7 @@
    );
  
    string test = "";
 -  string folder = "build/vectors";
 +  string folder = "build/eco/vectors";
-   int core_file = 0;
-   int ring_file = 0;
-   int cycles = 0;
+   real period_ns = DefaultPeriodNs;
+   longint core_period = 0;
+   longint core_high = 0;
+@@ -80,6 +80,8 @@
    int ring_cycles = 0;
    int steady_first = 0;
    int steady_cycles = 0;
@@ -36,7 +37,7 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
    int group_zero [Lines] = '{default: -1};
    int next_group_zero [Lines] = '{default: -1};
    logic [Lines-1:0] group_seven [16] = '{default: '0};
-@@ -211,6 +219,10 @@
+@@ -212,6 +220,10 @@
          "ring_cycles": begin ring_cycles = value; found_ring = 1'b1; end
          "steady_first": steady_first = value;
          "steady_cycles": steady_cycles = value;
@@ -47,7 +48,7 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
          default: ;
        endcase
      end
-@@ -345,8 +357,10 @@
+@@ -346,8 +358,10 @@
        ring_checked++;
        if (expected_ring >= 0 && ring_out !== expected_ring[0])
          mismatch("ring", cycle, "ring_out", $isunknown(ring_out) ? -1 : int'(ring_out), expected_ring);
@@ -58,7 +59,7 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
  
      // past the file the ring rests, out of reset
      #(RingOffset + RingPeriod * ring_cycles + ApplyDelay - $time);
-@@ -357,6 +371,35 @@
+@@ -358,6 +372,35 @@
      ring_in = 1'b0;
    endtask
  
@@ -91,10 +92,10 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
 +    end
 +  endfunction
 +
-   function automatic bit set_up();
-     real period_ns;
-     bit ready = 1'b1;
-@@ -389,6 +432,16 @@
+   // the period that a vector folder states it was made for
+   function automatic bit read_period(input string path);
+     int file;
+@@ -426,6 +469,16 @@
               test, core_checked, ring_checked, mismatches, pairs);
      if (mismatches > ShownErrors) $display("(only the first %0d mismatches are shown)", ShownErrors);
      if (core_checked != cycles || ring_checked != ring_cycles) problem("the run ended before the end of its vectors");
@@ -110,17 +111,17 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
 +                        wanted_flag_reads[0], wanted_flag_reads[1], wanted_flag_reads[2]));
      $display("FIGURE cycles %0d", cycles);
      if (test == "workload" && steady_cycles > 0) begin
-       rate = steady_pairs * 1000.0 / (steady_cycles * PeriodNs);
+       // the full rate of every line at the applied period, rounded down to 0.01 MS/s
 diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 --- a/tests/cases/clipping.py	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/clipping.py	2026-12-20 23:04:33.253248014 +0000
-@@ -0,0 +1,265 @@
++++ b/tests/cases/clipping.py	2026-12-22 20:21:01.666559127 +0000
+@@ -0,0 +1,267 @@
 +import sys
 +from collections import Counter
 +
 +from stimulus.scenario import TAIL_CYCLES, Scenario, output_folder
 +from stimulus.table import GROUPS, LINES, Table, fractional_delay_coefficients
-+from stimulus.timing import CORE_PERIOD_PS, RING_PERIOD_PS, ring_edge
++from stimulus.timing import RING_PERIOD_PS, core_cycle_of_ring_edge, core_edge, ring_edge
 +
 +FIRST_ROTATIONS = 72
 +INVERTED_ROTATIONS = 64
@@ -218,21 +219,21 @@ diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 +
 +
 +def settled(clip):
-+    return ring_cycle_from(CORE_PERIOD_PS * (clip + FLAG_CYCLES) + FLAG_RING_EDGES * RING_PERIOD_PS)
++    return ring_cycle_from(core_edge(clip + FLAG_CYCLES) + FLAG_RING_EDGES * RING_PERIOD_PS)
 +
 +
 +def before(clip):
 +    # last ring cycle whose edge comes before the port cycle of the clip
-+    return ring_cycle_from(CORE_PERIOD_PS * (clip - 1)) - 1
++    return ring_cycle_from(core_edge(clip - 1)) - 1
 +
 +
 +def core_cycle_after(ring_cycle):
-+    return ring_edge(ring_cycle) // CORE_PERIOD_PS + 1
++    return core_cycle_of_ring_edge(ring_cycle)
 +
 +
 +def fall_edge(fall_cycle, number):
 +    # ring edge number 1, 2, ... after the reset pin falls in core cycle fall_cycle
-+    return ring_cycle_from(CORE_PERIOD_PS * (fall_cycle - 1) + 2000) + number - 1
++    return ring_cycle_from(core_edge(fall_cycle - 1) + 2000) + number - 1
 +
 +
 +def cleared(fall_cycle):
@@ -301,7 +302,7 @@ diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 +                break
 +    flag.read(before(first_clip) - 4, 0)
 +    flag.read(settled(first_clip), 1)
-+    flag.read(ring_cycle_from(CORE_PERIOD_PS * (end - 8 * INVERTED_ROTATIONS + 100)), 1)
++    flag.read(ring_cycle_from(core_edge(end - 8 * INVERTED_ROTATIONS + 100)), 1)
 +    core.extend(max(core.length, end + TAIL_CYCLES))
 +
 +    # each line and each field alone, the flag cleared by a core reset before each
@@ -318,7 +319,7 @@ diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 +    first_after = core.reset(reset, LONG_RESET_CYCLES)
 +    flag.read(fall_edge(reset, 1), None)
 +    flag.read(cleared(reset), 0)
-+    flag.read(ring_cycle_from(CORE_PERIOD_PS * (first_after - 3) + 2000), 0)
++    flag.read(ring_cycle_from(core_edge(first_after - 3) + 2000), 0)
 +    start = first_after
 +    first = Chosen({(0, 0, 0): -32768, (3, 5, 2): 20000, (3, 6, 2): 12767})
 +    inverted = Chosen({(3, 2, 1): -32768})
@@ -341,6 +342,8 @@ diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 +    accepted = ring.reset()
 +    flag.read(accepted + 1, 0)
 +    flag.read(accepted + 4, 1)
++    if core_cycle_after(ring.cycle) > start + 8 * 40:
++        raise SystemExit("clipping: the ring resets do not fall in mid-traffic")
 +
 +    # a clip while the ring is in reset, after a core reset has cleared the flag
 +    reset = core_cycle_after(ring.cycle + 1)
@@ -353,7 +356,7 @@ diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 +    clip = accumulate_cycle(start, 4, 4, 0)
 +    core.extend(start + 8 * 40)
 +    accepted = ring.reset(cycles=8)
-+    if ring_edge(ring_reset_start) > CORE_PERIOD_PS * (clip - 1) or ring_edge(accepted) < CORE_PERIOD_PS * (clip + 20):
++    if ring_edge(ring_reset_start) > core_edge(clip - 1) or ring_edge(accepted) < core_edge(clip + 20):
 +        raise SystemExit("clipping: the clip does not fall inside the ring reset")
 +    flag.read(accepted, 0)
 +    flag.read(accepted + 3, 1)
@@ -381,42 +384,37 @@ diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 +if __name__ == "__main__":
 +    sys.exit(main())
 diff -ruN a/tests/cases/core_reset.py b/tests/cases/core_reset.py
---- a/tests/cases/core_reset.py	2026-12-20 23:04:33.245085699 +0000
-+++ b/tests/cases/core_reset.py	2026-12-20 23:04:33.254641247 +0000
-@@ -56,6 +56,7 @@
+--- a/tests/cases/core_reset.py	2026-12-22 20:27:16.679270545 +0000
++++ b/tests/cases/core_reset.py	2026-12-22 20:27:16.854526833 +0000
+@@ -64,6 +64,7 @@
      ring.idle_until_core(start + HANDSHAKE_CYCLES)
      ring.step(capture=1)
-     ring.update()
+     update = ring.update()
 +    ring.shift_in([0, 0])
      start = end
+     scenario.check_update(update, copied, start)
      first, _ = quiet_firings(scenario.random, next_table)
-     core.start(start, False, first)
 diff -ruN a/tests/cases/make_vectors.sh b/tests/cases/make_vectors.sh
---- a/tests/cases/make_vectors.sh	2026-12-20 23:04:33.245377005 +0000
-+++ b/tests/cases/make_vectors.sh	2026-12-20 23:04:33.253542757 +0000
-@@ -2,12 +2,13 @@
- set -euo pipefail
+--- a/tests/cases/make_vectors.sh	2026-12-22 20:12:54.703445710 +0000
++++ b/tests/cases/make_vectors.sh	2026-12-22 20:19:54.828919828 +0000
+@@ -3,9 +3,9 @@
  
  root=$(cd "$(dirname "$0")/../.." && pwd)
--stimulus=$root/build/vectors/stimulus
+ period=${1:-9009}
+-vectors=$root/build/vectors/$period
++vectors=${2:-$root/build/vectors}/$period
+ stimulus=$vectors/stimulus
 -runs="workload accumulate lag_tracking lag_toggle back_to_back ring_update core_reset ring_reset drops delays starts"
-+vectors=${1:-$root/build/vectors}
-+stimulus=$vectors/stimulus
 +runs="workload accumulate lag_tracking lag_toggle back_to_back ring_update core_reset ring_reset drops delays starts clipping"
  python=${PYTHON:-python3}
  
  mkdir -p "$stimulus"
- for run in $runs; do
-   "$python" "$root/tests/cases/$run.py" "$stimulus"
- done
--"$python" "$root/model/vectors.py" "$stimulus" "$root/build/vectors" $runs
-+"$python" "$root/model/vectors.py" "$stimulus" "$vectors" $runs
 diff -ruN a/tests/cases/ring_update.py b/tests/cases/ring_update.py
---- a/tests/cases/ring_update.py	2026-12-20 23:04:33.245490719 +0000
-+++ b/tests/cases/ring_update.py	2026-12-20 23:04:33.253886001 +0000
-@@ -44,13 +44,15 @@
-     start = end
+--- a/tests/cases/ring_update.py	2026-12-22 20:12:54.703617261 +0000
++++ b/tests/cases/ring_update.py	2026-12-22 20:19:54.828800694 +0000
+@@ -50,13 +50,15 @@
      end = observe(scenario, start, table)
+     copied = start
  
 -    # updates 3, 2, 1 and 0 core cycles before the start that should copy them
 +    # Updates 3, 2, 1 and 0 core cycles before the start that should copy them. Two bits of the next
@@ -432,10 +430,10 @@ diff -ruN a/tests/cases/ring_update.py b/tests/cases/ring_update.py
          update = ring.cycle + 1
          while True:
              candidate = core_cycle_of_ring_edge(update) + lead
-@@ -59,6 +61,11 @@
-             update += 1
-         ring.idle_until(update)
-         ring.update(capture=int(lead == 2))
+@@ -69,6 +71,11 @@
+         copies = scenario.copy_start_after(update, margin=0) <= candidate
+         scenario.expect(copies == (lead > 0), f"the start in cycle {candidate}, {lead} cycles after the update in "
+                         f"ring cycle {update}, {'copies' if copies else 'does not copy'} it")
 +        early_bits = 0
 +        if lead == 2:
 +            upcoming = random_slice(scenario.random, SMALL)
@@ -443,21 +441,21 @@ diff -ruN a/tests/cases/ring_update.py b/tests/cases/ring_update.py
 +            ring.shift_in(upcoming[:early_bits])
          start = candidate
          if lead > 0:
-             table = ring.update_stage
+             copied = start
 diff -ruN a/tests/cases/starts.py b/tests/cases/starts.py
---- a/tests/cases/starts.py	2026-12-20 23:04:33.245582050 +0000
-+++ b/tests/cases/starts.py	2026-12-20 23:04:33.254065658 +0000
-@@ -67,6 +67,7 @@
-     scenario.pair(start, FIRST_ROTATIONS, INVERTED_ROTATIONS, first, inverted)
-     while ring.cycle < first_ring_cycle_in(start + HANDSHAKE_CYCLES):
+--- a/tests/cases/starts.py	2026-12-22 20:12:54.703703843 +0000
++++ b/tests/cases/starts.py	2026-12-22 20:19:54.828520570 +0000
+@@ -72,6 +72,7 @@
          ring.step(capture=1)
+     scenario.expect(ring.cycle >= update_taken_from(start),
+                     f"the captures end in ring cycle {ring.cycle}, before update_pending falls")
 +    ring.shift_in([0, 0])
      scenario.write(folder)
  
  
 diff -ruN a/tests/cases/stimulus/ring.py b/tests/cases/stimulus/ring.py
---- a/tests/cases/stimulus/ring.py	2026-12-20 23:04:33.246033246 +0000
-+++ b/tests/cases/stimulus/ring.py	2026-12-20 23:04:33.254212623 +0000
+--- a/tests/cases/stimulus/ring.py	2026-12-22 20:12:54.704106107 +0000
++++ b/tests/cases/stimulus/ring.py	2026-12-22 20:14:51.767608894 +0000
 @@ -11,6 +11,10 @@
          self.stage = [None] * RING_LENGTH
          self.update_stage = None
@@ -508,9 +506,9 @@ diff -ruN a/tests/cases/stimulus/ring.py b/tests/cases/stimulus/ring.py
          for _ in range(cycles):
              self.step()
 diff -ruN a/tests/cases/stimulus/scenario.py b/tests/cases/stimulus/scenario.py
---- a/tests/cases/stimulus/scenario.py	2026-12-20 23:04:33.246090513 +0000
-+++ b/tests/cases/stimulus/scenario.py	2026-12-20 23:04:33.254403922 +0000
-@@ -66,8 +66,9 @@
+--- a/tests/cases/stimulus/scenario.py	2026-12-22 20:12:54.704200203 +0000
++++ b/tests/cases/stimulus/scenario.py	2026-12-22 20:14:51.775045707 +0000
+@@ -94,8 +94,9 @@
              for row in self.ring.rows:
                  ring.write(" ".join(f"{field:x}" for field in row) + "\n")
          # the model adds cycles and ring_cycles

@@ -233,9 +233,9 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
                                                             8x8 multiply-       mm2 each
                                                             accumulators in
 diff -ruN a/doc/verification.rst b/doc/verification.rst
---- a/doc/verification.rst	2026-12-21 08:50:23.763315125 +0000
-+++ b/doc/verification.rst	2026-12-21 08:50:23.772196108 +0000
-@@ -73,6 +73,59 @@
+--- a/doc/verification.rst	2026-12-22 20:38:07.439666427 +0000
++++ b/doc/verification.rst	2026-12-22 20:40:43.288288322 +0000
+@@ -89,6 +89,60 @@
  ``steady_first`` and ``steady_cycles``, the window in which the bench counts
  valid pairs for the throughput figure, which the scenario gives.
  
@@ -288,14 +288,15 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
 +the reads that it was built to see as 0, 1 and either. The bench counts the
 +model's expectation at each read and fails on a difference, so a model that
 +left the flag unchecked could not pass. ``tests/cases/make_vectors.sh`` takes
-+the output folder as its argument (``build/vectors`` by default), and ``make
-+eco-vectors`` gives it ``build/eco/vectors``, which is also the bench's
-+default folder in revision eco.
++the core period and the base folder as its arguments (9009 and
++``build/vectors`` by default), and ``make eco-vectors`` gives it
++``build/eco/vectors``, which is also the bench's default base folder in
++revision eco.
 +
  Runs
  ====
  
-@@ -85,7 +138,7 @@
+@@ -101,7 +155,7 @@
                      the activity for power
  ``accumulate``      equal delays in each line, so that eight accumulates hit one
                      address in consecutive cycles, and full-scale inputs that
@@ -304,7 +305,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  ``lag_tracking``    the inverted firing is the first one negated and shifted by a
                      known profile (zero, then a ramp of 1/8-sample steps); after
                      the profile, one window of line 5 in which lag -2 wins by 1
-@@ -116,6 +169,19 @@
+@@ -132,6 +186,19 @@
  ``starts``          ``grp_start`` off the rotation boundary, two first-firing
                      starts during a copy 8, 11 and 15 cycles apart, with the status
                      captured in every ring cycle of the last handshake
@@ -324,9 +325,9 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  ==================  ==============================================================
  
  The bench checks, besides the comparison with the model, that every valid
-@@ -125,6 +191,31 @@
- reference sample) and that the coefficients are stable during every inverted
- firing.
+@@ -158,6 +225,34 @@
+ it is given, and stops with a message if it does not. Resets and accesses
+ placed by a count of cycles of their own clock land alike at every period.
  
 +The ``clipping`` run reads the flag 40 times, each time by a capture and two
 +shifts, and every read is compared: 20 read 0, 18 read 1 and 2 either. The
@@ -344,19 +345,22 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
 +set is read at its third ring edge (either). A clip whose sample is at the
 +ports six cycles before ``rst_n`` falls never sets the flag, and the second
 +ring edge after that fall reads 0. With the last-accumulate patterns, a design
-+that decides the exact -32,768 from its operands fails the run.
++that decides the exact -32,768 from its operands fails the run. The scenario
++stops with a message when its two ring resets in mid-traffic do not fall
++within the first firing that runs meanwhile.
 +
 +Bit 2 is compared in the other runs too, wherever a capture reaches
 +``ring_out``. ``core_reset`` and ``ring_update`` shift two more bits after a
 +capture that was not read out before (the table that ``ring_update`` loads is
 +unchanged by that). In ``starts`` the status is captured in every ring cycle
-+of the last handshake, so 23 of its 24 captures are overwritten before bit 2
-+reaches ``ring_out`` and only the last is compared.
++of the last handshake, so all its captures but the last (24 at 9009 ps, 21
++at 8000 ps) are overwritten before bit 2 reaches ``ring_out``, and only the
++last is compared.
 +
  The project's own checks
  ========================
  
-@@ -183,7 +274,7 @@
+@@ -220,7 +315,7 @@
  (through ``misaligned`` at that same edge), which is read only while the line
  runs, and the line's own firing start, which makes it run, clears it.
  

@@ -22,24 +22,27 @@ eco-source:
 			patch -p1 --no-backup-if-mismatch --forward --batch --fuzz=0 -d $(ECO_SOURCE) < $$patch || exit 1; \
 		done))
 
-# Vectors take about 20 s, so they are made again only when the patched model or scenarios
-# change, or when a run's files are missing.
-eco-vectors: eco-source
-	@mkdir -p $(ECO_VECTORS)
+# Vectors take about 20 s for each core period, so they are made again only when the patched
+# model or scenarios change, or when a run's files are missing.
+eco-vectors: $(addprefix eco-vectors-,$(VECTOR_PERIODS))
+
+eco-vectors-%: eco-source
+	@mkdir -p $(ECO_VECTORS)/$*
 	@{ $(PYTHON) --version; cd $(ECO_SOURCE) && find model tests/cases -type f \( -name '*.py' -o -name '*.sh' \) \
-		| LC_ALL=C sort | xargs sha256sum; } > $(ECO_VECTORS)/inputs.sha256.new
+		| LC_ALL=C sort | xargs sha256sum; } > $(ECO_VECTORS)/$*/inputs.sha256.new
 	@runs=$$(sed -n 's/^runs="\(.*\)"$$/\1/p' $(ECO_SOURCE)/tests/cases/make_vectors.sh); \
 	present=yes; \
 	for run in $$runs; do \
-		for suffix in core ring info; do test -e $(ECO_VECTORS)/$$run.$$suffix || present=no; done; \
+		for suffix in core ring info; do test -e $(ECO_VECTORS)/$*/$$run.$$suffix || present=no; done; \
 	done; \
-	if [ -n "$$runs" ] && [ $$present = yes ] && cmp -s $(ECO_VECTORS)/inputs.sha256.new $(ECO_VECTORS)/inputs.sha256; then \
-		rm $(ECO_VECTORS)/inputs.sha256.new; \
-		echo "eco-vectors: model and scenarios unchanged, kept"; \
+	test -e $(ECO_VECTORS)/$*/core_period || present=no; \
+	if [ -n "$$runs" ] && [ $$present = yes ] && cmp -s $(ECO_VECTORS)/$*/inputs.sha256.new $(ECO_VECTORS)/$*/inputs.sha256; then \
+		rm $(ECO_VECTORS)/$*/inputs.sha256.new; \
+		echo "eco-vectors: model and scenarios unchanged, $* ps kept"; \
 	else \
-		rm -f $(ECO_VECTORS)/inputs.sha256; \
-		PYTHON=$(PYTHON) bash $(ECO_SOURCE)/tests/cases/make_vectors.sh $(CURDIR)/$(ECO_VECTORS) && \
-		mv $(ECO_VECTORS)/inputs.sha256.new $(ECO_VECTORS)/inputs.sha256; \
+		rm -f $(ECO_VECTORS)/$*/inputs.sha256; \
+		PYTHON=$(PYTHON) bash $(ECO_SOURCE)/tests/cases/make_vectors.sh $* $(CURDIR)/$(ECO_VECTORS) && \
+		mv $(ECO_VECTORS)/$*/inputs.sha256.new $(ECO_VECTORS)/$*/inputs.sha256; \
 	fi
 
 eco-model-test: eco-source

@@ -1,6 +1,6 @@
 diff -ruN a/model/combiner_model.py b/model/combiner_model.py
---- a/model/combiner_model.py	2026-12-20 23:04:33.241237243 +0000
-+++ b/model/combiner_model.py	2026-12-20 23:04:33.249220573 +0000
+--- a/model/combiner_model.py	2026-12-22 20:27:16.678697923 +0000
++++ b/model/combiner_model.py	2026-12-22 20:27:16.853684175 +0000
 @@ -1,3 +1,4 @@
 +import bisect
  from collections import deque
@@ -120,13 +120,13 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
          self.rs1 = 0
          self.rs2 = 0
          self.cleared = False
-+        self.reset_falls = []
++        self.fall_cycles = []
 +        self.pin_low = False
          self.reset(0)
  
      def reset(self, cycle):
 +        if cycle and not self.pin_low:
-+            self.reset_falls.append(CLOCK_PERIOD * (cycle - 1) + INPUT_DELAY)
++            self.fall_cycles.append(cycle)
 +            self.pin_low = True
          self.rs1 = 0
          self.rs2 = 0
@@ -191,7 +191,8 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
 +    value() gives 0, 1 or None where either value may be read.
 +    """
 +
-+    def __init__(self, reset_falls, clips):
++    def __init__(self, reset_falls, clips, clock_period=CLOCK_PERIOD):
++        self.clock_period = clock_period
 +        self.falls = sorted(reset_falls)
 +        self.clips = clips
 +        self.cycles = [clip.cycle for clip in clips]
@@ -202,10 +203,9 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
 +        # ring edges after start, up to and including end
 +        return (end - RING_OFFSET) // RING_PERIOD - (start - RING_OFFSET) // RING_PERIOD
 +
-+    @staticmethod
-+    def first_after(cycles, time):
++    def first_after(self, cycles, time):
 +        # first clip whose port cycle begins after time
-+        index = bisect.bisect_left(cycles, time // CLOCK_PERIOD + 2)
++        index = bisect.bisect_left(cycles, time // self.clock_period + 2)
 +        return cycles[index] if index < len(cycles) else None
 +
 +    def flag_at_fall(self, index):
@@ -214,8 +214,8 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
 +            return None
 +        previous, fall = self.falls[index - 1], self.falls[index]
 +        flag = 0
-+        for clip in self.clips[bisect.bisect_left(self.cycles, previous // CLOCK_PERIOD + 2):]:
-+            if CLOCK_PERIOD * (clip.cycle + FLAG_CYCLES - 1) >= fall:
++        for clip in self.clips[bisect.bisect_left(self.cycles, previous // self.clock_period + 2):]:
++            if self.clock_period * (clip.cycle + FLAG_CYCLES - 1) >= fall:
 +                break
 +            if clip.known:
 +                return 1
@@ -228,7 +228,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
 +            return None
 +        fall = self.falls[index]
 +        known = self.first_after(self.known_cycles, fall)
-+        if known is not None and time >= CLOCK_PERIOD * (known + FLAG_CYCLES) + FLAG_RING_EDGES * RING_PERIOD:
++        if known is not None and time >= self.clock_period * (known + FLAG_CYCLES) + FLAG_RING_EDGES * RING_PERIOD:
 +            return 1
 +
 +        # A fall shortly after an earlier one can find the core flag already cleared while the first
@@ -241,7 +241,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
 +            return 0 if all(self.flag_at_fall(each) == 0 for each in range(recent + 1, index + 1)) else None
 +
 +        first = self.first_after(self.cycles, fall)
-+        if first is not None and CLOCK_PERIOD * (first - 1) <= time:
++        if first is not None and self.clock_period * (first - 1) <= time:
 +            return None
 +        return 0
 +
@@ -262,23 +262,24 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
 +        self.overflow = overflow
  
  
- def check_rows(core_rows, ring_rows):
-@@ -573,7 +707,10 @@
+ def check_rows(core_rows, ring_rows, clock_period=CLOCK_PERIOD):
+@@ -575,7 +709,11 @@
  
      lags = [entry for line in core.lines for entry in line.lag_trace]
      lags.sort(key=lambda entry: (entry[1], entry[0]))
 -    return Result(core_out, ring_out, lags)
 +    clips = sorted((clip for line in core.lines for clip in line.clip_trace), key=lambda clip: (clip.cycle, clip.line))
-+    overflow = Overflow(core.reset_falls, clips)
++    falls = [clock_period * (cycle - 1) + INPUT_DELAY for cycle in core.fall_cycles]
++    overflow = Overflow(falls, clips, clock_period)
 +    ring_out = [overflow.captured(value) if isinstance(value, Capture) else value for value in ring_out]
 +    return Result(core_out, ring_out, lags, clips, overflow)
  
  
  def normalize_core(row):
 diff -ruN a/model/vectors.py b/model/vectors.py
---- a/model/vectors.py	2026-12-20 23:04:33.241407572 +0000
-+++ b/model/vectors.py	2026-12-20 23:04:33.249328776 +0000
-@@ -71,7 +71,9 @@
+--- a/model/vectors.py	2026-12-22 20:12:54.702015981 +0000
++++ b/model/vectors.py	2026-12-22 20:14:51.773232500 +0000
+@@ -73,7 +73,9 @@
  
  
  def format_ring(inputs, out):
@@ -288,10 +289,10 @@ diff -ruN a/model/vectors.py b/model/vectors.py
 +    return " ".join(f"{value:x}" for value in inputs) + f" {shown}"
  
  
- def convert(in_dir, out_dir, name, lines=6, lag_trace=False):
+ def convert(in_dir, out_dir, name, lines=6, lag_trace=False, clock_period=CLOCK_PERIOD):
 diff -ruN a/tests/model/model_expect.py b/tests/model/model_expect.py
---- a/tests/model/model_expect.py	2026-12-20 23:04:33.244588417 +0000
-+++ b/tests/model/model_expect.py	2026-12-20 23:04:33.252652778 +0000
+--- a/tests/model/model_expect.py	2026-12-22 20:12:54.706503889 +0000
++++ b/tests/model/model_expect.py	2026-12-22 20:14:51.768874435 +0000
 @@ -1,6 +1,6 @@
  import math
  
@@ -322,7 +323,7 @@ diff -ruN a/tests/model/model_expect.py b/tests/model/model_expect.py
      return outputs
 diff -ruN a/tests/model/test_model_clipping.py b/tests/model/test_model_clipping.py
 --- a/tests/model/test_model_clipping.py	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/model/test_model_clipping.py	2026-12-20 23:04:33.252556849 +0000
++++ b/tests/model/test_model_clipping.py	2026-12-22 20:27:11.924354849 +0000
 @@ -0,0 +1,370 @@
 +import pytest
 +
@@ -542,8 +543,8 @@ diff -ruN a/tests/model/test_model_clipping.py b/tests/model/test_model_clipping
 +def test_overflow_flag_fails_when_the_core_reset_keeps_the_flag(monkeypatch):
 +    original = combiner_model.Overflow.__init__
 +
-+    def init(overflow, reset_falls, clips):
-+        original(overflow, reset_falls[:1], clips)
++    def init(overflow, reset_falls, clips, clock_period):
++        original(overflow, reset_falls[:1], clips, clock_period)
 +
 +    monkeypatch.setattr(combiner_model.Overflow, "__init__", init)
 +    with pytest.raises(AssertionError):
@@ -695,8 +696,8 @@ diff -ruN a/tests/model/test_model_clipping.py b/tests/model/test_model_clipping
 +    assert overflow.value(CLOCK_PERIOD * 307 + 3 * RING_PERIOD - 1) is None
 +    assert overflow.value(CLOCK_PERIOD * 307 + 3 * RING_PERIOD) == 1
 diff -ruN a/tests/model/test_model_ports.py b/tests/model/test_model_ports.py
---- a/tests/model/test_model_ports.py	2026-12-20 23:04:33.244745651 +0000
-+++ b/tests/model/test_model_ports.py	2026-12-20 23:04:33.252938534 +0000
+--- a/tests/model/test_model_ports.py	2026-12-22 20:12:54.706844888 +0000
++++ b/tests/model/test_model_ports.py	2026-12-22 20:14:51.769233798 +0000
 @@ -99,9 +99,9 @@
          check_every_address_once()
  
@@ -749,9 +750,9 @@ diff -ruN a/tests/model/test_model_ports.py b/tests/model/test_model_ports.py
  
  # dropped sample of the first group
 diff -ruN a/tests/model/test_model_vectors.py b/tests/model/test_model_vectors.py
---- a/tests/model/test_model_vectors.py	2026-12-20 23:04:33.244815352 +0000
-+++ b/tests/model/test_model_vectors.py	2026-12-20 23:04:33.252884844 +0000
-@@ -69,7 +69,7 @@
+--- a/tests/model/test_model_vectors.py	2026-12-22 20:12:54.706975964 +0000
++++ b/tests/model/test_model_vectors.py	2026-12-22 20:14:51.775505729 +0000
+@@ -72,7 +72,7 @@
      assert valid > 0
  
      ring_lines = (tmp_path / "out" / "pair.ring").read_text().splitlines()

@@ -501,7 +501,7 @@ class Result:
         self.lags = lags
 
 
-def check_rows(core_rows, ring_rows):
+def check_rows(core_rows, ring_rows, clock_period=CLOCK_PERIOD):
     if not core_rows:
         raise ModelError("the run has no core cycle")
     if core_rows[0][0] != 0:
@@ -510,7 +510,7 @@ def check_rows(core_rows, ring_rows):
         raise ModelError("ring_rst_n must be 0 in ring cycle 1")
 
     cycles = len(core_rows)
-    last_edge = (CLOCK_PERIOD * cycles - RING_OFFSET) // RING_PERIOD
+    last_edge = (clock_period * cycles - RING_OFFSET) // RING_PERIOD
     if len(ring_rows) > last_edge:
         raise ModelError(f"{len(ring_rows)} ring cycles do not fit in {cycles} core cycles (at most {last_edge})")
 
@@ -525,12 +525,14 @@ def check_rows(core_rows, ring_rows):
         low = 0
 
 
-def simulate(core_rows, ring_rows=(), lines=6):
+def simulate(core_rows, ring_rows=(), lines=6, clock_period=CLOCK_PERIOD):
     if not MIN_LINES <= lines <= MAX_LINES:
         raise ModelError(f"LINES must be {MIN_LINES} to {MAX_LINES}")
+    if clock_period <= INPUT_DELAY:
+        raise ModelError(f"a core period of {clock_period} ps ends before the inputs change at {INPUT_DELAY} ps")
     core_rows = [normalize_core(row) for row in core_rows]
     ring_rows = [tuple(int(value) for value in row) for row in ring_rows]
-    check_rows(core_rows, ring_rows)
+    check_rows(core_rows, ring_rows, clock_period)
 
     core = Core(lines)
     ring = Ring(lines)
@@ -563,12 +565,12 @@ def simulate(core_rows, ring_rows=(), lines=6):
                 ring_input_next = True
 
     for cycle, row in enumerate(core_rows, start=1):
-        ring_until(CLOCK_PERIOD * (cycle - 1) + INPUT_DELAY)
+        ring_until(clock_period * (cycle - 1) + INPUT_DELAY)
         if not row[0]:
             core.reset(cycle)
         pair = core.outputs.pop(cycle, None)
         core_out.append((1,) + pair if pair else (0, 0, 0, 0))
-        ring_until(CLOCK_PERIOD * cycle)
+        ring_until(clock_period * cycle)
         core.edge(cycle, row, ring.request, ring.update)
 
     lags = [entry for line in core.lines for entry in line.lag_trace]

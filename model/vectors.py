@@ -5,7 +5,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from combiner_model import ModelError, simulate  # noqa: E402
+from combiner_model import CLOCK_PERIOD, ModelError, simulate  # noqa: E402
 
 CORE_DIGITS = (1, 1, 1, 2, 4, 4, 4, 4, 4, 4, 4, 4)
 CORE_NAMES = ("rst_n", "grp_start", "grp_inverted", "grp_valid") + tuple(f"grp_sum_{group}" for group in range(8))
@@ -15,6 +15,8 @@ RING_NAMES = ("ring_rst_n", "ring_shift", "ring_capture", "ring_update", "ring_i
 RING_LIMITS = (1, 1, 1, 1, 1)
 RESERVED_KEYS = ("cycles", "ring_cycles")
 HEX = set("0123456789abcdefABCDEF")
+# the bench reads the core period that a folder was made for from this file
+PERIOD_FILE = "core_period"
 
 
 class VectorError(Exception):
@@ -57,8 +59,8 @@ def parse_info(path):
     return entries
 
 
-def expected_rows(core_rows, ring_rows=(), lines=6):
-    result = simulate(core_rows, ring_rows, lines)
+def expected_rows(core_rows, ring_rows=(), lines=6, clock_period=CLOCK_PERIOD):
+    result = simulate(core_rows, ring_rows, lines, clock_period)
     core = [(valid, line, total & 0xFFFF, difference & 0xFFFF) for valid, line, total, difference in result.core]
     return core, list(result.ring), result.lags
 
@@ -74,11 +76,11 @@ def format_ring(inputs, out):
     return " ".join(f"{value:x}" for value in inputs) + f" {out:x}"
 
 
-def convert(in_dir, out_dir, name, lines=6, lag_trace=False):
+def convert(in_dir, out_dir, name, lines=6, lag_trace=False, clock_period=CLOCK_PERIOD):
     core_rows = parse_rows(os.path.join(in_dir, f"{name}.core.in"), CORE_DIGITS, CORE_NAMES, CORE_LIMITS)
     ring_rows = parse_rows(os.path.join(in_dir, f"{name}.ring.in"), RING_DIGITS, RING_NAMES, RING_LIMITS)
     info = parse_info(os.path.join(in_dir, f"{name}.info.in"))
-    core, ring, lags = expected_rows(core_rows, ring_rows, lines)
+    core, ring, lags = expected_rows(core_rows, ring_rows, lines, clock_period)
 
     with open(os.path.join(out_dir, f"{name}.core"), "w") as stream:
         for inputs, outputs in zip(core_rows, core):
@@ -104,13 +106,18 @@ def main(argv=None):
     parser.add_argument("names", nargs="+", metavar="NAME")
     parser.add_argument("--lines", type=int, default=6, help="LINES of the design (default 6)")
     parser.add_argument("--lag", action="store_true", help="also write NAME.lag: line, window end cycle, new lag")
+    parser.add_argument("--core-period-ps", type=int, default=CLOCK_PERIOD,
+                        help=f"core clock period that the stimulus is timed for (default {CLOCK_PERIOD})")
     arguments = parser.parse_args(argv)
 
     os.makedirs(arguments.out_dir, exist_ok=True)
+    with open(os.path.join(arguments.out_dir, PERIOD_FILE), "w") as stream:
+        stream.write(f"core_period_ps {arguments.core_period_ps}\n")
     failed = False
     for name in arguments.names:
         try:
-            convert(arguments.in_dir, arguments.out_dir, name, arguments.lines, arguments.lag)
+            convert(arguments.in_dir, arguments.out_dir, name, arguments.lines, arguments.lag,
+                    arguments.core_period_ps)
         except (OSError, VectorError, ModelError) as error:
             print(f"vectors: {name}: {error}", file=sys.stderr)
             failed = True

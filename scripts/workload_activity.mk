@@ -3,9 +3,10 @@
 WORKLOAD_BUILD ?= build/workload
 WORKLOAD_THREADS ?= 4
 WORKLOAD_NETLIST ?= $(FLOW_BUILD)/1_synth.v
-WORKLOAD_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+WORKLOAD_PERIOD ?= $(CORE_PERIOD_NS)
+WORKLOAD_VECTORS := build/vectors/$(shell $(PYTHON) -c 'print(round($(WORKLOAD_PERIOD) * 1000))')
 WORKLOAD_LIBERTY = $(foreach lib,$(STDCELL_LIB) $(MACRO_LIBS),--liberty $(lib))
-WORKLOAD_BENCH = tb/combiner_tb.sv scripts/workload_trace.sv $(wildcard build/vectors/workload.*)
+WORKLOAD_BENCH = tb/combiner_tb.sv scripts/workload_trace.sv $(wildcard $(WORKLOAD_VECTORS)/workload.*)
 WORKLOAD_SCRIPTS = scripts/cell_models.py scripts/workload_activity.py
 # The trace set-up of a netlist comes as a few very large functions, which took the compiler most
 # of an hour at its default -Os and take two minutes at -O0.
@@ -19,11 +20,11 @@ workload-activity: $(WORKLOAD_BUILD)/rtl/activity.tcl
 workload-activity-netlist: $(WORKLOAD_BUILD)/netlist/activity.tcl
 
 # $(call workload_run,FOLDER,SOURCES,VERILATOR OPTIONS)
-# The bench runs from the repository's root, where it finds build/vectors. A run that does not
-# end in BENCH PASS leaves no activity file.
+# The bench runs from the repository's root, where it finds the vectors of its period under
+# build/vectors. A run that does not end in BENCH PASS leaves no activity file.
 define workload_run
 	@mkdir -p $(1)
-	@test -f build/vectors/workload.info || $(MAKE) vectors
+	@test -f $(WORKLOAD_VECTORS)/workload.info || $(MAKE) vectors-$(notdir $(WORKLOAD_VECTORS))
 	$(PYTHON) scripts/cell_models.py $(WORKLOAD_LIBERTY) --output $(1)/workload_cells.sv $(2)
 	$(WORKLOAD_VERILATOR) --Mdir $(1)/obj $(3) $(SRAM_MODELS) $(1)/workload_cells.sv $(2) $(filter %.sv,$(WORKLOAD_BENCH)) \
 		> $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }

@@ -2,8 +2,7 @@ module combiner_tb;
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam longint CorePeriod = 9009;
-  localparam longint CoreHigh = 4504;
+  localparam real DefaultPeriodNs = 9.009;
   localparam longint RingPeriod = 40040;
   localparam longint RingHigh = 20020;
   localparam longint RingOffset = 500;
@@ -16,8 +15,6 @@ module combiner_tb;
   localparam int CoreFields = 16;
   localparam int RingFields = 6;
   localparam int LongestRun = 4_000_000;
-  localparam real PeriodNs = 9.009;
-  localparam real LeastPairRate = 83.25;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -74,6 +71,9 @@ module combiner_tb;
 
   string test = "";
   string folder = "build/vectors";
+  real period_ns = DefaultPeriodNs;
+  longint core_period = 0;
+  longint core_high = 0;
   int core_file = 0;
   int ring_file = 0;
   int cycles = 0;
@@ -100,10 +100,11 @@ module combiner_tb;
 
   // clocks
   initial begin
+    wait (core_period > 0);
     for (longint edge_index = 1; ; edge_index++) begin
-      #(CorePeriod * edge_index - $time);
+      #(core_period * edge_index - $time);
       clk = 1'b1;
-      #(CoreHigh);
+      #(core_high);
       clk = 1'b0;
     end
   end
@@ -239,7 +240,7 @@ module combiner_tb;
     int fields[$];
     for (int cycle = 1; cycle <= cycles; cycle++) begin
       bit readable;
-      #(CorePeriod * (cycle - 1) + ApplyDelay - $time);
+      #(core_period * (cycle - 1) + ApplyDelay - $time);
       readable = $fgets(text, core_file) > 0 && hex_fields(text, CoreFields, fields);
       if (!readable) begin
         problem($sformatf("%s: line %0d is missing or cannot be read", path, cycle));
@@ -277,7 +278,7 @@ module combiner_tb;
         group_seven[cycle % 16][line] = group_zero[line] >= 0 && (cycle - group_zero[line]) % 8 == 7;
       end
 
-      #(CorePeriod * cycle - CompareLead - $time);
+      #(core_period * cycle - CompareLead - $time);
       compare_core(cycle);
     end
     check_tail(core_file, path, cycles);
@@ -357,18 +358,52 @@ module combiner_tb;
     ring_in = 1'b0;
   endtask
 
+  // the period that a vector folder states it was made for
+  function automatic bit read_period(input string path);
+    int file;
+    string text;
+    string words[$];
+    int value;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      problem($sformatf("no vectors were made for a core period of %0d ps (%s is missing)", core_period, path));
+      return 1'b0;
+    end
+    void'($fgets(text, file));
+    $fclose(file);
+    split(text, words);
+    if (words.size() != 2 || words[0] != "core_period_ps" || !decimal(words[1], value)) begin
+      problem($sformatf("%s: cannot read the line '%s'", path, text.substr(0, text.len() - 2)));
+      return 1'b0;
+    end
+    if (value != core_period) begin
+      problem($sformatf("%s states vectors for %0d ps, but the core period is %0d ps", path, value, core_period));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic bit set_up();
-    real period_ns;
     bit ready = 1'b1;
     if (!$value$plusargs("test=%s", test)) begin
       problem("no +test=NAME given");
       return 1'b0;
     end
     void'($value$plusargs("vectors=%s", folder));
-    if ($value$plusargs("period_ns=%f", period_ns) && (period_ns < PeriodNs * 0.999 || period_ns > PeriodNs * 1.001))
-      problem($sformatf("+period_ns=%f, but the vectors are timed for %f ns", period_ns, PeriodNs));
+
+    // each core period has its own folder of vectors
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!(period_ns * 1000.0 > ApplyDelay + CompareLead)) begin
+      problem($sformatf("+period_ns=%f leaves no room between the inputs and the compare", period_ns));
+      return 1'b0;
+    end
+    core_period = longint'(period_ns * 1000.0);
+    core_high = core_period / 2;
+    folder = $sformatf("%s/%0d", folder, core_period);
+    if (!read_period({folder, "/core_period"})) return 1'b0;
+
     if (!read_info({folder, "/", test, ".info"})) return 1'b0;
-    if (RingOffset + RingPeriod * ring_cycles > CorePeriod * cycles) begin
+    if (RingOffset + RingPeriod * ring_cycles > core_period * cycles) begin
       problem($sformatf("the ring file runs %0d ring cycles, past the end of %0d core cycles", ring_cycles, cycles));
       ready = 1'b0;
     end
@@ -385,16 +420,21 @@ module combiner_tb;
 
   task automatic finish_run();
     real rate;
+    real least_rate;
+    longint least_hundredths;
     $display("%s: %0d core cycles and %0d ring cycles compared, %0d mismatches, %0d valid pairs",
              test, core_checked, ring_checked, mismatches, pairs);
     if (mismatches > ShownErrors) $display("(only the first %0d mismatches are shown)", ShownErrors);
     if (core_checked != cycles || ring_checked != ring_cycles) problem("the run ended before the end of its vectors");
     $display("FIGURE cycles %0d", cycles);
     if (test == "workload" && steady_cycles > 0) begin
-      rate = steady_pairs * 1000.0 / (steady_cycles * PeriodNs);
+      // the full rate of every line at the applied period, rounded down to 0.01 MS/s
+      rate = steady_pairs * 1.0e6 / (steady_cycles * real'(core_period));
+      least_hundredths = Lines * 100_000_000 / (8 * core_period);
+      least_rate = least_hundredths / 100.0;
       $display("%0d pairs in the steady window of %0d cycles from cycle %0d", steady_pairs, steady_cycles, steady_first);
       $display("FIGURE pair_rate_msps %.3f", rate);
-      if (rate < LeastPairRate) problem($sformatf("pair rate %.3f MS/s is below %.2f MS/s", rate, LeastPairRate));
+      if (rate < least_rate) problem($sformatf("pair rate %.3f MS/s is below %.2f MS/s", rate, least_rate));
     end
     if (problems == 0 && mismatches == 0) begin
       $display("BENCH PASS");
@@ -414,7 +454,7 @@ module combiner_tb;
     if (!set_up()) begin
       fail_run();
     end else begin
-      end_time = CorePeriod * (cycles + 64);
+      end_time = core_period * (cycles + 64);
       setup_done = 1'b1;
       fork
         drive_core();

@@ -59,7 +59,7 @@ def main():
     fresh = line_bits(5, [17] * GROUPS)
     second_table = scenario.ring.preview(fresh)
     scenario.ring.shift_in(fresh)
-    scenario.ring.update()
+    scenario.check_update(scenario.ring.update(), start, second_start)
 
     # the reference group carries a moved echo so that the lag leaves phase 0 and the coefficients act
     shifts = [3, -5, 6, -2, 7, -7]

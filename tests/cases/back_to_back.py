@@ -32,7 +32,7 @@ def main():
     fresh = line_bits(6, last_line_delays(scenario.random))
     second_table = scenario.ring.preview(fresh)
     scenario.ring.shift_in(fresh)
-    scenario.ring.update()
+    scenario.check_update(scenario.ring.update(), start, second_start)
 
     shifts = [-4, 6, -2, 1, -5, 4]
     first, inverted = echo_firings(scenario.random, second_table, FIRST_ROTATIONS, amplitude=5000.0,

@@ -51,7 +51,9 @@ def main():
         ring.shift_in(line_bits(references[row], DELAYS[row]))
         update = ring.update()
         table = ring.update_stage
+        previous = start
         start = scenario.start_after_ring(start, max(end, scenario.copy_start_after(update)))
+        scenario.check_update(update, previous, start)
     scenario.write(folder)
 
 

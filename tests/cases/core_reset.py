@@ -1,8 +1,9 @@
 import sys
 
 from stimulus.echoes import quiet_firings
-from stimulus.scenario import HANDSHAKE_CYCLES, Scenario, output_folder
+from stimulus.scenario import COPY_CYCLES, HANDSHAKE_CYCLES, Scenario, output_folder, request_cleared
 from stimulus.table import random_slice, random_table
+from stimulus.timing import APPLY_DELAY_PS, core_edge, ring_edge
 
 FIRST_ROTATIONS = 40
 INVERTED_ROTATIONS = 32
@@ -18,12 +19,13 @@ def main():
     start = scenario.preamble(table)
     first, inverted = quiet_firings(scenario.random, table)
     scenario.pair(start, FIRST_ROTATIONS, INVERTED_ROTATIONS, first, inverted)
+    copied = start
 
     # a request left waiting for the next first-firing start
     ring.idle_until_core(start + HANDSHAKE_CYCLES)
     ring.step(capture=1)
     ring.shift_in(random_slice(scenario.random, SMALL))
-    ring.update()
+    waiting_update = ring.update()
     waiting = ring.update_stage
 
     # reset while pairs leave, then an inverted start in the first cycle after (lines are idle)
@@ -34,12 +36,17 @@ def main():
 
     # status read while table_loaded is 0, and the next table shifted in behind it
     ring.idle_until_core(reset + 14)
-    ring.step(capture=1)
+    capture = ring.step(capture=1)
     ring.shift_in(random_slice(scenario.random, SMALL))
     next_table = ring.preview([])
 
     # the waiting request is copied by the next first-firing start, which a reset then cuts
     start = first_after + 8 * 3
+    scenario.check_update(waiting_update, copied, start)
+
+    # the capture reads table_loaded as the ring sampled it two edges before, after rst_n fell
+    scenario.expect(core_edge(reset - 1) + APPLY_DELAY_PS < ring_edge(capture - 2) < core_edge(start + COPY_CYCLES),
+                    f"the capture in ring cycle {capture} reads table_loaded outside the reset and the next copy")
     first, _ = quiet_firings(scenario.random, waiting)
     core.start(start, False, first)
     first_after = core.reset(start + 6, RESET_CYCLES)
@@ -51,15 +58,21 @@ def main():
     start = end
     first, inverted = quiet_firings(scenario.random, waiting)
     end = scenario.pair(start, FIRST_ROTATIONS, INVERTED_ROTATIONS, first, inverted)
+    copied = start
 
     # reset while acknowledge is set and the ring has not yet dropped the request
     ring.idle_until_core(start + HANDSHAKE_CYCLES)
     ring.step(capture=1)
-    ring.update()
+    update = ring.update()
     start = end
+    scenario.check_update(update, copied, start)
     first, _ = quiet_firings(scenario.random, next_table)
     core.start(start, False, first)
-    first_after = core.reset(start + 18, RESET_CYCLES)
+    reset = start + 18
+    fall = core_edge(reset - 1) + APPLY_DELAY_PS
+    scenario.expect(core_edge(start + COPY_CYCLES) < fall < ring_edge(request_cleared(start)),
+                    f"the reset in cycle {reset} does not fall between acknowledge and the ring's clearing of request")
+    first_after = core.reset(reset, RESET_CYCLES)
     start = first_after
     first, inverted = quiet_firings(scenario.random, next_table)
     scenario.pair(start, FIRST_ROTATIONS, INVERTED_ROTATIONS, first, inverted)

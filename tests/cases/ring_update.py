@@ -1,7 +1,7 @@
 import sys
 
 from stimulus.echoes import quiet_firings
-from stimulus.scenario import HANDSHAKE_CYCLES, Scenario, output_folder
+from stimulus.scenario import HANDSHAKE_CYCLES, Scenario, output_folder, update_taken_from
 from stimulus.table import random_slice, random_table
 from stimulus.timing import core_cycle_of_ring_edge
 
@@ -32,17 +32,23 @@ def main():
     fresh = random_slice(scenario.random, SMALL)
     ring.shift_in(fresh[:-1])
     ring.idle_until_core(inverted_start + 8)
-    ring.update(shift=1, data=fresh[-1])
+    update = ring.update(shift=1, data=fresh[-1])
     table = ring.update_stage
+    scenario.check_update(update, start, end)
+    scenario.expect(core_cycle_of_ring_edge(update) > inverted_start,
+                    f"the update in ring cycle {update} comes before the inverted start in cycle {inverted_start}")
 
     # shifting straight after the update, then an update while update_pending is 1
     ring.shift_in(random_slice(scenario.random, SMALL)[:7])
-    ring.update(ignored=True)
+    ignored = ring.update(ignored=True)
+    scenario.expect(ignored < update_taken_from(end),
+                    f"the update in ring cycle {ignored} comes after the handshake of the copy in cycle {end}")
     ring.step(capture=1)
     ring.shift_in([0, 1, 0])
 
     start = end
     end = observe(scenario, start, table)
+    copied = start
 
     # updates 3, 2, 1 and 0 core cycles before the start that should copy them
     pending = None
@@ -59,8 +65,13 @@ def main():
             update += 1
         ring.idle_until(update)
         ring.update(capture=int(lead == 2))
+        scenario.check_update(update, copied)
+        copies = scenario.copy_start_after(update, margin=0) <= candidate
+        scenario.expect(copies == (lead > 0), f"the start in cycle {candidate}, {lead} cycles after the update in "
+                        f"ring cycle {update}, {'copies' if copies else 'does not copy'} it")
         start = candidate
         if lead > 0:
+            copied = start
             table = ring.update_stage
         else:
             pending = ring.update_stage

@@ -1,7 +1,7 @@
 import sys
 
 from stimulus.echoes import echo_firings
-from stimulus.scenario import HANDSHAKE_CYCLES, Scenario, output_folder
+from stimulus.scenario import HANDSHAKE_CYCLES, Scenario, output_folder, update_taken_from
 from stimulus.table import random_slice, random_table
 from stimulus.timing import first_ring_cycle_in
 
@@ -23,6 +23,7 @@ def main():
     core, ring = scenario.core, scenario.ring
     table = random_table(scenario.random, SMALL)
     start = scenario.preamble(table)
+    copied = start
 
     # inverted start 3 cycles past a rotation, then a first start 2 cycles past one, which lines 3 to 5
     # meet after their own group 7 and before their start slot
@@ -36,20 +37,22 @@ def main():
     # two first-firing starts 8 cycles apart while a copy runs
     ring.idle_until_core(start + HANDSHAKE_CYCLES)
     ring.shift_in(random_slice(scenario.random, SMALL))
-    ring.update()
+    scenario.check_update(ring.update(), copied, end)
     table = ring.update_stage
     core.start(end, False, None)
     start = end + 8
+    copied = start
     first, inverted = firings(scenario, table, [5, 3, -5, -3, 6, -6])
     end = scenario.pair(start, FIRST_ROTATIONS, INVERTED_ROTATIONS, first, inverted)
 
     # the same 11 cycles apart, the second start off the rotation boundary
     ring.idle_until_core(start + HANDSHAKE_CYCLES)
     ring.shift_in(random_slice(scenario.random, SMALL))
-    ring.update()
+    scenario.check_update(ring.update(), copied, end)
     table = ring.update_stage
     core.start(end, False, None)
     start = end + 11
+    copied = start
     first, inverted = firings(scenario, table, [-5, 6, 3, -6, -3, 5])
     end = scenario.pair(start, FIRST_ROTATIONS, INVERTED_ROTATIONS, first, inverted)
 
@@ -58,7 +61,7 @@ def main():
     # time at which update_pending falls shows whether the copy restarted.
     ring.idle_until_core(start + HANDSHAKE_CYCLES)
     ring.shift_in(random_slice(scenario.random, SMALL))
-    ring.update()
+    scenario.check_update(ring.update(), copied, end)
     table = ring.update_stage
     ring.idle_until_core(end - 8)
     core.start(end, False, None)
@@ -67,6 +70,8 @@ def main():
     scenario.pair(start, FIRST_ROTATIONS, INVERTED_ROTATIONS, first, inverted)
     while ring.cycle < first_ring_cycle_in(start + HANDSHAKE_CYCLES):
         ring.step(capture=1)
+    scenario.expect(ring.cycle >= update_taken_from(start),
+                    f"the captures end in ring cycle {ring.cycle}, before update_pending falls")
     scenario.write(folder)
 
 

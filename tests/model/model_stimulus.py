@@ -15,8 +15,9 @@ class Frame:
 
 
 class Stimulus:
-    def __init__(self, lines=6):
+    def __init__(self, lines=6, clock_period=CLOCK_PERIOD):
         self.lines = lines
+        self.clock_period = clock_period
         self.core = []
         self.ring = []
         self.frame = None
@@ -105,7 +106,7 @@ class Stimulus:
 
     def finish(self):
         # pad the core side so that every ring cycle written fits in the run
-        needed = (RING_OFFSET + RING_PERIOD * len(self.ring)) // CLOCK_PERIOD + 1
+        needed = (RING_OFFSET + RING_PERIOD * len(self.ring)) // self.clock_period + 1
         if self.cycle <= needed:
             self.run(needed - self.cycle + 1)
         return self.core, self.ring
@@ -115,9 +116,9 @@ def ring_edge_time(ring_cycle):
     return RING_OFFSET + RING_PERIOD * ring_cycle
 
 
-def first_copying_cycle(ring_cycle):
+def first_copying_cycle(ring_cycle, clock_period=CLOCK_PERIOD):
     # a start copies when request was set before core edge c - 1
-    return ring_edge_time(ring_cycle) // CLOCK_PERIOD + 2
+    return ring_edge_time(ring_cycle) // clock_period + 2
 
 
 def ring_cycle_after(core_cycle):

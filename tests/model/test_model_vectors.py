@@ -6,25 +6,27 @@ import numpy as np
 import pytest
 
 import vectors
-from combiner_model import FIRST, INVERTED, simulate
+from combiner_model import CLOCK_PERIOD, FIRST, INVERTED, simulate
 from model_expect import make_table
 from model_stimulus import Stimulus, first_copying_cycle, zero
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SCRIPT = os.path.join(HERE, "..", "..", "model", "vectors.py")
+# the core periods of the 111 MHz and 125 MHz grades, in ps
+PERIODS = [CLOCK_PERIOD, 8000]
 
 
 def data(line, depth, group):
     return ((depth * 31 + group * 7 + line) % 200 - 100) * 37
 
 
-def scenario():
-    stimulus = Stimulus(6)
+def scenario(period=CLOCK_PERIOD):
+    stimulus = Stimulus(6, period)
     stimulus.core_reset()
     stimulus.ring_reset()
     stimulus.ring_idle(2)
     update = stimulus.load_table(make_table(6, [[line] * 8 for line in range(6)], [2] * 6))
-    stimulus.idle(first_copying_cycle(update) - stimulus.cycle)
+    stimulus.idle(first_copying_cycle(update, period) - stimulus.cycle)
     stimulus.firing(FIRST, 8 * 40, data)
     stimulus.firing(INVERTED, 8 * 40, data)
     stimulus.firing(FIRST, 8 * 3, zero)
@@ -50,12 +52,13 @@ def write_inputs(folder, name, core, ring, info=None):
         (folder / f"{name}.info.in").write_text(info)
 
 
-def test_files_match_model(tmp_path):
-    core, ring = scenario()
+@pytest.mark.parametrize("period", PERIODS)
+def test_files_match_model(tmp_path, period):
+    core, ring = scenario(period)
     write_inputs(tmp_path, "pair", core, ring, "steady_first 100\nsteady_cycles 50\n")
-    assert vectors.main([str(tmp_path), str(tmp_path / "out"), "pair", "--lag"]) == 0
+    assert vectors.main([str(tmp_path), str(tmp_path / "out"), "pair", "--lag", "--core-period-ps", str(period)]) == 0
 
-    result = simulate(core, ring)
+    result = simulate(core, ring, clock_period=period)
     core_lines = (tmp_path / "out" / "pair.core").read_text().splitlines()
     assert len(core_lines) == len(core)
     valid = 0
@@ -74,6 +77,18 @@ def test_files_match_model(tmp_path):
         f"cycles {len(core)}\nring_cycles {len(ring)}\nsteady_first 100\nsteady_cycles 50\n")
     lag_lines = (tmp_path / "out" / "pair.lag").read_text().splitlines()
     assert len(lag_lines) == len(result.lags) > 0
+    assert (tmp_path / "out" / vectors.PERIOD_FILE).read_text() == f"core_period_ps {period}\n"
+
+
+def test_period_reaches_the_model(tmp_path):
+    # The start comes in the first cycle that copies at 9009 ps. At 8000 ps the update's ring edge
+    # falls 367 core cycles later, so the pair runs on the cleared table and the outputs differ.
+    core, ring = scenario()
+    write_inputs(tmp_path, "pair", core, ring)
+    for period in PERIODS:
+        assert vectors.main([str(tmp_path), str(tmp_path / str(period)), "pair", "--core-period-ps", str(period)]) == 0
+    outputs = [(tmp_path / str(period) / "pair.core").read_text() for period in PERIODS]
+    assert outputs[0] != outputs[1]
 
 
 def test_empty_ring_file(tmp_path):
@@ -91,11 +106,12 @@ def test_arrays_give_the_same_result():
     assert from_lists == from_arrays
 
 
-def test_command_line(tmp_path):
-    core, ring = scenario()
+@pytest.mark.parametrize("period", PERIODS)
+def test_command_line(tmp_path, period):
+    core, ring = scenario(period)
     write_inputs(tmp_path, "pair", core, ring)
-    completed = subprocess.run([sys.executable, SCRIPT, str(tmp_path), str(tmp_path / "out"), "pair"],
-                               cwd="/", capture_output=True, text=True)
+    completed = subprocess.run([sys.executable, SCRIPT, str(tmp_path), str(tmp_path / "out"), "pair",
+                                "--core-period-ps", str(period)], cwd="/", capture_output=True, text=True)
     assert completed.returncode == 0, completed.stderr
     assert (tmp_path / "out" / "pair.core").exists()
 

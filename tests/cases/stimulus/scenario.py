@@ -4,13 +4,27 @@ import random
 
 from .ring import RingHost
 from .stream import CoreStream
-from .timing import core_cycle_of_ring_edge, ring_cycles_within
+from .timing import (DEFAULT_CORE_PERIOD_PS, core_cycle_at, core_cycle_of_ring_edge, core_edge, ring_cycles_within,
+                     ring_edge, ring_edge_after, set_core_period)
 
 CORE_RESET_CYCLES = 4
 # a copying start to update_pending back at 0, with margin
 HANDSHAKE_CYCLES = 80
 # last group 7 of a rotation to its pair at the ports, plus room for the last line
 TAIL_CYCLES = 24
+# acknowledge and table_loaded are set at the end of port cycle c + 16 of a copying start
+COPY_CYCLES = 16
+
+
+def request_cleared(copy_start):
+    # ring edge at which the ring clears request after a copy by the start in port cycle copy_start
+    return ring_edge_after(core_edge(copy_start + COPY_CYCLES)) + 2
+
+
+def update_taken_from(copy_start):
+    # first ring cycle whose ring_update is taken once the handshake of that copy is over
+    acknowledge_cleared = core_cycle_at(ring_edge(request_cleared(copy_start))) + 2
+    return ring_edge_after(core_edge(acknowledge_cleared)) + 2
 
 
 class Scenario:
@@ -31,6 +45,20 @@ class Scenario:
     def copy_start_after(self, update_ring_cycle, margin=2):
         # the start copies when the request was set by a ring edge before core edge c - 1
         return core_cycle_of_ring_edge(update_ring_cycle) + 1 + margin
+
+    def expect(self, condition, text):
+        if not condition:
+            raise SystemExit(f"{self.name}: {text}")
+
+    def check_update(self, update_ring_cycle, previous_copy, copying_start=None):
+        # the update is taken after the handshake of the previous copy, and copied by copying_start
+        self.expect(update_ring_cycle >= update_taken_from(previous_copy),
+                    f"the update in ring cycle {update_ring_cycle} comes while update_pending is still 1 "
+                    f"after the copy at cycle {previous_copy}")
+        if copying_start is not None:
+            self.expect(self.copy_start_after(update_ring_cycle, margin=0) <= copying_start,
+                        f"the update in ring cycle {update_ring_cycle} comes too late for the start in cycle "
+                        f"{copying_start}")
 
     def start_after_ring(self, previous_start, earliest, margin=4):
         # a whole number of rotations after previous_start, once the ring has done its work
@@ -74,4 +102,10 @@ class Scenario:
 def output_folder(description):
     parser = argparse.ArgumentParser(description=description)
     parser.add_argument("folder", help="where NAME.core.in, NAME.ring.in and NAME.info.in are written")
-    return parser.parse_args().folder
+    parser.add_argument("--core-period-ps", type=int, default=DEFAULT_CORE_PERIOD_PS,
+                        help=f"core clock period that the run is timed for (default {DEFAULT_CORE_PERIOD_PS})")
+    arguments = parser.parse_args()
+    if arguments.core_period_ps <= 0:
+        parser.error("the core period must be above 0")
+    set_core_period(arguments.core_period_ps)
+    return arguments.folder
