@@ -51,6 +51,24 @@ Release 1.1 did the same work as 1.0 for less power at the same clock,
 outline, pins and memories, with the sample history in clock-gated lanes
 ([power record](runs/power.rst)).
 
+## 125 MHz grade (open)
+
+A 125 MHz grade of both revisions (8.000 ns, 93.75 MS/s of pairs for six
+lines) is being prepared on the same outline, pins, SRAMs and SRAM places,
+with every latency and release 1.1's power budget kept. Release 1.2 stays
+the current release. The sign-off configurations `combiner-125` and
+`combiner-125-eco` include the 125 MHz limits. The constraints take the core
+period from their mode's `CORE_PERIOD_NS`, and at 9.009 ns the constraints
+as read, the synthesis netlist and the routed DEF are byte for byte those of
+release 1.2. The stimulus, model and testbench take the core period as a
+setting, with release 1.2's vectors unchanged at 9,009 ps.
+
+Trial T1 at commit e3acb94 (release 1.2's RTL synthesized at 8.000 ns, base
+flow to the repaired global routes) misses setup by **0.275 ns** on 35 ends
+(-0.230 ns once routed), all in the estimators' correlators and the filters'
+products ([125 MHz trial record](runs/speed_grade.rst)). The specification's
+Timing section gives the plan. Nothing of the grade is signed off.
+
 ## Targets and results
 
 Release 1.2 figures are from its release run at debb0ae (run 27 and the
@@ -117,6 +135,15 @@ and 1.1's closed items stand.
 
 Open (the first two in [signoff/pending](signoff/pending)):
 
+- The 125 MHz grade: trial T1 misses setup by 0.275 ns at the global routes
+  (see above), revision eco was not laid out at 8 ns, and neither grade
+  configuration has had more than its lock, design and bench checks (with
+  coverage and mutants once, outside CI). At 8 ns the two clocks of the
+  bench come within 20 ps of each other, so its runs are exact only in
+  simulation without delays, and gatesim at 8 ns was not run. The checks
+  that timed scenarios hit their cycles were audited against the model at
+  both periods by scripts that are not kept.
+
 - The estimator misses a known shift by 2/8 sample in 3 of 2,074 speckle
   windows and 7 of 1,088 burst windows (model test, expected failures).
 - In revision eco the second mutant draw keeps the first-group survivor,
@@ -182,7 +209,11 @@ layouts, the scan shift simulation, sign-off's placement, macro, grid and
 slack checks on the routed layout, the unrouted nets and router violations
 of the routed layout and the router's final check, the ring flop count, the
 four-state reset simulation, the equivalence check of the routed netlist
-against the RTL and the power breakdown's test; and for revision eco, the
+against the RTL and the power breakdown's test; the comparison of the
+9,009 ps vectors of both revisions with release 1.2's, the check of the
+125 MHz design files and the benches of both revisions at 8 ns
+(`signoff run signoff/combiner-125.toml --only lock,design,bench` and the
+same for `combiner-125-eco`); and for revision eco, the
 patched model tests, the patched bench with coverage and mutants, the
 metal-only ECO, sign-off's frozen and layout checks, the same route check,
 the project's own checks on the ECO layout with its mask list, and its
