@@ -703,12 +703,12 @@ scan ports, which only the flow times at 18/40 of the period.
 Cycle-exact retiming has room in cycle 4 of the filter (+0.75 ns), the output merge (+2.9 ns),
 the group input registers (+6.5 ns) and the SRAM inputs (+4.5 ns). It has none in the lag
 loop, which uses all 10 cycles (peak search +0.567 ns, lag update +0.643 ns), or in the
-accumulate loop, which uses its one cycle (+1.268 ns at the global routes, +1.189 ns routed).
-Revision eco's metal-only patch cost the write registers 0.66 to 1.60 ns by line at 111 MHz,
-and its clipped-write flops had +0.166 ns. At 8 ns the same patch would leave line 5's loop
-about 0.2 ns short and the clipped-write flops about 0.8 ns short, so the grade needs about
-0.5 ns more in the base's loop (the saturating adders' overflow from the carries, beside the
-sum) and the patch's flops placed with their field's spare island.
+accumulate loop, which uses its one cycle (+1.311 ns at the global routes, +1.302 ns routed).
+Revision eco's metal-only patch cost the loop 0.93 to 1.47 ns by line at 111 MHz, and its
+clipped-write flops had +0.166 ns. At 8 ns the same patch would leave line 1's loop about
+0.1 ns short and the clipped-write flops about 0.8 ns short, so the grade needs about 0.3 ns
+more in the base's loop (the saturating adders' overflow from the carries, beside the sum) and
+the patch's flops placed with their field's spare island.
 
 Power
 -----

@@ -140,27 +140,30 @@ Revision eco was not run at 8 ns. Its metal-only patch puts the test for -32,768
 last bit of each field's saturated sum: a ``nor4`` level (bits 0 to 11, three gates, and a
 ``nor2`` for bits 12 and 13), an ``and4`` with the sign test, and the ``a21o`` into bit 0 of the
 write register. That is three gate levels, with the overflow tapped through a buffer beside its
-driver and the wires to the field's spare island. The ECO record gives this as the loop's flow
-slack falling from +1.842 to +0.416 ns in ECO12. Measured as the groups above, on release
-1.2's base (run 27) and ECO12 rebuilt from commit debb0ae, the write registers lose 0.66 to
-1.60 ns by line:
+driver and the wires to the field's spare island. The loop proper, from the read registers
+through the forwarding multiplexer and both adders to the write registers, is the ECO record's
+measure: +1.842 ns in run 27 and +0.416 ns in ECO12, both at the final stage of the flow. Measured by line on run 27 and ECO12
+rebuilt from commit debb0ae, and on T1:
 
-=====  ==================  ============  ==========  ==========================
-Line   Run 27, final (ns)  ECO12 (ns)    Cost (ns)   T1, final, less the cost
-=====  ==================  ============  ==========  ==========================
-0      +1.884              +0.732        1.152       +0.195
-1      +2.154              +1.013        1.141       +0.048
-2      +0.990              +0.327        0.663       +0.678
-3      +1.882              +0.880        1.002       +0.300
-4      +1.783              +0.634        1.149       +0.405
-5      +1.908              +0.305        1.603       -0.212
-=====  ==================  ============  ==========  ==========================
+=====  ==================  ============  ==========  =============  ==========================
+Line   Run 27, final (ns)  ECO12 (ns)    Cost (ns)   T1, final      T1, less the cost (ns)
+=====  ==================  ============  ==========  =============  ==========================
+0      +2.362              +1.322        1.040       +1.677         +0.637
+1      +2.483              +1.013        1.470       +1.377         -0.093
+2      +1.842              +0.416        1.426       +1.545         +0.119
+3      +1.964              +1.030        0.934       +1.302         +0.368
+4      +2.378              +1.166        1.212       +1.554         +0.342
+5      +2.405              +1.350        1.055       +1.579         +0.524
+=====  ==================  ============  ==========  =============  ==========================
 
-The worst end of ECO12 is line 2's clipped-write flop, a spare flop behind both fields' tests
-(+0.166 ns at 9.009 ns, from ``add_select``). Taken at the same delay it would miss 8 ns by
-0.84 ns. The last column is only an estimate, because T1's synthesis and spare islands differ
-from run 27's (80 islands and 1,840 spares, against 71 and 1,633). The plan in the
-specification's Timing section takes both into account.
+T1's loop has +1.311 ns at the global routes and +1.302 ns at the final stage. The group
+"accumulate loop and forwarding" above also holds the paths from the filter and from the
+address pipeline into the write registers, whose worst ends in ECO12 are the clip selects
+from ``add_select`` (+0.305 ns, line 5). The worst end of ECO12 is line 2's clipped-write flop,
+a spare flop behind both fields' tests (+0.166 ns at 9.009 ns, from ``add_select``). Taken at
+the same delay it would miss 8 ns by 0.84 ns. The last column is only an estimate, because
+T1's synthesis and spare islands differ from run 27's (80 islands and 1,840 spares, against 71
+and 1,633). The plan in the specification's Timing section takes both into account.
 
 Not run
 =======
