@@ -222,9 +222,10 @@ runs with its bad-input test. `.ci/run` installs what it needs and calls it.
 
 Sign-off's routing check runs the router's checker over the die in nine
 strip runs, one after the other, and took 1,618 to 1,946 s a revision; it
-stays in `make signoff`. A rehearsal of CI from a fresh clone of commit f409636 with an
-empty `HOME`, on the machine of release 1.2's clean run (15 cores, 47 GB), passed in
-12 min 40 s (760 s). One of 8b86cd1, alone on the earlier machine of the same size,
+stays in `make signoff`. A rehearsal of CI from a fresh clone of commit 7a0cc55 (with the
+125 MHz grade's benches and the vector comparison) with an empty `HOME`, on this machine
+(15 cores, 47 GB), passed in 12 min 39 s (759 s). One of f409636 on the machine of release
+1.2's clean run, of the same size, passed in 12 min 40 s (760 s). One of 8b86cd1, alone on the earlier machine of the same size,
 passed in 22 min 39 s (1,359 s); both are under the 30-minute target. An earlier rehearsal, of f043422, ended in 24 min 30 s
 and failed two tests of the project's own checks (the route check's test ran
 before the routed layout existed, and the ECO equivalence test looked for a
