@@ -252,5 +252,5 @@ sign-off run's power down by unit, kind and register group.
 | flow/ | layout scripts in OpenROAD's commands, the layout ECO, hand-off views, make rules |
 | scripts/ | the project's own checks, the power breakdown and the workload activity |
 | tools/ | tool-specific scripts and notes |
-| signoff/ | sign-off configurations of both revisions, locked limits, open items |
+| signoff/ | sign-off configurations of both revisions at 111 and 125 MHz, locked limits, open items |
 | runs/ | run table, run records, pictures, sign-off figures |
