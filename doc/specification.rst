@@ -209,34 +209,79 @@ The stored reference at lag λ/8 from depth *n* is I(*n*, λ). With λ = 8 *i* +
 *p* (*i* = floor(λ/8), *p* = λ mod 8) and *m* = *n* + *i*:
 
 - *p* = 0: I = S(*m*).
-- otherwise: I = sat8((K\ :sub:`p`\ [0] S(*m*-1) + K\ :sub:`p`\ [1] S(*m*) +
-  K\ :sub:`p`\ [2] S(*m*+1) + K\ :sub:`p`\ [3] S(*m*+2) + 32) >>> 6), clamped to
-  -128 and +127.
+- otherwise: I = sat8((K\ :sub:`p`\ [0] S(*m*-2) + K\ :sub:`p`\ [1] S(*m*-1) +
+  K\ :sub:`p`\ [2] S(*m*) + K\ :sub:`p`\ [3] S(*m*+1) + K\ :sub:`p`\ [4] S(*m*+2) +
+  K\ :sub:`p`\ [5] S(*m*+3) + 64) >>> 7), clamped to -128 and +127.
 
-K is a four-tap fractional-delay interpolator, fitted by least squares to an
-ideal delay over 0 to 0.28 cycles per sample (0 to 3.9 MHz), rounded to 64ths
-with the sum held at 64. Phase 8 - *p* is phase *p* reversed.
+K is a six-tap fractional-delay interpolator in 128ths. Each set is fitted by
+least squares to an ideal delay over 0 to 0.28 cycles per sample (0 to
+3.9 MHz) and rounded with the sum held at 128. Among the integer sets within
+2 of the scaled fit, the one with the least error is taken whose gain stays at
+or below 1 over that band. Phase 4 is symmetric, and phase 8 - *p* is phase
+*p* reversed.
 
-=====  ====  ====  ====  ====
-*p*    K[0]  K[1]  K[2]  K[3]
-=====  ====  ====  ====  ====
-1      -4    61    9     -2
-2      -6    55    19    -4
-3      -7    48    29    -6
-4      -7    39    39    -7
-5      -6    29    48    -7
-6      -4    19    55    -6
-7      -2    9     61    -4
-=====  ====  ====  ====  ====
+=====  ====  ====  ====  ====  ====  ====  ===============
+*p*    K[0]  K[1]  K[2]  K[3]  K[4]  K[5]  Gain in band
+=====  ====  ====  ====  ====  ====  ====  ===============
+1      2     -9    122   17    -5    1     0.991 to 1.000
+2      3     -15   112   35    -9    2     0.985 to 1.000
+3      3     -16   95    57    -14   3     0.973 to 1.000
+4      4     -17   77    77    -17   4     0.980 to 1.000
+5      3     -14   57    95    -16   3     0.973 to 1.000
+6      2     -9    35    112   -15   3     0.985 to 1.000
+7      1     -5    17    122   -9    2     0.991 to 1.000
+=====  ====  ====  ====  ====  ====  ====  ===============
 
-A linear interpolator would not serve. Its correlation at a fractional lag is
-a weighted mean of the correlations at the neighbouring whole samples, so the
-peak would always fall on -1, 0 or +1 sample. A cubic (Catmull-Rom)
-interpolator lets the peak fall between whole samples, but its gain droops at
-the middle phases, so on speckle 3% of the windows still missed a known shift
-by 2/8. The fitted set keeps the gain flat over the echo band. The constants
-are fixed, so the interpolator costs shifts and adds. They are derived by the
-model's interpolator fit.
+The whole-sample lags have a gain of exactly 1 and the correlation is not
+normalized, so a phase with a gain above 1 outranks the true whole lag
+wherever the correlation falls slowly over 1/8 sample, which is at the low end
+of the band. A four-tap set cannot stay near 1 at every phase: fitted freely,
+its middle phase rises to 1.056 at 0.18 cycles per sample, and held at or
+below 1 it falls to 0.83, which pulls fractional shifts onto whole lags. A
+linear interpolator would not serve either, because its peak can only fall
+on -1, 0 or +1 sample. The constants are fixed, so the interpolator costs
+shifts and adds. They are derived by the model's interpolator fit.
+
+The estimator's accuracy is measured by the model's estimator test on echoes
+at full 16-bit scale. The inverted firing is the first one negated and
+shifted by each 1/8 step from -1 to +1 sample (17 shifts), and a window counts
+when its 8-bit reference energy reaches a tenth of the largest. Tones are 12
+tones of random phase within 0.03 cycles per sample of the centre, speckle is
+64 such tones within 0.09, and bursts are three-cycle pulses at 3.5 MHz every
+64 depths.
+
+=====================  =============  =========  =================  ==============  ===============
+Echo                   Centre         Windows    Missed by more     Largest error   Lag 0 chosen,
+                       (cycles per                than 1/8 sample    (1/8 sample)    no motion
+                       sample)
+=====================  =============  =========  =================  ==============  ===============
+tones                  0.10           1,700      388                7               68 of 100
+tones                  0.13           1,683      144                3               65 of 99
+tones                  0.16           1,666      30                 2               87 of 98
+tones                  0.19           1,683      6                  2               84 of 99
+tones                  0.22           1,683      0                  1               91 of 99
+tones                  0.25           1,717      0                  1               100 of 101
+speckle                0.10           2,074      301                9               76 of 122
+speckle                0.13           2,074      141                5               96 of 122
+speckle                0.16           2,057      57                 4               97 of 121
+speckle                0.19           2,074      14                 3               108 of 122
+speckle                0.22           2,074      2                  2               113 of 122
+speckle                0.25           2,074      4                  2               120 of 122
+one tone (3.5 MHz)     0.252          2,176      0                  0               128 of 128
+speckle (3.5 MHz)      0.252          2,074      4                  2               118 of 122
+bursts (3.5 MHz)       0.252          1,088      6                  2               43 of 64
+=====================  =============  =========  =================  ==============  ===============
+
+From 0.22 cycles per sample (3.1 MHz) up, at most 4 of 2,074 speckle windows
+and 6 of 1,088 burst windows miss, by 2/8. From 0.16 to 0.19 cycles per
+sample, 0.4 to 2.8% of the windows miss, by up to 4/8. Below that the
+estimator does not reach 1/8-sample accuracy: at 0.13 cycles per sample 7 to
+9% of the windows miss, by up to 5/8, and at 0.10 cycles per sample 15 to 23%
+miss, by up to 9/8. There the 16 depths of 8-bit samples give the correlation
+too little curvature, and a 16-tap windowed-sinc interpolator put in the
+model's place misses about as often (350 and 292 windows at 0.10 cycles per
+sample, interpolator run record). With no motion the estimator chooses lag 0
+in 65 to 100% of the windows.
 
 Correlator
 ----------

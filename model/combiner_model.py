@@ -25,13 +25,13 @@ ENDED = "ended"
 
 INTERPOLATOR = (
     None,
-    (-4, 61, 9, -2),
-    (-6, 55, 19, -4),
-    (-7, 48, 29, -6),
-    (-7, 39, 39, -7),
-    (-6, 29, 48, -7),
-    (-4, 19, 55, -6),
-    (-2, 9, 61, -4),
+    (2, -9, 122, 17, -5, 1),
+    (3, -15, 112, 35, -9, 2),
+    (3, -16, 95, 57, -14, 3),
+    (4, -17, 77, 77, -17, 4),
+    (3, -14, 57, 95, -16, 3),
+    (2, -9, 35, 112, -15, 3),
+    (1, -5, 17, 122, -9, 2),
 )
 
 # tie order of the peak search: smaller magnitude first, negative before positive
@@ -158,7 +158,7 @@ class Estimator:
     def write(self, depth, sample):
         self.store[depth] = sample >> 8
         self.written[depth] = 1
-        for position in range(depth - 2, depth + 2):
+        for position in range(depth - 3, depth + 3):
             self.rows.pop(position, None)
 
     def forget(self, depth):
@@ -168,10 +168,10 @@ class Estimator:
         if phase == 0:
             return self.stored(position)
         taps = INTERPOLATOR[phase]
-        total = 32
-        for offset in range(4):
-            total += taps[offset] * self.stored(position - 1 + offset)
-        return sat(total >> 6, 8)
+        total = 64
+        for offset in range(6):
+            total += taps[offset] * self.stored(position - 2 + offset)
+        return sat(total >> 7, 8)
 
     def row(self, position):
         values = self.rows.get(position)
@@ -184,7 +184,7 @@ class Estimator:
         if depth % WINDOW == 0:
             self.sums = [0] * 17
             self.undefined = False
-        for position in range(depth - 2, depth + 3):
+        for position in range(depth - 3, depth + 4):
             if 0 <= position < DEPTHS and not self.written[position]:
                 self.undefined = True
 

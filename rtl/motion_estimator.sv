@@ -18,14 +18,14 @@ module motion_estimator #(
   // 16 products of at most 2^14 in magnitude never overflow 19 bits
   localparam int SUM_WIDTH = 19;
 
-  localparam int TAP [1:7][0:3] = '{
-    '{ -4,  61,   9,  -2},
-    '{ -6,  55,  19,  -4},
-    '{ -7,  48,  29,  -6},
-    '{ -7,  39,  39,  -7},
-    '{ -6,  29,  48,  -7},
-    '{ -4,  19,  55,  -6},
-    '{ -2,   9,  61,  -4}
+  localparam int TAP [1:7][0:5] = '{
+    '{  2,  -9, 122,  17,  -5,   1},
+    '{  3, -15, 112,  35,  -9,   2},
+    '{  3, -16,  95,  57, -14,   3},
+    '{  4, -17,  77,  77, -17,   4},
+    '{  3, -14,  57,  95, -16,   3},
+    '{  2,  -9,  35, 112, -15,   3},
+    '{  1,  -5,  17, 122,  -9,   2}
   };
 
   typedef struct packed {
@@ -70,10 +70,12 @@ module motion_estimator #(
   logic                        load_zero;
   logic signed [7:0]           stored [4];
 
+  logic signed [7:0]           earliest;
   logic signed [7:0]           earlier;
   logic signed [7:0]           latest;
   logic signed [7:0]           next;
   logic signed [7:0]           after_next;
+  logic signed [7:0]           farthest;
   logic signed [7:0]           interpolated [1:7];
   logic                        window_clk;
   logic signed [7:0]           window [LAGS];
@@ -174,7 +176,7 @@ module motion_estimator #(
   assign step = priming[2] || priming[3] || second_pass;
 
   // Lane k of stored holds a sample whose depth is k mod 4. Each step uses
-  // two lanes and refills the older one with the sample four depths on. The
+  // three lanes and refills the oldest with the sample four depths on. The
   // first read of a firing is latched after the last store write of a first
   // firing that its start cut short, so the store never reads a word while
   // it is being written.
@@ -221,18 +223,22 @@ module motion_estimator #(
   end
 
   // interpolation of the next depth, from zero samples before depth 0
+  // window[0] holds an older firing's sample in the first two steps
+  assign earliest   = (priming[2] || priming[3]) ? 8'sd0 : window[0];
   assign earlier    = priming[2] ? 8'sd0 : window[8];
   assign latest     = priming[2] ? 8'sd0 : window[16];
   assign next       = stored[fetch_index[1:0]];
   assign after_next = stored[fetch_index[1:0] + 2'd1];
+  assign farthest   = stored[fetch_index[1:0] + 2'd2];
 
   for (genvar phase = 1; phase < 8; phase++) begin : gen_phase
-    logic signed [14:0] weighted;
+    logic signed [15:0] weighted;
     logic signed [8:0]  scaled;
 
-    assign weighted = 15'(TAP[phase][0] * earlier + TAP[phase][1] * latest
-                        + TAP[phase][2] * next + TAP[phase][3] * after_next + 32);
-    assign scaled   = 9'(weighted >>> 6);
+    assign weighted = 16'(TAP[phase][0] * earliest + TAP[phase][1] * earlier + TAP[phase][2] * latest
+                        + TAP[phase][3] * next + TAP[phase][4] * after_next
+                        + TAP[phase][5] * farthest + 64);
+    assign scaled   = 9'(weighted >>> 7);
 
     always_comb begin
       if (scaled[8] != scaled[7]) begin

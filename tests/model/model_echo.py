@@ -10,16 +10,21 @@ def tone(frequency=CENTRE, phase=0.3):
     return signal
 
 
-def speckle(seed, bandwidth=2.5e6, components=64):
+def speckle(seed, bandwidth=2.5e6, components=64, centre=CENTRE):
     # band-limited noise: random tones across the probe band
     generator = np.random.default_rng(seed)
-    frequencies = generator.uniform(CENTRE - bandwidth / 2, CENTRE + bandwidth / 2, components)
+    frequencies = generator.uniform(centre - bandwidth / 2, centre + bandwidth / 2, components)
     phases = generator.uniform(0, 2 * np.pi, components)
 
     def signal(position):
         position = np.asarray(position, float)
         return np.sin(2 * np.pi * np.outer(position, frequencies) / SAMPLE_RATE + phases).sum(axis=1)
     return signal
+
+
+def echoes(seed, centre, spread=0.03 * SAMPLE_RATE, components=12):
+    # a few tones of random phase close to one frequency
+    return speckle(seed, 2 * spread, components, centre)
 
 
 def bursts(spacing=64, width=6.0, frequency=CENTRE):

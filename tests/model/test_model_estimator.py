@@ -1,17 +1,44 @@
+import numpy as np
 import pytest
 
 import interpolator_fit
 import combiner_model
 
 from combiner_model import DEPTHS, WINDOW, Estimator
-from model_echo import bursts, firing_pair, speckle, tone
+from model_echo import SAMPLE_RATE, bursts, echoes, firing_pair, speckle, tone
 
 WINDOWS = DEPTHS // WINDOW
 LAGS = range(-8, 9)
+BAND_CENTRES = (0.10, 0.13, 0.16, 0.19, 0.22, 0.25)
+
 SIGNALS = {
     "tone": tone(),
     "speckle": speckle(seed=1),
     "bursts": bursts(),
+}
+for centre in BAND_CENTRES:
+    SIGNALS[f"echoes {centre:.2f}"] = echoes(1, centre * SAMPLE_RATE)
+    SIGNALS[f"speckle {centre:.2f}"] = speckle(1, centre=centre * SAMPLE_RATE)
+
+# Per signal, over the shifts -8/8 to +8/8: windows with signal, windows that miss the shift by
+# more than 1/8 sample, the largest error in eighths, and with no motion, the windows and how
+# many of them chose lag 0. The specification's Interpolator section gives the same figures.
+SURVEY = {
+    "tone": (2176, 0, 0, 128, 128),
+    "speckle": (2074, 4, 2, 122, 118),
+    "bursts": (1088, 6, 2, 64, 43),
+    "echoes 0.10": (1700, 388, 7, 100, 68),
+    "echoes 0.13": (1683, 144, 3, 99, 65),
+    "echoes 0.16": (1666, 30, 2, 98, 87),
+    "echoes 0.19": (1683, 6, 2, 99, 84),
+    "echoes 0.22": (1683, 0, 1, 99, 91),
+    "echoes 0.25": (1717, 0, 1, 101, 100),
+    "speckle 0.10": (2074, 301, 9, 122, 76),
+    "speckle 0.13": (2074, 141, 5, 122, 96),
+    "speckle 0.16": (2057, 57, 4, 121, 97),
+    "speckle 0.19": (2074, 14, 3, 122, 108),
+    "speckle 0.22": (2074, 2, 2, 122, 113),
+    "speckle 0.25": (2074, 4, 2, 122, 120),
 }
 
 
@@ -36,39 +63,58 @@ def windows_with_signal(first):
 
 
 def survey(signal):
-    errors = {}
-    misses = []
+    errors = []
+    still = []
     for lag in LAGS:
         first, inverted = firing_pair(signal, lag)
         estimates = window_lags(first, inverted)
         for window in windows_with_signal(first):
-            error = estimates[window] - lag
-            errors[error] = errors.get(error, 0) + 1
-            if abs(error) > 1:
-                misses.append((lag, window, estimates[window]))
-    return errors, misses
+            errors.append(estimates[window] - lag)
+            if lag == 0:
+                still.append(estimates[window])
+    misses = sum(abs(error) > 1 for error in errors)
+    largest = max(abs(error) for error in errors)
+    return len(errors), misses, largest, len(still), still.count(0)
 
 
-def describe(name, errors, misses):
-    total = sum(errors.values())
-    spread = ", ".join(f"{error:+d}/8: {count}" for error, count in sorted(errors.items()))
-    return f"{name}: {len(misses)} of {total} windows beyond 1/8 sample ({spread})"
+def check_survey(name, expected):
+    figures = survey(SIGNALS[name])
+    windows, misses, largest, still, chosen = figures
+    print(f"{name}: {misses} of {windows} windows miss by more than 1/8 (at most {largest}/8), "
+          f"lag 0 in {chosen} of {still} windows with no motion")
+    assert figures == expected
 
 
-SPECKLE_MISS = "3 of 2074 windows miss by 2/8"
-BURSTS_MISS = "7 of 1088 windows miss by 2/8"
+@pytest.mark.parametrize("name", list(SURVEY))
+def test_survey(name):
+    check_survey(name, SURVEY[name])
 
 
-@pytest.mark.parametrize("name", [
-    "tone",
-    pytest.param("speckle", marks=pytest.mark.xfail(strict=True, reason=SPECKLE_MISS)),
-    pytest.param("bursts", marks=pytest.mark.xfail(strict=True, reason=BURSTS_MISS)),
-])
-def test_lag_within_one_step(name):
-    errors, misses = survey(SIGNALS[name])
-    print(describe(name, errors, misses))
-    assert sum(errors.values()) > 0
-    assert not misses, describe(name, errors, misses) + f", first misses (lag, window, estimate): {misses[:5]}"
+def test_survey_fails_on_a_changed_figure():
+    windows, misses, largest, still, chosen = SURVEY["bursts"]
+    with pytest.raises(AssertionError):
+        check_survey("bursts", (windows, misses - 1, largest, still, chosen))
+
+
+def check_gain(table):
+    # no fractional phase may outrank the whole-sample lags, whose gain is 1, anywhere in the band
+    frequencies = np.linspace(0.0, interpolator_fit.BAND, 2801)
+    offsets = np.arange(-2, 4)
+    for phase, taps in enumerate(table, start=1):
+        response = np.exp(-2j * np.pi * np.outer(frequencies, offsets)) @ np.asarray(taps, float)
+        assert sum(taps) == interpolator_fit.SCALE, f"phase {phase}"
+        assert np.abs(response).max() <= interpolator_fit.SCALE, f"phase {phase}"
+
+
+def test_interpolator_gain():
+    check_gain(combiner_model.INTERPOLATOR[1:])
+
+
+def test_gain_check_fails_above_one():
+    table = list(combiner_model.INTERPOLATOR[1:])
+    table[3] = (3, -16, 77, 77, -16, 3)
+    with pytest.raises(AssertionError):
+        check_gain(table)
 
 
 def window_peak(store, sample_depth, sample):

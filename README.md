@@ -144,8 +144,12 @@ Open (the first two in [signoff/pending](signoff/pending)):
   that timed scenarios hit their cycles were audited against the model at
   both periods by scripts that are not kept.
 
-- The estimator misses a known shift by 2/8 sample in 3 of 2,074 speckle
-  windows and 7 of 1,088 burst windows (model test, expected failures).
+- The estimator does not reach 1/8-sample accuracy below 0.16 cycles per
+  sample (2.2 MHz): on full-scale echoes 7 to 9% of the windows miss a known
+  shift at 0.13 cycles per sample and 15 to 23% at 0.10, by up to 9/8. From
+  0.16 to 0.19, 0.4 to 2.8% miss by up to 4/8, and from 0.22 up at most 0.6%
+  by 2/8 (the specification's Interpolator section, asserted by the model
+  test).
 - In revision eco the second mutant draw keeps the first-group survivor,
   because its bench already has the twelve runs that sign-off allows and
   `close_delays` does not fit; the missing resets of `add_write` and
