@@ -121,15 +121,19 @@ active low. The top must follow these rules:
 
 * Each reset may be asserted at any time and alone. Assertion is
   asynchronous.
-* Release is synchronized in the block. A domain leaves reset at the second
-  rising edge of its clock after the pin rises, and the first transfer is
-  accepted at the edge after that, so the clock must run through the
+* Release is synchronized in the block, so the clock must run through the
   release.
 * ``ring_rst_n`` must stay low for at least 240 ns.
 * The reset pins need no timing against either clock in mode ``func``,
-  because the block bounds the path to its synchronizers itself. In mode
-  ``shift`` the synchronizers are bypassed, and the pins are timed like data
-  inputs (``rst_n`` against ``clk``, ``ring_rst_n`` against ``ring_clk``).
+  because the block bounds the path to its synchronizers itself. A domain
+  then leaves reset at the first, second or third rising edge of its clock
+  after the pin rises. A transfer at the second or third edge may or may not
+  be taken, and one from the fourth edge on is taken, so the top holds the
+  domain's controls at 0 through the third edge (``grp_start`` after
+  ``rst_n``, and ``ring_shift``, ``ring_capture`` and ``ring_update`` after
+  ``ring_rst_n``). In mode ``shift`` the synchronizers are bypassed, and the
+  pins are timed like data inputs (``rst_n`` against ``clk``, ``ring_rst_n``
+  against ``ring_clk``).
 * In functional use ``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0.
 
 Port budgets

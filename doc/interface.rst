@@ -108,8 +108,9 @@ At each ``ring_clk`` edge while the ring domain is out of reset:
 ==================  ===============================================================
 Input               Action
 ==================  ===============================================================
-``ring_capture``    bits 0 to 3 take ``update_pending``, ``table_loaded``, 0, 0;
-                    the other bits hold; ``ring_shift`` is ignored in that edge
+``ring_capture``    bits 0 to 3 take ``update_pending``, ``table_loaded``, 0, 0 as
+                    they were before the edge; the other bits hold;
+                    ``ring_shift`` is ignored in that edge
 ``ring_shift``      shift by one place (when ``ring_capture`` is 0)
 ``ring_update``     if ``update_pending`` is 0: the update stage takes bits 4 and
                     up of the shift stage as they were before the edge, and
@@ -157,16 +158,19 @@ firing                                    start
 two first-firing starts within 16         the second start copies again if the request is still 1 and
 cycles while a copy runs                  ``acknowledge`` 0; the coefficient load restarts from it
 inverted-firing start while idle          ignored; lines stay idle
-``grp_start`` at other than a whole       cut rotations are written, but emit nothing
-number of rotations
+``grp_start`` at other than a whole       cut rotations are written, but emit nothing, with undefined
+number of rotations                       values in slots 0 to *L* - 1 after the start
 core reset during a copy                  the copy stops; the active stage is cleared; ``request`` is
                                           still 1 and is served at the next first-firing start
 ring reset during a copy                  the copy finishes with the update stage, which the reset
                                           does not clear; ``acknowledge`` returns to 0 afterwards
 a sample, ``grp_start``, shift, capture   ignored
 or update while its domain is in reset
-the same in the first cycle after the     accepted; the domain leaves reset at the second rising edge
-domain leaves reset                       of its clock after the pin rises, and the next edge samples
+the same in the first cycle after the     accepted; the domain leaves reset at the first, second or
+domain leaves reset                       third rising edge of its clock after the pin rises, so a
+                                          transfer at the second or third edge may or may not be
+                                          taken, and one from the fourth edge on is taken; the host
+                                          holds its controls idle through the third edge
 ========================================  =============================================================
 
 Timing at the ports

@@ -53,8 +53,9 @@ Firings may follow back to back. ``grp_start`` is expected a whole number of
 rotations after the previous one. Groups always follow the slot of the last
 ``grp_start``, so after a start off the boundary line *L* takes group
 (*s* - *L*) mod 8 in slots 0 to *L* - 1 at its current depth, and writes it
-with that group's delay. Its running rotation then emits nothing, and the
-line's new firing begins at slot *L* as usual.
+with that group's delay. The values that the line writes, stores and
+correlates in those slots are undefined. Its running rotation then emits
+nothing, and the line's new firing begins at slot *L* as usual.
 
 Depth and addressing
 --------------------
@@ -153,8 +154,11 @@ inverted firing                    sat16(sum + y)                sat16(diff - y)
 =================================  ============================  ============================
 
 sat16 clamps to -32,768 and +32,767. The first group's contribution overwrites
-whatever the address held, so the previous pair's results never survive into
-the next one, even where that contribution is a dropped (zero) sample.
+whatever the address held, so the previous pair's results do not survive into
+the next one, even where that contribution is a dropped (zero) sample. A first
+firing cut short before its first group has written address 2047, at depth
+2047 + dmin(*L*), leaves the addresses that its first group did not reach with
+their earlier contents.
 
 One accumulate per line per cycle reads the address, adds, and writes it back.
 The read is issued before the writes of the three previous samples have
@@ -199,8 +203,9 @@ are not stored. S(*m*) denotes the stored sample of depth *m*, and is 0 for
 *m* outside 0 to 2047. A depth that no first firing has written since
 power-up holds an undefined sample. The store is not cleared, so an inverted firing reads
 what its first firing wrote only where that firing got to. After a first
-firing cut short at depth *D*, the lag of the inverted firing is undefined
-from depth *D* - 3 on.
+firing cut short, where *D* is the first depth below 2048 whose reference
+sample it did not store, the lag of the inverted firing is undefined from
+depth *D* - 3 on.
 
 Interpolator
 ------------
@@ -383,10 +388,15 @@ Resets
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
 asserted asynchronously and released through its own two-flop reset
-synchronizer, so the domain leaves reset on the second rising edge of its
-clock after the pin rises. The first transfer accepted is the one at the
-edge after that. In ``scan_mode`` the synchronizers are bypassed and the pins
-reset the flops directly.
+synchronizer. The first transfer accepted is the one at the edge after the
+domain leaves reset. In mode ``func`` the pin is not timed against the clock,
+so its release can reach the synchronizer on either side of an edge, and the
+domain leaves reset at the first, second or third rising edge of its clock
+after the pin rises. A transfer at the second or third edge may or may not be
+taken, and one from the fourth edge on is taken. The host holds the domain's
+controls (``grp_start``, or ``ring_shift``, ``ring_capture`` and
+``ring_update``) at 0 through the third edge. In ``scan_mode`` the
+synchronizers are bypassed and the pins reset the flops directly.
 
 =============  ==============================================================
 Reset          Effect
@@ -397,11 +407,13 @@ core           clears the active stage, ``acknowledge``, ``table_loaded``, the
                stores keep their contents, apart from writes still in flight.
                A request still set is served at the first first-firing start
                that sees it through the core's synchronizer, which restarts
-               with the core, so not at a start in the first two cycles
-               after the reset ends.
+               with the core, so not at a start in the first cycle after
+               the domain leaves reset.
 ring           clears the shift stage, ``request`` and the ring's
                synchronizers. The update stage keeps its contents, and the
-               running firing and the active stage are untouched.
+               running firing and the active stage are untouched. After a
+               ring reset the status cannot show whether an update made
+               before it was copied, so the host loads the table again.
 =============  ==============================================================
 
 The ring reset leaves the update stage alone because a copy may be running

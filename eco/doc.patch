@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-21 08:50:23.763117304 +0000
-+++ b/doc/interface.rst	2026-12-21 08:50:23.769052333 +0000
+--- a/doc/interface.rst	2026-12-23 05:45:48.251793095 +0000
++++ b/doc/interface.rst	2026-12-23 05:45:48.254942423 +0000
 @@ -23,8 +23,10 @@
  ``grp_valid``       in     8         clk       bit *g*: ``grp_sum_g`` holds a sample; 0 enters as zero
  ``grp_start``       in     1         clk       this cycle is slot 0 of a firing's first rotation
@@ -24,17 +24,20 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  4 + 9 *f* to           coefficient *f* = 8 (*p* -  9 each       all three      shift, active: 0
  4 + 9 *f* + 8          1) + *k* of phase *p*                                   update: none
                         (1 to 4), tap *k* (0 to 7)
-@@ -108,7 +111,8 @@
+@@ -108,9 +111,9 @@
  ==================  ===============================================================
  Input               Action
  ==================  ===============================================================
--``ring_capture``    bits 0 to 3 take ``update_pending``, ``table_loaded``, 0, 0;
+-``ring_capture``    bits 0 to 3 take ``update_pending``, ``table_loaded``, 0, 0 as
+-                    they were before the edge; the other bits hold;
+-                    ``ring_shift`` is ignored in that edge
 +``ring_capture``    bits 0 to 3 take ``update_pending``, ``table_loaded``,
-+                    ``overflow``, 0;
-                     the other bits hold; ``ring_shift`` is ignored in that edge
++                    ``overflow``, 0 as they were before the edge; the other
++                    bits hold; ``ring_shift`` is ignored in that edge
  ``ring_shift``      shift by one place (when ``ring_capture`` is 0)
  ``ring_update``     if ``update_pending`` is 0: the update stage takes bits 4 and
-@@ -129,8 +133,23 @@
+                     up of the shift stage as they were before the edge, and
+@@ -130,8 +133,23 @@
                      is waiting or its handshake has not finished
  table_loaded        the core has copied a table since its last reset; crosses through
                      two ``ring_clk`` flops
@@ -58,13 +61,13 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Requests that meet
  ==================
  
-@@ -167,6 +186,15 @@
- or update while its domain is in reset
- the same in the first cycle after the     accepted; the domain leaves reset at the second rising edge
- domain leaves reset                       of its clock after the pin rises, and the next edge samples
-+a clip and a ``ring_capture`` close       the capture reads 1 if it comes at least 3 ``ring_clk``
-+together                                  periods after cycle *c* + 7 of the clipping sample, 0 if it
-+                                          comes before the sample's port cycle, and either value
+@@ -171,6 +189,15 @@
+                                           transfer at the second or third edge may or may not be
+                                           taken, and one from the fourth edge on is taken; the host
+                                           holds its controls idle through the third edge
++a clip and a ``ring_capture`` close       the capture reads 1 at the fourth ``ring_clk`` edge after
++together                                  the end of cycle *c* + 7 of the clipping sample or later, 0
++                                          if it comes before the sample's port cycle, and either value
 +                                          between (specification, section Overflow flag)
 +a clip in flight at a core reset          the reset clears the pipelines and ``overflow``; a write
 +                                          that the reset stops sets nothing
@@ -75,8 +78,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Timing at the ports
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-21 08:50:23.762873417 +0000
-+++ b/doc/specification.rst	2026-12-21 08:50:24.065325624 +0000
+--- a/doc/specification.rst	2026-12-23 05:45:48.251873475 +0000
++++ b/doc/specification.rst	2026-12-23 05:45:48.255019356 +0000
 @@ -11,6 +11,11 @@
  ``LINES`` (4 to 7, six as built). Each line has two two-port 1024x32 banks and
  one two-port 512x32 reference store, 18 SRAMs in all at six lines.
@@ -89,7 +92,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Ports, register fields and the order of colliding requests are given in the
  combiner interface specification. This document gives the function, the
  timing, the floorplan and the budgets.
-@@ -147,12 +152,16 @@
+@@ -148,12 +153,16 @@
  =================================  ============================  ============================
  Contribution                       sum                           difference
  =================================  ============================  ============================
@@ -107,10 +110,10 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +forwarded results and the output fields ``out_sum`` and ``out_diff``
 +therefore never hold -32,768. The filtered sample y keeps its own
 +sat16 and can be -32,768. The first group's contribution overwrites
- whatever the address held, so the previous pair's results never survive into
- the next one, even where that contribution is a dropped (zero) sample.
- 
-@@ -163,6 +172,68 @@
+ whatever the address held, so the previous pair's results do not survive into
+ the next one, even where that contribution is a dropped (zero) sample. A first
+ firing cut short before its first group has written address 2047, at depth
+@@ -167,6 +176,68 @@
  result is exactly that of accumulates applied one after another in port
  order.
  
@@ -151,9 +154,9 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +==============================================  ==========================================
 +the first and second accepted edges after a     0
 +ring reset
-+at least 3 ``ring_clk`` periods after the end   1
-+of cycle *c* + 7 of a clipping sample, with no
-+core reset since
++at the fourth ``ring_clk`` edge after the end   1
++of cycle *c* + 7 of a clipping sample, or
++later, with no core reset since
 +edges 1 to 3 after a core reset fell            0 if ``overflow`` was 0 when that reset
 +                                                fell and when every other core reset fell
 +                                                whose edges 1 to 3 include this edge
@@ -179,7 +182,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Output
  ------
  
-@@ -287,8 +358,9 @@
+@@ -292,8 +363,9 @@
  and, for all lines, the coefficients of phases 1 to 4. Its layout is in the
  interface specification.
  
@@ -191,7 +194,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  ``LINES`` = 7 is outside that bound.
  
  Table copy
-@@ -439,7 +511,7 @@
+@@ -453,7 +525,7 @@
         sums of four; SRAM read latched
  4      final sum, rounding, saturation; read        correlator, lags +1 to +8
         register
@@ -200,7 +203,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  6      SRAM write; output hold                      peak search, last two levels;
                                                      lag register
  7-10   transport, merge, output register            the sample whose port cycle was 5 writes
-@@ -452,12 +524,12 @@
+@@ -466,12 +538,12 @@
  is 5 cycles later.
  
  The accumulate loop is one cycle: from the registered read data through the
@@ -218,7 +221,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Latencies
  ---------
-@@ -561,11 +633,11 @@
+@@ -576,11 +648,11 @@
  Unit                        Flops                          Main logic          Estimate
  ==========================  =============================  ==================  ===============
  line unit (6)               1,040 history, 24 spill and    eight 16x9          0.17 mm2 each
@@ -233,8 +236,8 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
                                                             8x8 multiply-       mm2 each
                                                             accumulators in
 diff -ruN a/doc/verification.rst b/doc/verification.rst
---- a/doc/verification.rst	2026-12-22 20:38:07.439666427 +0000
-+++ b/doc/verification.rst	2026-12-22 20:40:43.288288322 +0000
+--- a/doc/verification.rst	2026-12-23 05:45:48.251949237 +0000
++++ b/doc/verification.rst	2026-12-23 05:45:48.255107231 +0000
 @@ -89,6 +89,60 @@
  ``steady_first`` and ``steady_cycles``, the window in which the bench counts
  valid pairs for the throughput figure, which the scenario gives.
