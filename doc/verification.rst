@@ -199,8 +199,9 @@ survivors and have no test.
 Mutants 1, 95 and 106 remove the reset of a flop whose next value is 0 while
 the core reset is asserted, because it is built only from flops that the reset
 clears. The core reset always spans at least two rising edges of ``clk``
-(the synchronizer releases it at the second edge after ``rst_n`` rises), so the
-flop is 0 at release, as it is with its reset.
+(both synchronizer flops are cleared with it, so it holds through the edge at
+which the first one takes 1 and the next one), so the flop is 0 at release, as
+it is with its reset.
 
 ======  ====================================================  ==========================================
 Mutant  Flop without reset                                    Next value during reset

@@ -33,7 +33,7 @@ class Stimulus:
             self.core.append((0, 0, 0, 0) + (0,) * 8)
         self.frame = None
         self.previous = None
-        # the domain accepts nothing until the second edge after rst_n rises
+        # in simulation without delays the domain leaves reset at the second edge after rst_n rises
         if release:
             self.idle(2)
 
