@@ -7,6 +7,8 @@ SYNTH_THREADS = 8
 LAYOUT = laypnr -threads 8 -no_splash -exit
 LAYOUT_LOG = -log
 LAYOUT_VERSION = laypnr -version
+# the route check, on one thread, since it runs beside other parts of CI
+ROUTE_CHECK_LAYOUT = laypnr -threads 1 -no_splash -exit
 # steps that use laypnr's own commands
 FLOW_HOOKS = tools/hooks
 
