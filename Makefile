@@ -116,9 +116,9 @@ eco-equivalence-checks: $(ECO_BUILD)/9_final.def
 	$(MAKE) test-eco-equivalence
 
 # Placement, macros, supplies and slack of the routed layout, with signoff/pending listing what
-# may fail. Unrouted nets and router violations are taken from the routed layout and the router's
-# own check of it in the final step, instead of sign-off's routing check, which takes about 30
-# minutes a revision and stays in make signoff.
+# may fail. Unrouted and open nets are taken from the routed layout and the router's wiring check
+# of it, and router violations from the router's own check in the final step, instead of
+# sign-off's routing check, which takes about 30 minutes a revision and stays in make signoff.
 layout-checks: $(FLOW_BUILD)/9_final.def
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid,slack --out build/signoff-layout || status=1; \

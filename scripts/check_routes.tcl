@@ -1,4 +1,4 @@
-# openroad -no_init -exit scripts/check_routes.tcl
+# $(ROUTE_CHECK_LAYOUT) scripts/check_routes.tcl, with FLOW_HOOKS set (tools/flow.mk)
 # ROUTES_DEF is a routed layout and ROUTES_DRC the router's violation report of the same run.
 # Router violations may stay open under the row ROUTES_PENDING_KEY of signoff/pending.
 
@@ -118,46 +118,100 @@ if {[llength $problems]} {
     }
 }
 
-# unrouted nets
-# A net needs a route when it joins two or more pins, counting instance pins and ports, and is
-# not a supply net. It counts as routed when it has any wire or via, regular or special. A net
-# whose pins only meet by abutment has no wire, so it counts as unrouted here.
+# routed layout
+set layout_read 0
 if {![file isfile $def_file] || ![file readable $def_file]} {
-    verdict FAIL unrouted-nets "$def_file is missing or unreadable"
+    verdict FAIL routed-layout "$def_file is missing or unreadable"
 } else {
     read_lef $tech_lef
     foreach lef $cell_lefs {
         read_lef $lef
     }
     if {[catch {read_def $def_file} message]} {
-        verdict FAIL unrouted-nets "$def_file cannot be read: $message"
+        verdict FAIL routed-layout "$def_file cannot be read: $message"
     } elseif {[ord::get_db_block] eq "NULL" || ![llength [[ord::get_db_block] getNets]]} {
-        verdict FAIL unrouted-nets "$def_file holds no nets"
+        verdict FAIL routed-layout "$def_file holds no nets"
     } else {
-        set routable 0
-        set single 0
-        set supplies 0
-        set unrouted {}
-        foreach net [[ord::get_db_block] getNets] {
-            if {[$net getSigType] in {POWER GROUND}} {
-                incr supplies
-                continue
-            }
-            set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-            if {$pins < 2} {
-                incr single
-                continue
-            }
-            incr routable
-            if {[$net getWire] eq "NULL" && ![llength [$net getSWires]]} {
-                lappend unrouted "[$net getName] ($pins pins)"
-            }
+        verdict PASS routed-layout "$def_file: [llength [[ord::get_db_block] getNets]] nets"
+        set layout_read 1
+    }
+}
+
+if {$layout_read} {
+
+    # unrouted nets
+    # A net needs a route when it joins two or more pins, counting instance pins and ports, and
+    # is not a supply net. It counts as routed when it has any wire or via, regular or special.
+    # A net whose pins only meet by abutment has no wire, so it counts as unrouted here.
+    set routable 0
+    set single 0
+    set supplies 0
+    set unrouted {}
+    set unrouted_names [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            incr supplies
+            continue
         }
-        set others "$single nets of fewer pins and $supplies supply nets need none"
-        if {[llength $unrouted]} {
-            verdict FAIL unrouted-nets "[llength $unrouted] of $routable signal nets of two or more pins have no wire ($others)" $unrouted
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$pins < 2} {
+            incr single
+            continue
+        }
+        incr routable
+        if {[$net getWire] eq "NULL" && ![llength [$net getSWires]]} {
+            lappend unrouted "[$net getName] ($pins pins)"
+            dict set unrouted_names [$net getName] 1
+        }
+    }
+    set others "$single nets of fewer pins and $supplies supply nets need none"
+    if {[llength $unrouted]} {
+        verdict FAIL unrouted-nets "[llength $unrouted] of $routable signal nets of two or more pins have no wire ($others)" $unrouted
+    } else {
+        verdict PASS unrouted-nets "all $routable signal nets of two or more pins have wire ($others)"
+    }
+
+    # open nets
+    # The router's own wiring check joins the wires, vias and pin shapes of each net by metal and
+    # gives every fault with its net: a pin that the rest does not reach, a wire end that reaches
+    # nothing (a stub, or a piece cut off from the net) and a loop. Every fault fails. Nets
+    # without wire fail above and are left out here.
+    set wired [expr {$routable - [llength $unrouted]}]
+    set hook ""
+    if {[info exists ::env(FLOW_HOOKS)]} {
+        set hook [file join $::env(FLOW_HOOKS) wiring_check.tcl]
+    }
+    if {$hook eq "" || ![file readable $hook]} {
+        verdict FAIL open-nets "no wiring check: FLOW_HOOKS does not hold wiring_check.tcl"
+    } elseif {[catch {source $hook} message]} {
+        verdict FAIL open-nets "the wiring check did not run: $message"
+    } elseif {[llength $wiring_unread] || [llength $wiring_faults] != $wiring_count} {
+        verdict FAIL open-nets "the wiring check gave $wiring_count faults, of which [llength $wiring_faults] were read, and [llength $wiring_unread] lines that were not" $wiring_unread
+    } else {
+        set faults [dict create]
+        set kinds [dict create]
+        foreach fault $wiring_faults {
+            lassign $fault name kind layer place
+            if {[dict exists $unrouted_names $name]} continue
+            dict lappend faults $name "$kind on $layer at $place"
+            dict incr kinds $kind
+        }
+        set items {}
+        dict for {name list} $faults {
+            set item "$name: [join [lrange $list 0 2] {, }]"
+            if {[llength $list] > 3} {
+                append item " and [expr {[llength $list] - 3}] more"
+            }
+            lappend items $item
+        }
+        set summary {}
+        dict for {kind count} $kinds {
+            lappend summary "$kind $count"
+        }
+        if {[dict size $faults]} {
+            verdict FAIL open-nets "[dict size $faults] of $wired wired signal nets have wire that misses a pin, is not one piece or holds a loop ([join $summary {, }])" $items
         } else {
-            verdict PASS unrouted-nets "all $routable signal nets of two or more pins have wire ($others)"
+            verdict PASS open-nets "the wire of each of the $wired wired signal nets reaches all its pins in one piece"
         }
     }
 }
