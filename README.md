@@ -44,8 +44,8 @@ registers and the output merge has a spare of every kind within 150 um
 ([spares record](runs/spares.rst)). Revision eco is made from 162 of them on
 the base's routed database, with no cell added, moved or removed
 ([ECO record](runs/eco.rst)); a metal spin of it changes Metal1 to Metal5 and
-Via1 to Via4. CI takes unrouted nets and router violations from the router's
-own results instead of sign-off's routing check.
+Via1 to Via4. CI takes unrouted and open nets and router violations from the
+router's own checks instead of sign-off's routing check.
 
 Release 1.1 did the same work as 1.0 for less power at the same clock,
 outline, pins and memories, with the sample history in clock-gated lanes
@@ -210,10 +210,11 @@ revision, the model tests, the bench vectors,
 the flow at full size through detailed routing, `signoff run --early` on the
 placed DEF, the floorplan, scan and spare check on the placed and routed
 layouts, the scan shift simulation, sign-off's placement, macro, grid and
-slack checks on the routed layout, the unrouted nets and router violations
-of the routed layout and the router's final check, the ring flop count, the
-four-state reset simulation, the equivalence check of the routed netlist
-against the RTL and the power breakdown's test; the comparison of the
+slack checks on the routed layout, the route check of the routed layout
+(unrouted and open nets, and the violations of the router's final check),
+the ring flop count, the four-state reset simulation, the equivalence check
+of the routed netlist against the RTL and the power breakdown's test; the
+comparison of the
 9,009 ps vectors of both revisions with release 1.2's, the check of the
 125 MHz design files and the benches of both revisions at 8 ns
 (`signoff run signoff/combiner-125.toml --only lock,design,bench` and the
@@ -226,7 +227,19 @@ runs with its bad-input test. `.ci/run` installs what it needs and calls it.
 
 Sign-off's routing check runs the router's checker over the die in nine
 strip runs, one after the other, and took 1,618 to 1,946 s a revision; it
-stays in `make signoff`. A rehearsal of CI from a fresh clone of commit 7a0cc55 (with the
+stays in `make signoff`. In its place the route check reads each revision's
+routed DEF in the router, whose own wiring check joins every signal net's
+wires, vias and pin shapes (instance pins and ports) by metal. It fails on a
+net without wire, on one whose wire misses a pin, falls into pieces or holds
+a loop, and on any router violation that signoff/pending does not list, and
+it names the nets. It took 2.5 s on the base and 2.1 s on revision eco
+([route check test](tests/route_check/README.rst)). It does not look at the
+supply nets, which sign-off's grid check in CI covers, finds no short that
+the router's report lacks, and reads the LEF views of cells and SRAMs, not
+their drawn layout, so an open inside a cell or between a LEF pin and the
+drawn one is left to LVS in `make signoff`.
+
+A rehearsal of CI from a fresh clone of commit 7a0cc55 (with the
 125 MHz grade's benches and the vector comparison) with an empty `HOME`, on this machine
 (15 cores, 47 GB), passed in 12 min 39 s (759 s). One of f409636 on the machine of release
 1.2's clean run, of the same size, passed in 12 min 40 s (760 s). One of 8b86cd1, alone on the earlier machine of the same size,
