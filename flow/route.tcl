@@ -36,12 +36,15 @@ estimate_parasitics -global_routing
 report_stage_timing 7_global_route_unrepaired "propagated clocks, global routes, before repair"
 global_route -start_incremental
 # Sign-off's extraction read up to 13% more load on some long nets than the estimate of the
-# global routes, so 20% of each capacitance limit is kept in hand.
-repair_design -cap_margin 20 -slew_margin 5
-repair_timing -setup -hold -hold_margin 0.03
-# Timing repair can load a net again after the design repair: in run 16 a rebuffer cell of setup
-# repair drove 398 fF in sign-off against its limit of 300. The design repair therefore runs
-# once more, with a third of each capacitance limit in hand.
+# global routes, and in run 16 a rebuffer cell of setup repair drove 398 fF in sign-off against
+# its limit of 300, so a third of each capacitance limit is kept in hand. The design repair
+# runs with that margin ahead of the timing repair, so that its second pass, for the nets that
+# timing repair loaded again, finds little to buffer on the repaired paths.
+repair_design -cap_margin 35 -slew_margin 10
+# The filter's products are the only paths within 0.5 ns of the period here, and sign-off's
+# extraction of the routed layout found them 0.10 ns slower than these routes, so they are
+# repaired to 0.3 ns.
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.03
 repair_design -cap_margin 35 -slew_margin 10
 detailed_placement
 
