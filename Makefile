@@ -35,17 +35,18 @@ vectors-%:
 	$(PYTHON) model/vectors.py --core-period-ps $* build/vectors/$*/stimulus build/vectors/$* close_delays
 
 # At 9009 ps every vector file of both revisions is release 1.2's, whose sums
-# tests/vectors/release_sums.sh made from that release's commit.
+# tests/vectors/release_sums.sh made from that release's commit, apart from the runs added since.
+RELEASE_LATER_RUNS =
 .PHONY: vectors-release test-vectors-release
 vectors-release: vectors-9009 eco-vectors-9009
 	@status=0; \
-	bash tests/vectors/compare.sh tests/vectors/release_1.2.sha256 build/vectors/9009 || status=1; \
-	bash tests/vectors/compare.sh tests/vectors/release_1.2_eco.sha256 $(ECO_VECTORS)/9009 || status=1; \
+	bash tests/vectors/compare.sh tests/vectors/release_1.2.sha256 build/vectors/9009 $(RELEASE_LATER_RUNS) || status=1; \
+	bash tests/vectors/compare.sh tests/vectors/release_1.2_eco.sha256 $(ECO_VECTORS)/9009 $(RELEASE_LATER_RUNS) || status=1; \
 	exit $$status
 
 # a copy with one vector line changed must fail
 test-vectors-release: vectors-9009
-	PYTHON=$(PYTHON) bash tests/vectors/run.sh
+	PYTHON=$(PYTHON) RELEASE_LATER_RUNS="$(RELEASE_LATER_RUNS)" bash tests/vectors/run.sh
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model

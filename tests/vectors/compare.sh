@@ -1,10 +1,11 @@
 #!/bin/bash
 # Every file that the list names must have its sum, and the folder may hold no other .core,
-# .ring or .info file.
+# .ring or .info file than those of the runs named after the folder, which came after the list.
 set -u -o pipefail
 
 sums=${1:?list of sums}
 folder=${2:?vector folder}
+shift 2
 if [ ! -r "$sums" ] || [ ! -d "$folder" ]; then
     echo "FAIL $folder: cannot read $sums or the folder"
     exit 2
@@ -14,6 +15,9 @@ sums=$(cd "$(dirname "$sums")" && pwd)/$(basename "$sums")
 
 listed=$(grep -v '^#' "$sums" | awk '{print $2}' | LC_ALL=C sort)
 present=$(cd "$folder" && ls -1 -- *.core *.ring *.info 2>/dev/null | LC_ALL=C sort)
+for run in "$@"; do
+    present=$(echo "$present" | grep -v -x -e "$run.core" -e "$run.ring" -e "$run.info")
+done
 if [ -z "$listed" ]; then
     echo "FAIL $folder: $list lists no file"
     exit 2

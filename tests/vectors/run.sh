@@ -1,17 +1,19 @@
 #!/bin/bash
 # The comparison must pass an unchanged copy of the 9009 ps folder, and fail a copy with one
-# vector line changed and a copy with one file missing.
+# vector line changed, a copy with one file missing and a copy with a file of another run.
 set -u -o pipefail
 
 sums=${RELEASE_SUMS:-tests/vectors/release_1.2.sha256}
 folder=${RELEASE_VECTORS:-build/vectors/9009}
 work=${RELEASE_BUILD:-build/checks/vectors_release}
 python=${PYTHON:-python3}
+# runs added since the release
+later=${RELEASE_LATER_RUNS:-}
 failures=0
 
 expect() {
     local expected=$1 name=$2
-    bash tests/vectors/compare.sh "$sums" "$work/$name" > "$work/$name.log" 2>&1
+    bash tests/vectors/compare.sh "$sums" "$work/$name" $later > "$work/$name.log" 2>&1
     local status=$?
     if [ "$status" -eq "$expected" ]; then
         echo "PASS $name: exit $status, $(head -1 "$work/$name.log")"
@@ -47,5 +49,9 @@ expect 1 changed_line
 copy missing_file
 rm "$work/missing_file/starts.info"
 expect 1 missing_file
+
+copy other_run
+cp "$work/other_run/starts.info" "$work/other_run/spare.info"
+expect 1 other_run
 
 [ "$failures" -eq 0 ]
