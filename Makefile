@@ -36,7 +36,7 @@ vectors-%:
 
 # At 9009 ps every vector file of both revisions is release 1.2's, whose sums
 # tests/vectors/release_sums.sh made from that release's commit, apart from the runs added since.
-RELEASE_LATER_RUNS =
+RELEASE_LATER_RUNS = still_lines
 .PHONY: vectors-release test-vectors-release
 vectors-release: vectors-9009 eco-vectors-9009
 	@status=0; \

@@ -1,7 +1,7 @@
 diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
---- a/tb/combiner_tb.sv	2026-12-22 20:12:54.702375454 +0000
-+++ b/tb/combiner_tb.sv	2026-12-22 20:19:54.827762780 +0000
-@@ -70,7 +70,7 @@
+--- a/tb/combiner_tb.sv	2026-12-23 06:00:32.148635034 +0000
++++ b/tb/combiner_tb.sv	2026-12-23 06:00:32.150535182 +0000
+@@ -73,7 +73,7 @@
    );
  
    string test = "";
@@ -10,7 +10,7 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
    real period_ns = DefaultPeriodNs;
    longint core_period = 0;
    longint core_high = 0;
-@@ -80,6 +80,8 @@
+@@ -83,6 +83,8 @@
    int ring_cycles = 0;
    int steady_first = 0;
    int steady_cycles = 0;
@@ -19,7 +19,7 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
    bit setup_done = 1'b0;
    longint end_time = 0;
  
-@@ -89,11 +91,17 @@
+@@ -92,11 +94,17 @@
    int ring_checked = 0;
    int pairs = 0;
    int steady_pairs = 0;
@@ -37,7 +37,7 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
    int group_zero [Lines] = '{default: -1};
    int next_group_zero [Lines] = '{default: -1};
    logic [Lines-1:0] group_seven [16] = '{default: '0};
-@@ -212,6 +220,10 @@
+@@ -231,6 +239,10 @@
          "ring_cycles": begin ring_cycles = value; found_ring = 1'b1; end
          "steady_first": steady_first = value;
          "steady_cycles": steady_cycles = value;
@@ -48,7 +48,7 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
          default: ;
        endcase
      end
-@@ -346,8 +358,10 @@
+@@ -400,8 +412,10 @@
        ring_checked++;
        if (expected_ring >= 0 && ring_out !== expected_ring[0])
          mismatch("ring", cycle, "ring_out", $isunknown(ring_out) ? -1 : int'(ring_out), expected_ring);
@@ -59,7 +59,7 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
  
      // past the file the ring rests, out of reset
      #(RingOffset + RingPeriod * ring_cycles + ApplyDelay - $time);
-@@ -358,6 +372,35 @@
+@@ -412,6 +426,35 @@
      ring_in = 1'b0;
    endtask
  
@@ -95,7 +95,7 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
    // the period that a vector folder states it was made for
    function automatic bit read_period(input string path);
      int file;
-@@ -426,6 +469,16 @@
+@@ -480,6 +523,16 @@
               test, core_checked, ring_checked, mismatches, pairs);
      if (mismatches > ShownErrors) $display("(only the first %0d mismatches are shown)", ShownErrors);
      if (core_checked != cycles || ring_checked != ring_cycles) problem("the run ended before the end of its vectors");
@@ -395,8 +395,8 @@ diff -ruN a/tests/cases/core_reset.py b/tests/cases/core_reset.py
      scenario.check_update(update, copied, start)
      first, _ = quiet_firings(scenario.random, next_table)
 diff -ruN a/tests/cases/make_vectors.sh b/tests/cases/make_vectors.sh
---- a/tests/cases/make_vectors.sh	2026-12-22 20:12:54.703445710 +0000
-+++ b/tests/cases/make_vectors.sh	2026-12-22 20:19:54.828919828 +0000
+--- a/tests/cases/make_vectors.sh	2026-12-23 06:00:32.154998781 +0000
++++ b/tests/cases/make_vectors.sh	2026-12-23 06:00:32.155508676 +0000
 @@ -3,9 +3,9 @@
  
  root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -404,8 +404,8 @@ diff -ruN a/tests/cases/make_vectors.sh b/tests/cases/make_vectors.sh
 -vectors=$root/build/vectors/$period
 +vectors=${2:-$root/build/vectors}/$period
  stimulus=$vectors/stimulus
--runs="workload accumulate lag_tracking lag_toggle back_to_back ring_update core_reset ring_reset drops delays starts"
-+runs="workload accumulate lag_tracking lag_toggle back_to_back ring_update core_reset ring_reset drops delays starts clipping"
+-runs="workload accumulate lag_tracking lag_toggle back_to_back ring_update core_reset ring_reset drops delays starts still_lines"
++runs="workload accumulate lag_tracking lag_toggle back_to_back ring_update core_reset ring_reset drops delays starts still_lines clipping"
  python=${PYTHON:-python3}
  
  mkdir -p "$stimulus"

@@ -15,6 +15,9 @@ module combiner_tb;
   localparam int CoreFields = 16;
   localparam int RingFields = 6;
   localparam int LongestRun = 4_000_000;
+  localparam int Depths = 2048;
+  localparam int Window = 16;
+  localparam int LargestDelay = 127;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -97,6 +100,11 @@ module combiner_tb;
   int group_zero [Lines] = '{default: -1};
   int next_group_zero [Lines] = '{default: -1};
   logic [Lines-1:0] group_seven [16] = '{default: '0};
+
+  // still lines of a run with one firing pair, by their equal delay
+  int still_delay [Lines] = '{default: -1};
+  int still_pairs [Lines] = '{default: 0};
+  bit still_residue [Lines][Depths / Window + LargestDelay / Window + 1];
 
   // clocks
   initial begin
@@ -188,6 +196,16 @@ module combiner_tb;
     return 1'b1;
   endfunction
 
+  // still_line_L gives the delay of every group of line L, which is still
+  function automatic bit still_line(input string key, input int delay);
+    string prefix = "still_line_";
+    int line;
+    if (key.len() < prefix.len() || key.substr(0, prefix.len() - 1) != prefix) return 1'b1;
+    if (!decimal(key.substr(prefix.len(), key.len() - 1), line) || line >= Lines || delay > LargestDelay) return 1'b0;
+    still_delay[line] = delay;
+    return 1'b1;
+  endfunction
+
   function automatic bit read_info(input string path);
     int file;
     string text;
@@ -207,6 +225,7 @@ module combiner_tb;
         problem($sformatf("%s: cannot read the line '%s'", path, text.substr(0, text.len() - 2)));
         continue;
       end
+      if (!still_line(words[0], value)) problem($sformatf("%s: %s %0d names no line or delay of the design", path, words[0], value));
       case (words[0])
         "cycles": begin cycles = value; found_cycles = 1'b1; end
         "ring_cycles": begin ring_cycles = value; found_ring = 1'b1; end
@@ -318,8 +337,43 @@ module combiner_tb;
       else if (port_cycle < 1 || port_cycle <= last_reset || !group_seven[port_cycle % 16][out_line])
         problem($sformatf("cycle %0d: valid pair of line %0d, but cycle %0d holds no group 7 of that line",
                           cycle, out_line, port_cycle));
+      if (out_line < Lines && still_delay[out_line] >= 0) still_pair(int'(out_line), known[2] && seen[2] == 0);
     end
   endtask
+
+  // The n-th pair of a still line is address n, accumulated at depth n + delay. The lag chosen at
+  // the end of window m - 1 applies from 5 port cycles after its last reference sample, so depths
+  // 16 m + 1 to 16 m + 14 take it in every group, whichever group is the reference.
+  function automatic void still_pair(input int line, input bit zero);
+    int depth = still_pairs[line] + still_delay[line];
+    still_pairs[line]++;
+    if (depth % Window != 0 && depth % Window != Window - 1 && !zero) still_residue[line][depth / Window] = 1'b1;
+  endfunction
+
+  // A window whose lag is 0 takes phase 0, the unit impulse, so a still line's negated firing
+  // cancels exactly in the sum field, while any other lag leaves a residue on echoes. Window 0 keeps
+  // the lag of the firing start and is not counted, nor is a window with a depth outside the pairs.
+  function automatic void check_still_lines();
+    for (int line = 0; line < Lines; line++) begin
+      int first;
+      int last;
+      int windows;
+      int zero = 0;
+      if (still_delay[line] < 0) continue;
+      if (still_pairs[line] != Depths) begin
+        problem($sformatf("still line %0d gave %0d pairs, not %0d", line, still_pairs[line], Depths));
+        continue;
+      end
+      first = (still_delay[line] + Window - 2) / Window;
+      if (first < 1) first = 1;
+      last = (Depths - 1 + still_delay[line] - (Window - 2)) / Window;
+      windows = last - first + 1;
+      for (int window = first; window <= last; window++) if (!still_residue[line][window]) zero++;
+      $display("still line %0d: %0d of %0d windows leave a sum field of 0", line, zero, windows);
+      if (2 * zero <= windows)
+        problem($sformatf("still line %0d keeps lag 0 in %0d of %0d windows, not in most", line, zero, windows));
+    end
+  endfunction
 
   // ring stream
   task automatic drive_ring();
@@ -436,6 +490,7 @@ module combiner_tb;
       $display("FIGURE pair_rate_msps %.3f", rate);
       if (rate < least_rate) problem($sformatf("pair rate %.3f MS/s is below %.2f MS/s", rate, least_rate));
     end
+    check_still_lines();
     if (problems == 0 && mismatches == 0) begin
       $display("BENCH PASS");
       $finish;
