@@ -4,6 +4,7 @@ design = "eco/design-125.json"
 patience = 4
 
 [vars]
+testbench = "build/eco/src/tb/combiner_tb.sv"
 core_period_ns = "8.0"
 
 [files]

@@ -5,6 +5,7 @@ patience = 4
 
 [vars]
 variant = "base"
+testbench = "tb/combiner_tb.sv"
 core_period_ns = "8.0"
 
 [files]

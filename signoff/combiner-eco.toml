@@ -4,6 +4,7 @@ design = "eco/design.json"
 patience = 4
 
 [vars]
+testbench = "build/eco/src/tb/combiner_tb.sv"
 core_period_ns = "9.009"
 
 [files]

@@ -72,3 +72,9 @@ reason = "scan flops and chains are added by the layout flow"
 # this size leaves them out too.
 [decks]
 extra_rules = false
+
+# runs beyond the twelve of design.json
+[[extra_bench]]
+top = "combiner_tb"
+files = ["$testbench"]
+plusargs = ["+test=still_lines"]
