@@ -110,6 +110,14 @@ Run                 Stimulus
                     address 0 to 2047 is emitted once per line; the last window of
                     line 1 gives lag +3 only if stored depths 2048 and 2049 read
                     as zero
+``still_lines``     a pair of full length on equal delays (3 + *L* in line *L*)
+                    and reference groups (3 *L* + 1) mod 8, whose inverted firing
+                    is the first one negated: no motion on lines 0, 2 and 4, and
+                    shifts of +8/8, -2/8 and +2/8 on lines 1, 3 and 5; on each
+                    group 12 tones of random phase within 0.03 cycles per sample
+                    of a centre of 0.16 (lines 0 and 2), 0.18 (line 4) or a random
+                    one from 0.10 to 0.20, at 5,000 rms clipped at 12,000 in
+                    magnitude on the reference group and 200 rms on the others
 ``back_to_back``    back-to-back firings, the largest delay (127) on group 7 of
                     the last line, and no idle gap between pairs
 ``ring_update``     ``ring_update`` 0 to 3 core cycles before a first-firing
@@ -142,6 +150,25 @@ reference sample) and that the coefficients are stable during every inverted
 firing. In the workload the bench computes the pair rate from the period
 that it applies, and fails below the full rate of six lines rounded down to
 0.01 MS/s: 83.25 MS/s at 9.009 ns and 93.75 MS/s at 8.0 ns.
+
+The ``still_lines`` run also has an expectation that does not come from the
+model, that a line with no motion keeps lag 0 in most windows. Its info file
+gives ``still_line_L`` with the delay of every group of line *L* for each
+still line. A window whose lag is 0 takes phase 0, the unit impulse, so the
+negated firing cancels and the sum field is exactly 0, while any other lag
+leaves a residue on these echoes. The lag chosen at the end of window
+*m* - 1 applies from 5 port cycles after its last reference sample, so
+depths 16 *m* + 1 to 16 *m* + 14 take it in every group, whatever the
+reference group.
+The bench counts the windows 1 to 127 whose pairs at those depths (address =
+depth - delay) all have a sum field of 0, and fails a still line on which
+they are not more than half. The bound is no higher because at 0.16 cycles
+per sample 16 depths of 8-bit samples give the correlation little curvature,
+so even an ideal interpolator picks a lag of 1/8 in many windows. The run
+belongs to the extra bench of the shared sign-off configuration, since
+``design.json`` already holds the twelve runs that the sign-off command
+allows. Sign-off's coverage and mutants checks run it, but its bench and
+gatesim checks do not.
 
 Some scenarios place an event by time, which at another period can land in
 another cycle: a table update that the next first-firing start must copy
@@ -183,7 +210,7 @@ equivalence         the placed, stitched netlist against the RTL with ``scan_en`
 release vectors     every vector file made for 9009 ps, in both revisions, byte for byte
                     that of release 1.2, by the SHA-256 sums that
                     ``tests/vectors/release_sums.sh`` made at that release's commit
-                    (debb0ae)
+                    (debb0ae), apart from those of ``still_lines``, which came later
 ==================  ==================================================================
 
 The output latency is held by the bench's own check and the lag latency by
