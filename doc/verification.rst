@@ -164,8 +164,9 @@ The bench counts the windows 1 to 127 whose pairs at those depths (address =
 depth - delay) all have a sum field of 0, and fails a still line on which
 they are not more than half. The bound is no higher because at 0.16 cycles
 per sample 16 depths of 8-bit samples give the correlation little curvature,
-so even an ideal interpolator picks a lag of 1/8 in many windows. The run
-belongs to the extra bench of the shared sign-off configuration, since
+so even an ideal interpolator picks a lag of 1/8 in many windows. On the
+RTL the three still lines keep lag 0 in 95, 91 and 107 of the 127 windows.
+The run belongs to the extra bench of the shared sign-off configuration, since
 ``design.json`` already holds the twelve runs that the sign-off command
 allows. Sign-off's coverage and mutants checks run it, but its bench and
 gatesim checks do not.

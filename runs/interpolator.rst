@@ -91,5 +91,9 @@ The misses below 0.16 cycles per sample therefore come from the 16 depths of
 The test now asserts, for each signal, the windows, the misses beyond 1/8,
 the largest error and the still windows that chose lag 0, in place of the
 expected-failure marks, and a changed figure fails it. The bench matches
-the model on all twelve runs with the six-tap set; the still-target run of
-the testbench fails on the four-tap RTL.
+the model on all twelve runs with the six-tap set. The testbench's
+``still_lines`` run (echoes at 5,000 rms on the reference group, still lines
+at 0.16, 0.16 and 0.18 cycles per sample) counts the windows whose sum field
+is 0, that is whose lag is 0: 0, 0 and 1 of 127 on the four-tap RTL, 95, 91
+and 107 on the six-tap RTL (a 16-tap windowed sinc in the model: 77, 76 and
+97).
