@@ -317,6 +317,10 @@ for {set line 0} {$line < $lines} {incr line} {
     set field_places {}
     set line_homes {}
     set home_buffers {}
+    # Both fields take their tests from their home islands before any other gate of the line
+    # is taken, since the overflow taps take the nearest free spare of their kind and could
+    # otherwise break up the island that the second field needs.
+    set tests {}
     foreach {field low} {sum 16 difference 0} {
         set sum {}
         set places {}
@@ -355,7 +359,11 @@ for {set line 0} {$line < $lines} {incr line} {
         lassign [island_gate $home sg13g2_a21o_1 clip_${line}_${field}_bit0 [list A1 $low_zero A2 $top \
             B1 [lindex $sum 0]]] bit0_inst bit0_net
         hook $bit0 D $bit0_net
+        dict set tests $field [list $home $low_zero $top]
+    }
 
+    foreach field {sum difference} {
+        lassign [dict get $tests $field] home low_zero top
         if {![dict exists $overflow_of $line $field]} {
             error "spares: no overflow net of line $line's $field adder has room for a load"
         }
