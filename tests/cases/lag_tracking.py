@@ -17,12 +17,13 @@ PROFILES = [
 ]
 
 # One window of the last line after its profile holds a single reference sample of -1 against
-# five stored samples. C(-2) = 6 then wins by 1 over five lags at 5 and by 2 over +1 at 4, so a
-# peak search that drops bit 1 or bit 2 of that sum picks another lag for the next window.
+# the seven stored samples that the interpolator reads. C(-2) = 6 then wins by 1 over five lags
+# at 5 and by 2 over +1 at 4, so a peak search that drops bit 1 or bit 2 of that sum picks
+# another lag for the next window.
 PEAK_LINE = 5
 PEAK_WINDOW = len(PROFILES[0]) + 1
 PEAK_DEPTH = WINDOW * PEAK_WINDOW + 7
-PEAK_STORE = {-2: -4, -1: 2, 0: 5, 1: -4, 2: 5}
+PEAK_STORE = {-3: 0, -2: 1, -1: 3, 0: 5, 1: -4, 2: 0, 3: 0}
 PEAK_SAMPLE = -1
 # windows after the profile: one of echoes, the narrow peak, and one that uses its lag
 EXTRA_WINDOWS = 3
