@@ -37,15 +37,25 @@ report_stage_timing 7_global_route_unrepaired "propagated clocks, global routes,
 global_route -start_incremental
 # Sign-off's extraction read up to 13% more load on some long nets than the estimate of the
 # global routes, and in run 16 a rebuffer cell of setup repair drove 398 fF in sign-off against
-# its limit of 300, so a third of each capacitance limit is kept in hand. The design repair
-# runs with that margin ahead of the timing repair, so that its second pass, for the nets that
-# timing repair loaded again, finds little to buffer on the repaired paths.
+# its limit of 300, so the design repair keeps a third of each capacitance limit in hand. It
+# runs ahead of the timing repair and again after it, for the nets that timing repair loaded.
+# Each design repair buffers the filter's products, whose lane selects fan out widely, and took
+# up to 0.96 ns from them, so setup is repaired once more at the end.
+# Revision eco's clipping test follows each line's saturated sums into a flop of its own, and
+# its metal-only patch can resize no cell, so the repair keeps 1.7 ns of every path into the
+# write registers beside its margin. On the base of the six-tap interpolator the test took
+# 1.48 ns of line 4's loop in the flow, and sign-off read that path 0.28 ns slower still. The
+# room is taken off again after the repair, so the reports time these paths at the period.
+# Apart from these, the filter's products are the only paths within 0.5 ns of the period, and
+# sign-off's extraction of the routed layout found them 0.10 ns slower than these routes, so
+# setup is repaired to 0.3 ns.
+set write_pins [get_pins {gen_line\[*\].u_line.write_data\[*\]*/D}]
+set_max_delay [expr {$::env(CORE_PERIOD_NS) - 1.7}] -to $write_pins
 repair_design -cap_margin 35 -slew_margin 10
-# The filter's products are the only paths within 0.5 ns of the period here, and sign-off's
-# extraction of the routed layout found them 0.10 ns slower than these routes, so they are
-# repaired to 0.3 ns.
 repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.03
 repair_design -cap_margin 35 -slew_margin 10
+repair_timing -setup -setup_margin 0.3
+unset_path_exceptions -to $write_pins
 detailed_placement
 
 # spare cells
