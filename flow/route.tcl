@@ -43,8 +43,8 @@ global_route -start_incremental
 # up to 0.96 ns from them, so setup is repaired once more at the end.
 # Revision eco's clipping test follows each line's saturated sums into a flop of its own, and
 # its metal-only patch can resize no cell, so the repair keeps 1.7 ns of every path into the
-# write registers beside its margin. On the base of the six-tap interpolator the test took
-# 1.48 ns of line 4's loop in the flow, and sign-off read that path 0.28 ns slower still. The
+# write registers beside its margin. On the base of the six-tap interpolator the test took about
+# 1.4 ns of line 4's loop in the flow, and sign-off read that path 0.28 ns slower still. The
 # room is taken off again after the repair, so the reports time these paths at the period.
 # Apart from these, the filter's products are the only paths within 0.5 ns of the period, and
 # sign-off's extraction of the routed layout found them 0.10 ns slower than these routes, so

@@ -156,6 +156,38 @@ setup, hold (sign-off, slow and fast)   +0.076 ns, +0.039 ns
 accumulate loop (flow)                  +0.416 ns (base +1.842 ns)
 ======================================  ===========================================
 
+On the base of the six-tap interpolator
+---------------------------------------
+
+The base of release 1.3 changes only the estimator's interpolator, but it is laid out again,
+so every island is new. The patch script ran unchanged on run 28 (ECO13) and on run 30
+(ECO14), whose line 4 missed at its clipped-write flop: its sum field's overflow inverter took
+the inverter of island 28, the nearest island to the difference field's drivers, so that field
+went to island 15, 188 um away, and its weak sum drivers took 300 um taps. From ECO15 on, both
+fields of a line take their tests from their home islands before the line's overflow taps take
+any spare. ECO15 still missed in sign-off, by 0.071 ns, because the base left line 4's loop
++1.627 ns, and ECO16 runs on run 33, whose repair keeps 1.7 ns of room in the loop (loop room
+record).
+
+=======  ====  ============================================  ===========  ================
+Run      Base  Change                                        Setup (ns)   Worst end
+=======  ====  ============================================  ===========  ================
+ECO13    28    ECO12's script                                -0.014       the base's filter
+                                                                          products
+ECO14    30    ECO12's script                                -0.216       line 4 flag
+ECO15    30    both fields' tests before the overflow taps   +0.204;      line 4 flag
+                                                             sign-off
+                                                             -0.071
+ECO16    33    the same                                      +0.691;      line 4 flag
+                                                             sign-off
+                                                             +0.505
+=======  ====  ============================================  ===========  ================
+
+ECO16 uses 161 of the base's 1,725 spares (36 ``nor4``, 12 ``nor2``, 12 ``and4``, 20 ``inv``,
+13 ``and2``, 13 ``a21o``, 18 ``a21oi``, 26 ``buf_2``, 2 ``or4``, 9 flops), moves 47 forwarding
+gates ahead of hold delays, puts 12 buffers on long nets and routes 630 nets again, with no
+router or antenna violation. Its loop measure is +1.229 ns and hold +0.040 ns in the flow.
+
 Masks
 -----
 

@@ -136,6 +136,36 @@ ECO11  eco     detailed    -0.200       -0.200      0.040                 0     
                route
 ECO12  eco     detailed    0.166        0           0.040                 0      1,970,237
                route
+28     5c386b  global      0.024        0           0.046       157              2,001,049
+               route
+28     5c386b  detailed    -0.012       -0.020      0.042       157       0      2,001,055
+               route
+29     5c386b  global      -0.081       -0.157      0.045       178              2,008,789
+               route
+30     5c386b  global      0.329        0           0.045       187              2,018,680
+               route
+30     5c386b  detailed    0.413        0           0.042       187       0      2,018,680
+               route
+31     5c386b  global      -0.052       -0.073      -0.011      517              2,019,629
+               route
+31     5c386b  detailed    -0.080       -0.199      0.036       517       0      2,019,629
+               route
+32     5c386b  global      -0.000       -0.001      0.046       226              2,017,841
+               route
+32     5c386b  detailed    0.027        0           0.041       226       0      2,017,841
+               route
+33     5c386b  global      0.893        0           0.044       228              2,015,871
+               route
+33     5c386b  detailed    0.767        0           0.044       228       0      2,015,871
+               route
+ECO13  eco     detailed    -0.014       -0.024      0.042                 0      2,001,055
+               route
+ECO14  eco     detailed    -0.216       -0.216      0.043                 0      2,018,680
+               route
+ECO15  eco     detailed    0.204        0           0.041                 0      2,018,680
+               route
+ECO16  eco     detailed    0.691        0           0.040                 0      2,015,871
+               route
 =====  ======  ==========  ===========  ==========  ==========  ========  =====  ===========
 
 Run 1 is trial 1 of the trial placement record. Run 2 is the same flow on the registered
@@ -219,3 +249,19 @@ by the base flow (commit e3acb94), with the clock at 8.000 ns in every figure of
 trial ends at the timing repair on the global routes, and its detailed-route row is the same
 run carried on, without sign-off. Its path groups, worst paths and the cost of revision eco's
 patch are in the 125 MHz trial record.
+
+Runs 28 to 33 lay out the RTL with the estimator's six-tap interpolator (commit 5c386b0 and
+after, which add no synthesized logic), recorded in the loop room record. Run 28 is release
+1.2's flow on it: the filter's products missed setup by 0.076 ns in sign-off. Run 29 repaired
+setup to 0.3 ns and stopped at its global route. Run 30 ran the design repair with a third of
+each capacitance limit in hand ahead of the timing repair, and passed sign-off's slack check
+(+0.320 ns setup, +0.029 ns hold), but revision eco on it missed. Run 31 kept 2.0 ns of room in
+the paths into the write registers as a constraint of the flow, which synthesis read too, and
+run 32 kept 1.7 ns in the repair alone. Run 33 adds a last setup repair after the second design
+repair. It is the base of release 1.3: sign-off setup +0.555 ns and hold +0.037 ns, with the
+slack and electrical checks passing.
+
+ECO13 to ECO16 are revision eco's metal-only ECO on those bases, recorded in the ECO record:
+ECO13 on run 28, ECO14 and ECO15 on run 30, ECO16 on run 33. ECO15 takes both fields' tests
+from their home islands before the overflow taps take any spare, and missed by 0.071 ns in
+sign-off. ECO16 is revision eco of release 1.3: sign-off setup +0.505 ns and hold +0.036 ns.
