@@ -582,10 +582,12 @@ only on Metal5 (east-west) or through the gaps. No bus runs over a macro,
 because Metal5 there cannot turn or drop. The delay slices sit in their
 lines on the ring's chain. Only the coefficients (288 bits) run the length of
 each band, in tracks that the routing plan keeps on the band's Metal3 and
-Metal5. The coefficient paths are multicycle (4 for setup), because the
-coefficients change only 16 cycles after a first-firing start and are not
-used before the inverted firing. An assertion in the RTL checks that they
-are stable during every inverted firing.
+Metal5. The coefficient paths are multicycle (4 for setup). The coefficients
+change only 16 cycles after a first-firing start, and a line's weights take
+them only while its lag phase is not 0, which it never is before the first
+window of an inverted firing ends. An assertion in the RTL checks that they
+are unchanged for the three cycles before every cycle in which a line's
+weights take them.
 
 Power
 =====

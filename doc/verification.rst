@@ -140,16 +140,27 @@ Run                 Stimulus
 ``starts``          ``grp_start`` off the rotation boundary, two first-firing
                     starts during a copy 8, 11 and 15 cycles apart, with the status
                     captured in every ring cycle of the last handshake
+``copy_spacing``    inverted-firing starts 16 and 17 cycles after a first-firing
+                    start that copies a table with new coefficients, each copying
+                    start straight after an inverted firing whose lags are not 0,
+                    then 64 rotations of echoes whose lags use the new coefficients
 ==================  ==============================================================
+
+The runs from ``copy_spacing`` on are an extra bench of the sign-off
+configuration (``[[extra_bench]]`` in ``signoff/combiner.shared.toml``),
+because the bench of design.json takes at most twelve runs. The sign-off's
+bench check runs design.json's runs alone. Its coverage and mutants checks run
+the extra bench too, and fail when one of its runs fails.
 
 The bench checks, besides the comparison with the model, that every valid
 pair of line *L* leaves exactly 10 cycles after the port cycle of that line's
 group 7 (the output latency). Assertions in the RTL check the lag latency
 (the new lag reaches the write register within 10 cycles of the window's last
-reference sample) and that the coefficients are stable during every inverted
-firing. In the workload the bench computes the pair rate from the period
-that it applies, and fails below the full rate of six lines rounded down to
-0.01 MS/s: 83.25 MS/s at 9.009 ns and 93.75 MS/s at 8.0 ns.
+reference sample) and that the coefficients are unchanged for the three cycles
+before every cycle in which a line's weights take them, which is what their
+four-cycle path needs. In the workload the bench computes the pair rate from
+the period that it applies, and fails below the full rate of six lines
+rounded down to 0.01 MS/s: 83.25 MS/s at 9.009 ns and 93.75 MS/s at 8.0 ns.
 
 The ``still_lines`` run also has an expectation that does not come from the
 model, that a line with no motion keeps lag 0 in most windows. Its info file

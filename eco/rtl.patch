@@ -1,9 +1,9 @@
 diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
---- a/rtl/combiner.sv	2026-12-21 05:32:44.440268881 +0000
-+++ b/rtl/combiner.sv	2026-12-21 05:32:44.455528485 +0000
-@@ -58,6 +58,9 @@
- 
-   logic                   inverted_any;
+--- a/rtl/combiner.sv	2026-12-23 06:29:45.186262691 +0000
++++ b/rtl/combiner.sv	2026-12-23 06:29:54.601022867 +0000
+@@ -55,6 +55,9 @@
+   logic [LINES-1:0][15:0] pair_sum;
+   logic [LINES-1:0][15:0] pair_diff;
  
 +  logic [LINES-1:0]       line_clipped;
 +  logic                   overflow;
@@ -11,7 +11,7 @@ diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
    // chains are stitched after placement
    assign scan_out = 16'd0;
  
-@@ -107,7 +110,8 @@
+@@ -104,7 +107,8 @@
      .first_start         (first_start),
      .active_coefficients (active_coefficients),
      .active_delay        (active_delay),
@@ -21,17 +21,17 @@ diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
    );
  
    for (genvar line = 0; line < LINES; line++) begin : gen_line
-@@ -135,7 +139,8 @@
+@@ -131,7 +135,8 @@
+       .pair_strobe        (pair_strobe[line]),
        .pair_valid         (pair_valid[line]),
        .pair_sum           (pair_sum[line]),
-       .pair_diff          (pair_diff[line]),
--      .inverted_running   (inverted_running[line])
-+      .inverted_running   (inverted_running[line]),
+-      .pair_diff          (pair_diff[line])
++      .pair_diff          (pair_diff[line]),
 +      .clipped            (line_clipped[line])
      );
  
      motion_estimator #(
-@@ -154,6 +159,15 @@
+@@ -150,6 +155,15 @@
      );
    end
  
@@ -48,19 +48,19 @@ diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
      .LINES (LINES)
    ) u_output_merge (
 diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
---- a/rtl/line_unit.sv	2026-12-21 05:32:44.440099182 +0000
-+++ b/rtl/line_unit.sv	2026-12-21 05:32:44.456037729 +0000
-@@ -22,7 +22,8 @@
+--- a/rtl/line_unit.sv	2026-12-23 06:29:45.191653346 +0000
++++ b/rtl/line_unit.sv	2026-12-23 06:29:54.752634453 +0000
+@@ -21,7 +21,8 @@
+   output logic         pair_strobe,
    output logic         pair_valid,
    output logic [15:0]  pair_sum,
-   output logic [15:0]  pair_diff,
--  output logic         inverted_running
-+  output logic         inverted_running,
+-  output logic [15:0]  pair_diff
++  output logic [15:0]  pair_diff,
 +  output logic         clipped
  );
  
    logic [7:0][6:0]   group_delay;
-@@ -89,12 +90,15 @@
+@@ -88,12 +89,15 @@
    logic [31:0]       accumulator;
    logic [15:0]       sum_next;
    logic [15:0]       difference_next;
@@ -76,7 +76,7 @@ diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
    logic [31:0]       write_data;
    logic [31:0]       write_data_old;
    logic [31:0]       write_data_oldest;
-@@ -394,14 +398,16 @@
+@@ -393,14 +397,16 @@
      .augend   (accumulator[31:16]),
      .addend   (filtered),
      .subtract (1'b0),
@@ -95,7 +95,7 @@ diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
    );
  
    // write stage
-@@ -411,14 +417,18 @@
+@@ -410,14 +416,18 @@
        write_inverted <= 1'b0;
        write_last <= 1'b0;
        write_rotation_end <= 1'b0;
@@ -115,8 +115,8 @@ diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
      write_address <= add_address;
      write_data <= {sum_next, difference_next};
 diff -ruN a/rtl/register_ring.sv b/rtl/register_ring.sv
---- a/rtl/register_ring.sv	2026-12-21 05:32:44.440594421 +0000
-+++ b/rtl/register_ring.sv	2026-12-21 05:32:44.456433331 +0000
+--- a/rtl/register_ring.sv	2026-12-23 06:29:45.198424927 +0000
++++ b/rtl/register_ring.sv	2026-12-23 06:29:45.201644486 +0000
 @@ -15,7 +15,8 @@
    input  logic                   first_start,
    output logic [287:0]           active_coefficients,
@@ -159,8 +159,8 @@ diff -ruN a/rtl/register_ring.sv b/rtl/register_ring.sv
  
    sync_2ff u_request_sync (
 diff -ruN a/rtl/saturating_adder.sv b/rtl/saturating_adder.sv
---- a/rtl/saturating_adder.sv	2026-12-21 05:32:44.440705640 +0000
-+++ b/rtl/saturating_adder.sv	2026-12-21 05:32:44.456746348 +0000
+--- a/rtl/saturating_adder.sv	2026-12-23 06:29:45.204180675 +0000
++++ b/rtl/saturating_adder.sv	2026-12-23 06:29:45.206904867 +0000
 @@ -2,15 +2,38 @@
    input  logic [15:0] augend,
    input  logic [15:0] addend,

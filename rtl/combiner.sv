@@ -49,14 +49,11 @@ module combiner #(
   logic [LINES-1:0][10:0] reference_depth;
   logic [LINES-1:0]       reference_inverted;
   logic [LINES-1:0]       firing_start;
-  logic [LINES-1:0]       inverted_running;
 
   logic [LINES-1:0]       pair_strobe;
   logic [LINES-1:0]       pair_valid;
   logic [LINES-1:0][15:0] pair_sum;
   logic [LINES-1:0][15:0] pair_diff;
-
-  logic                   inverted_any;
 
   // chains are stitched after placement
   assign scan_out = 16'd0;
@@ -134,8 +131,7 @@ module combiner #(
       .pair_strobe        (pair_strobe[line]),
       .pair_valid         (pair_valid[line]),
       .pair_sum           (pair_sum[line]),
-      .pair_diff          (pair_diff[line]),
-      .inverted_running   (inverted_running[line])
+      .pair_diff          (pair_diff[line])
     );
 
     motion_estimator #(
@@ -169,12 +165,11 @@ module combiner #(
     .out_diff    (out_diff)
   );
 
-  // The coefficient paths are timed over four cycles. That holds only if the coefficients never
-  // change during an inverted firing or in the three cycles before a cycle that uses them.
-  assign inverted_any = |inverted_running;
-
+  // The coefficient paths are timed over four cycles. That holds if the coefficients are unchanged
+  // for the three cycles before every cycle in which a line's weights take them, that is, in which
+  // the line's lag phase is not 0.
   assert property (@(posedge clk) disable iff (!core_rst_n)
-    (inverted_any || $past(inverted_any)) |->
+    (|lag_phase) |->
       $stable(active_coefficients) &&
       $past(active_coefficients, 1) == $past(active_coefficients, 2) &&
       $past(active_coefficients, 2) == $past(active_coefficients, 3));

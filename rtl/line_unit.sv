@@ -21,8 +21,7 @@ module line_unit #(
   output logic         pair_strobe,
   output logic         pair_valid,
   output logic [15:0]  pair_sum,
-  output logic [15:0]  pair_diff,
-  output logic         inverted_running
+  output logic [15:0]  pair_diff
 );
 
   logic [7:0][6:0]   group_delay;
@@ -454,9 +453,6 @@ module line_unit #(
       pair_strobe <= write_rotation_end;
     end
   end
-
-  // coefficients are in use from the stream register to the products
-  assign inverted_running = (line_running & firing_inverted) | read_inverted;
 
   // lag register contract
   assign window_closing = reference_valid & reference_inverted & (reference_depth[3:0] == 4'hf);

@@ -73,8 +73,12 @@ reason = "scan flops and chains are added by the layout flow"
 [decks]
 extra_rules = false
 
-# runs beyond the twelve of design.json
+# Runs beyond the twelve that design.json allows, on each revision's own bench. The bench check
+# runs design.json's runs alone. Coverage and mutants run these too, and fail when one fails.
 [[extra_bench]]
 top = "combiner_tb"
 files = ["$testbench"]
-plusargs = ["+test=still_lines"]
+plusargs = [
+  "+test=still_lines",
+  "+test=copy_spacing",
+]
