@@ -43,7 +43,11 @@ either period, and the model orders them by time, so the crossing outcomes
 are exact in the model and in any simulator without delays. ``rst_n`` and
 ``ring_rst_n`` are inputs of their domain's cycle like any other, so their
 asynchronous assertion also lands at a known time. ``scan_en``,
-``scan_mode`` and ``scan_in`` are 0 in every functional run.
+``scan_mode`` and ``scan_in`` are 0 in every functional run. The run
+``scan_mode`` holds ``scan_mode`` at 1 from time 0 and takes the times of its
+core reset pulse and its ``scan_en`` window from its info file (below). The
+pulse falls with the inputs of its cycle and rises 1,500 ps later, before the
+next edge, and ``scan_en`` changes with the inputs of its cycles.
 
 Vector files
 ============
@@ -87,7 +91,25 @@ and every scenario loads its table through the ring first.
 ``NAME.info`` holds ``key value`` lines: ``cycles`` (length of the run) and
 ``ring_cycles``, which the model writes, and for the workload
 ``steady_first`` and ``steady_cycles``, the window in which the bench counts
-valid pairs for the throughput figure, which the scenario gives.
+valid pairs for the throughput figure, which the scenario gives. A run in test
+mode also gives the keys below, which the model and the bench both apply.
+
+==================  ===============================================================
+Key                 Meaning
+==================  ===============================================================
+``scan_mode``       1 holds ``scan_mode`` at 1 for the whole run, and each domain
+                    then leaves reset at the first edge at which its pin is high
+``reset_pulse``     core cycle in which ``rst_n`` falls and rises again between the
+                    two clock edges, while its field reads 1
+``scan_en_first``   first core cycle with ``scan_en`` at 1
+``scan_en_cycles``  number of cycles with ``scan_en`` at 1
+==================  ===============================================================
+
+``scan_en`` opens every clock gate, which no functional rule covers, so the
+model writes ``x`` for every expected output from core cycle
+``scan_en_first`` on, and for ``ring_out`` from the first ring cycle that
+opens after ``scan_en`` rises. The bench compares no ``x`` field and ends its
+own check of the output latency there.
 
 Runs
 ====
@@ -144,6 +166,10 @@ Run                 Stimulus
                     start that copies a table with new coefficients, each copying
                     start straight after an inverted firing whose lags are not 0,
                     then 64 rotations of echoes whose lags use the new coefficients
+``scan_mode``       ``scan_mode`` at 1, a core reset pulse between two clock edges
+                    in mid-rotation of an inverted firing with lags other than 0,
+                    the table updated and copied again, and ``scan_en`` at 1 for
+                    40 cycles of the next inverted firing
 ==================  ==============================================================
 
 The runs from ``copy_spacing`` on are an extra bench of the sign-off
@@ -158,9 +184,10 @@ group 7 (the output latency). Assertions in the RTL check the lag latency
 (the new lag reaches the write register within 10 cycles of the window's last
 reference sample) and that the coefficients are unchanged for the three cycles
 before every cycle in which a line's weights take them, which is what their
-four-cycle path needs. In the workload the bench computes the pair rate from
-the period that it applies, and fails below the full rate of six lines
-rounded down to 0.01 MS/s: 83.25 MS/s at 9.009 ns and 93.75 MS/s at 8.0 ns.
+four-cycle path needs. The assertions check mode ``func`` and are off while
+``scan_mode`` is 1. In the workload the bench computes the pair rate from the
+period that it applies, and fails below the full rate of six lines rounded
+down to 0.01 MS/s: 83.25 MS/s at 9.009 ns and 93.75 MS/s at 8.0 ns.
 
 The ``still_lines`` run also has an expectation that does not come from the
 model, that a line with no motion keeps lag 0 in most windows. Its info file
@@ -226,7 +253,7 @@ release vectors     every vector file made for 9009 ps, in both revisions, byte 
 ==================  ==================================================================
 
 The output latency is held by the bench's own check and the lag latency by
-assertions in the RTL, in every run.
+assertions in the RTL, in every run in mode ``func``.
 
 Mutants that the ports cannot show
 ==================================
@@ -268,9 +295,13 @@ before its first step. Depths 2048 and 2049 (lanes 0 and 1) are checked by
 ``lag_toggle``.
 
 In ``scan_mode`` the reset synchronizer is bypassed, and a ``rst_n`` pulse
-between two clock edges would leave the flops of mutants 1, 95 and 106
-unreset. The functional runs hold ``scan_mode`` at 0, and the model does not
-cover test mode.
+between two clock edges leaves the flops of mutants 1, 95 and 106 unreset.
+The run ``scan_mode`` has one such pulse, in mid-rotation of an inverted
+firing, and the three mutants survive it too. ``fetch_bytes`` loads only store
+lanes that the next inverted firing reloads at its depth 0,
+``window_complete`` loads a lag into a line that stays idle until a firing
+start clears it, and ``read_last`` clocks the output hold while ``pair_valid``
+is 0.
 
 Second draw
 -----------

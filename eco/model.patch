@@ -1,6 +1,6 @@
 diff -ruN a/model/combiner_model.py b/model/combiner_model.py
---- a/model/combiner_model.py	2026-12-22 20:27:16.678697923 +0000
-+++ b/model/combiner_model.py	2026-12-22 20:27:16.853684175 +0000
+--- a/model/combiner_model.py	2026-12-23 06:33:08.290281318 +0000
++++ b/model/combiner_model.py	2026-12-23 06:33:18.318852141 +0000
 @@ -1,3 +1,4 @@
 +import bisect
  from collections import deque
@@ -116,7 +116,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
      def sample(self, cycle, group, value, coefficient_sets):
          if group == 0:
              if self.pending_start is not None:
-@@ -363,9 +414,14 @@
+@@ -364,9 +415,14 @@
          self.rs1 = 0
          self.rs2 = 0
          self.cleared = False
@@ -131,16 +131,16 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
          self.rs1 = 0
          self.rs2 = 0
          if self.cleared:
-@@ -388,6 +444,7 @@
-         reset_pin, start, inverted, valid, sums = row
-         active = self.rs2
+@@ -390,6 +446,7 @@
+         # scan_mode bypasses the reset synchronizer
+         active = reset_pin if self.scan_mode else self.rs2
          if reset_pin:
 +            self.pin_low = False
              self.rs2 = self.rs1
              self.rs1 = 1
          if not active:
-@@ -447,9 +504,12 @@
-         self.length = ring_length(lines)
+@@ -450,9 +507,12 @@
+         self.scan_mode = scan_mode
          self.top = 1 << (self.length - 1)
          self.update = 0
 +        self.edges = 0
@@ -152,12 +152,12 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
          self.rs1 = 0
          self.rs2 = 0
          self.shift = 0
-@@ -461,19 +521,24 @@
+@@ -464,19 +524,24 @@
  
      def edge(self, row, acknowledge, table_loaded):
          reset_pin, shift, capture, update, data = row
 +        self.edges += 1
-         active = self.rs2
+         active = reset_pin if self.scan_mode else self.rs2
          if reset_pin:
              self.rs2 = self.rs1
              self.rs1 = 1
@@ -177,7 +177,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
          if update and not pending:
              self.update = before >> 4
              self.request = 1
-@@ -491,14 +556,83 @@
+@@ -494,14 +559,83 @@
  
      @property
      def out(self):
@@ -263,7 +263,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
  
  
  def check_rows(core_rows, ring_rows, clock_period=CLOCK_PERIOD):
-@@ -575,7 +709,11 @@
+@@ -590,7 +724,11 @@
  
      lags = [entry for line in core.lines for entry in line.lag_trace]
      lags.sort(key=lambda entry: (entry[1], entry[0]))
@@ -277,22 +277,19 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
  
  def normalize_core(row):
 diff -ruN a/model/vectors.py b/model/vectors.py
---- a/model/vectors.py	2026-12-22 20:12:54.702015981 +0000
-+++ b/model/vectors.py	2026-12-22 20:14:51.773232500 +0000
-@@ -73,7 +73,9 @@
+--- a/model/vectors.py	2026-12-23 06:33:08.295748637 +0000
++++ b/model/vectors.py	2026-12-23 06:33:18.491283887 +0000
+@@ -101,6 +101,7 @@
  
  
  def format_ring(inputs, out):
--    return " ".join(f"{value:x}" for value in inputs) + f" {out:x}"
-+    # x where ring_out shows a captured overflow flag that may read either value
-+    shown = "x" if out is None else f"{out:x}"
-+    return " ".join(f"{value:x}" for value in inputs) + f" {shown}"
++    # x also where ring_out shows a captured overflow flag that may read either value
+     shown = "x" if out is None else f"{out:x}"
+     return " ".join(f"{value:x}" for value in inputs) + f" {shown}"
  
- 
- def convert(in_dir, out_dir, name, lines=6, lag_trace=False, clock_period=CLOCK_PERIOD):
 diff -ruN a/tests/model/model_expect.py b/tests/model/model_expect.py
---- a/tests/model/model_expect.py	2026-12-22 20:12:54.706503889 +0000
-+++ b/tests/model/model_expect.py	2026-12-22 20:14:51.768874435 +0000
+--- a/tests/model/model_expect.py	2026-12-23 06:33:08.300320698 +0000
++++ b/tests/model/model_expect.py	2026-12-23 06:33:08.302705093 +0000
 @@ -1,6 +1,6 @@
  import math
  
@@ -323,7 +320,7 @@ diff -ruN a/tests/model/model_expect.py b/tests/model/model_expect.py
      return outputs
 diff -ruN a/tests/model/test_model_clipping.py b/tests/model/test_model_clipping.py
 --- a/tests/model/test_model_clipping.py	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/model/test_model_clipping.py	2026-12-22 20:27:11.924354849 +0000
++++ b/tests/model/test_model_clipping.py	2026-12-23 06:33:08.304780159 +0000
 @@ -0,0 +1,370 @@
 +import pytest
 +
@@ -696,8 +693,8 @@ diff -ruN a/tests/model/test_model_clipping.py b/tests/model/test_model_clipping
 +    assert overflow.value(CLOCK_PERIOD * 307 + 3 * RING_PERIOD - 1) is None
 +    assert overflow.value(CLOCK_PERIOD * 307 + 3 * RING_PERIOD) == 1
 diff -ruN a/tests/model/test_model_ports.py b/tests/model/test_model_ports.py
---- a/tests/model/test_model_ports.py	2026-12-22 20:12:54.706844888 +0000
-+++ b/tests/model/test_model_ports.py	2026-12-22 20:14:51.769233798 +0000
+--- a/tests/model/test_model_ports.py	2026-12-23 06:33:08.306787979 +0000
++++ b/tests/model/test_model_ports.py	2026-12-23 06:33:08.309488847 +0000
 @@ -99,9 +99,9 @@
          check_every_address_once()
  
@@ -750,8 +747,8 @@ diff -ruN a/tests/model/test_model_ports.py b/tests/model/test_model_ports.py
  
  # dropped sample of the first group
 diff -ruN a/tests/model/test_model_vectors.py b/tests/model/test_model_vectors.py
---- a/tests/model/test_model_vectors.py	2026-12-22 20:12:54.706975964 +0000
-+++ b/tests/model/test_model_vectors.py	2026-12-22 20:14:51.775505729 +0000
+--- a/tests/model/test_model_vectors.py	2026-12-23 06:33:08.311621942 +0000
++++ b/tests/model/test_model_vectors.py	2026-12-23 06:33:08.314208586 +0000
 @@ -72,7 +72,7 @@
      assert valid > 0
  

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
---- a/rtl/combiner.sv	2026-12-23 06:29:45.186262691 +0000
-+++ b/rtl/combiner.sv	2026-12-23 06:29:54.601022867 +0000
+--- a/rtl/combiner.sv	2026-12-23 06:33:08.085134348 +0000
++++ b/rtl/combiner.sv	2026-12-23 06:33:08.088414430 +0000
 @@ -55,6 +55,9 @@
    logic [LINES-1:0][15:0] pair_sum;
    logic [LINES-1:0][15:0] pair_diff;
@@ -21,7 +21,7 @@ diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
    );
  
    for (genvar line = 0; line < LINES; line++) begin : gen_line
-@@ -131,7 +135,8 @@
+@@ -132,7 +136,8 @@
        .pair_strobe        (pair_strobe[line]),
        .pair_valid         (pair_valid[line]),
        .pair_sum           (pair_sum[line]),
@@ -31,7 +31,7 @@ diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
      );
  
      motion_estimator #(
-@@ -150,6 +155,15 @@
+@@ -152,6 +157,15 @@
      );
    end
  
@@ -48,9 +48,9 @@ diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
      .LINES (LINES)
    ) u_output_merge (
 diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
---- a/rtl/line_unit.sv	2026-12-23 06:29:45.191653346 +0000
-+++ b/rtl/line_unit.sv	2026-12-23 06:29:54.752634453 +0000
-@@ -21,7 +21,8 @@
+--- a/rtl/line_unit.sv	2026-12-23 06:33:08.091273324 +0000
++++ b/rtl/line_unit.sv	2026-12-23 06:33:08.094493524 +0000
+@@ -22,7 +22,8 @@
    output logic         pair_strobe,
    output logic         pair_valid,
    output logic [15:0]  pair_sum,
@@ -60,7 +60,7 @@ diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
  );
  
    logic [7:0][6:0]   group_delay;
-@@ -88,12 +89,15 @@
+@@ -89,12 +90,15 @@
    logic [31:0]       accumulator;
    logic [15:0]       sum_next;
    logic [15:0]       difference_next;
@@ -76,7 +76,7 @@ diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
    logic [31:0]       write_data;
    logic [31:0]       write_data_old;
    logic [31:0]       write_data_oldest;
-@@ -393,14 +397,16 @@
+@@ -394,14 +398,16 @@
      .augend   (accumulator[31:16]),
      .addend   (filtered),
      .subtract (1'b0),
@@ -95,7 +95,7 @@ diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
    );
  
    // write stage
-@@ -410,14 +416,18 @@
+@@ -411,14 +417,18 @@
        write_inverted <= 1'b0;
        write_last <= 1'b0;
        write_rotation_end <= 1'b0;
@@ -115,8 +115,8 @@ diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
      write_address <= add_address;
      write_data <= {sum_next, difference_next};
 diff -ruN a/rtl/register_ring.sv b/rtl/register_ring.sv
---- a/rtl/register_ring.sv	2026-12-23 06:29:45.198424927 +0000
-+++ b/rtl/register_ring.sv	2026-12-23 06:29:45.201644486 +0000
+--- a/rtl/register_ring.sv	2026-12-23 06:33:08.096876457 +0000
++++ b/rtl/register_ring.sv	2026-12-23 06:33:08.100183349 +0000
 @@ -15,7 +15,8 @@
    input  logic                   first_start,
    output logic [287:0]           active_coefficients,
@@ -159,8 +159,8 @@ diff -ruN a/rtl/register_ring.sv b/rtl/register_ring.sv
  
    sync_2ff u_request_sync (
 diff -ruN a/rtl/saturating_adder.sv b/rtl/saturating_adder.sv
---- a/rtl/saturating_adder.sv	2026-12-23 06:29:45.204180675 +0000
-+++ b/rtl/saturating_adder.sv	2026-12-23 06:29:45.206904867 +0000
+--- a/rtl/saturating_adder.sv	2026-12-23 06:33:08.103240535 +0000
++++ b/rtl/saturating_adder.sv	2026-12-23 06:33:08.107318451 +0000
 @@ -2,15 +2,38 @@
    input  logic [15:0] augend,
    input  logic [15:0] addend,

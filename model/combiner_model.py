@@ -356,9 +356,10 @@ class Line:
 
 
 class Core:
-    def __init__(self, lines):
+    def __init__(self, lines, scan_mode=False):
         self.lines = [Line(index) for index in range(lines)]
         self.line_count = lines
+        self.scan_mode = scan_mode
         self.outputs = {}
         self.rs1 = 0
         self.rs2 = 0
@@ -386,7 +387,8 @@ class Core:
 
     def edge(self, cycle, row, request, update_stage):
         reset_pin, start, inverted, valid, sums = row
-        active = self.rs2
+        # scan_mode bypasses the reset synchronizer
+        active = reset_pin if self.scan_mode else self.rs2
         if reset_pin:
             self.rs2 = self.rs1
             self.rs1 = 1
@@ -443,8 +445,9 @@ class Core:
 
 
 class Ring:
-    def __init__(self, lines):
+    def __init__(self, lines, scan_mode=False):
         self.length = ring_length(lines)
+        self.scan_mode = scan_mode
         self.top = 1 << (self.length - 1)
         self.update = 0
         self.reset()
@@ -461,7 +464,7 @@ class Ring:
 
     def edge(self, row, acknowledge, table_loaded):
         reset_pin, shift, capture, update, data = row
-        active = self.rs2
+        active = reset_pin if self.scan_mode else self.rs2
         if reset_pin:
             self.rs2 = self.rs1
             self.rs1 = 1
@@ -525,7 +528,10 @@ def check_rows(core_rows, ring_rows, clock_period=CLOCK_PERIOD):
         low = 0
 
 
-def simulate(core_rows, ring_rows=(), lines=6, clock_period=CLOCK_PERIOD):
+def simulate(core_rows, ring_rows=(), lines=6, clock_period=CLOCK_PERIOD, scan_mode=False, reset_pulses=(),
+             scan_shift_from=None):
+    # reset_pulses: core cycles in which rst_n falls and rises again between the two clock edges
+    # scan_shift_from: first core cycle with scan_en at 1, from which no output is known
     if not MIN_LINES <= lines <= MAX_LINES:
         raise ModelError(f"LINES must be {MIN_LINES} to {MAX_LINES}")
     if clock_period <= INPUT_DELAY:
@@ -534,8 +540,9 @@ def simulate(core_rows, ring_rows=(), lines=6, clock_period=CLOCK_PERIOD):
     ring_rows = [tuple(int(value) for value in row) for row in ring_rows]
     check_rows(core_rows, ring_rows, clock_period)
 
-    core = Core(lines)
-    ring = Ring(lines)
+    core = Core(lines, scan_mode)
+    ring = Ring(lines, scan_mode)
+    pulses = set(reset_pulses)
     idle = (1, 0, 0, 0, 0)
     core_out = []
     ring_out = []
@@ -566,12 +573,20 @@ def simulate(core_rows, ring_rows=(), lines=6, clock_period=CLOCK_PERIOD):
 
     for cycle, row in enumerate(core_rows, start=1):
         ring_until(clock_period * (cycle - 1) + INPUT_DELAY)
-        if not row[0]:
+        if not row[0] or cycle in pulses:
             core.reset(cycle)
         pair = core.outputs.pop(cycle, None)
         core_out.append((1,) + pair if pair else (0, 0, 0, 0))
         ring_until(clock_period * cycle)
         core.edge(cycle, row, ring.request, ring.update)
+
+    # scan_en opens every clock gate, so each edge from its rise on leaves the state unknown
+    if scan_shift_from is not None:
+        rise = clock_period * (scan_shift_from - 1) + INPUT_DELAY
+        core_out[scan_shift_from - 1:] = [None] * (len(core_out) - scan_shift_from + 1)
+        for index in range(len(ring_out)):
+            if RING_OFFSET + RING_PERIOD * index >= rise:
+                ring_out[index] = None
 
     lags = [entry for line in core.lines for entry in line.lag_trace]
     lags.sort(key=lambda entry: (entry[1], entry[0]))

@@ -14,6 +14,8 @@ RING_DIGITS = (1, 1, 1, 1, 1)
 RING_NAMES = ("ring_rst_n", "ring_shift", "ring_capture", "ring_update", "ring_in")
 RING_LIMITS = (1, 1, 1, 1, 1)
 RESERVED_KEYS = ("cycles", "ring_cycles")
+# keys of a run in test mode, which the bench applies as well
+TEST_KEYS = ("scan_mode", "reset_pulse", "scan_en_first", "scan_en_cycles")
 HEX = set("0123456789abcdefABCDEF")
 # the bench reads the core period that a folder was made for from this file
 PERIOD_FILE = "core_period"
@@ -59,28 +61,55 @@ def parse_info(path):
     return entries
 
 
-def expected_rows(core_rows, ring_rows=(), lines=6, clock_period=CLOCK_PERIOD):
-    result = simulate(core_rows, ring_rows, lines, clock_period)
-    core = [(valid, line, total & 0xFFFF, difference & 0xFFFF) for valid, line, total, difference in result.core]
+def mode_settings(info, cycles):
+    # scan_mode for the whole run, one core reset pulse, and one window of scan_en
+    values = {}
+    for key, value in info:
+        if key in TEST_KEYS:
+            if not value.isdigit():
+                raise VectorError(f"{key} must be a whole number, not '{value}'")
+            values[key] = int(value)
+    scan_mode = values.get("scan_mode", 0)
+    if scan_mode > 1:
+        raise VectorError(f"scan_mode is {scan_mode}, not 0 or 1")
+    pulse = values.get("reset_pulse")
+    if pulse is not None and not 1 < pulse <= cycles:
+        raise VectorError(f"reset_pulse {pulse} is outside core cycles 2 to {cycles}")
+    first = values.get("scan_en_first")
+    length = values.get("scan_en_cycles")
+    if (first is None) != (length is None):
+        raise VectorError("scan_en_first and scan_en_cycles come together")
+    if first is not None and not (1 < first and length > 0 and first + length - 1 <= cycles):
+        raise VectorError(f"scan_en from core cycle {first} for {length} cycles is not inside the run")
+    return {"scan_mode": bool(scan_mode), "reset_pulses": () if pulse is None else (pulse,), "scan_shift_from": first}
+
+
+def expected_rows(core_rows, ring_rows=(), lines=6, clock_period=CLOCK_PERIOD, **test):
+    result = simulate(core_rows, ring_rows, lines, clock_period, **test)
+    core = [None if row is None else (row[0], row[1], row[2] & 0xFFFF, row[3] & 0xFFFF) for row in result.core]
     return core, list(result.ring), result.lags
 
 
 def format_core(inputs, outputs):
     fields = [f"{value:0{width}x}" for value, width in zip(inputs, CORE_DIGITS)]
-    valid, line, total, difference = outputs
-    fields += [f"{valid:x}", f"{line:x}", f"{total:04x}", f"{difference:04x}"]
+    if outputs is None:
+        fields += ["x", "x", "xxxx", "xxxx"]
+    else:
+        valid, line, total, difference = outputs
+        fields += [f"{valid:x}", f"{line:x}", f"{total:04x}", f"{difference:04x}"]
     return " ".join(fields)
 
 
 def format_ring(inputs, out):
-    return " ".join(f"{value:x}" for value in inputs) + f" {out:x}"
+    shown = "x" if out is None else f"{out:x}"
+    return " ".join(f"{value:x}" for value in inputs) + f" {shown}"
 
 
 def convert(in_dir, out_dir, name, lines=6, lag_trace=False, clock_period=CLOCK_PERIOD):
     core_rows = parse_rows(os.path.join(in_dir, f"{name}.core.in"), CORE_DIGITS, CORE_NAMES, CORE_LIMITS)
     ring_rows = parse_rows(os.path.join(in_dir, f"{name}.ring.in"), RING_DIGITS, RING_NAMES, RING_LIMITS)
     info = parse_info(os.path.join(in_dir, f"{name}.info.in"))
-    core, ring, lags = expected_rows(core_rows, ring_rows, lines, clock_period)
+    core, ring, lags = expected_rows(core_rows, ring_rows, lines, clock_period, **mode_settings(info, len(core_rows)))
 
     with open(os.path.join(out_dir, f"{name}.core"), "w") as stream:
         for inputs, outputs in zip(core_rows, core):

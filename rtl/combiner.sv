@@ -114,6 +114,7 @@ module combiner #(
       .clk                (clk),
       .rst_n              (core_rst_n),
       .scan_en            (scan_en),
+      .scan_mode          (scan_mode),
       .sample             (line_sample[line]),
       .rotation_start     (line_start[0]),
       .start              (line_start[line]),
@@ -140,6 +141,7 @@ module combiner #(
       .clk                (clk),
       .rst_n              (core_rst_n),
       .scan_en            (scan_en),
+      .scan_mode          (scan_mode),
       .reference_valid    (reference_valid[line]),
       .reference_sample   (reference_sample[line]),
       .reference_depth    (reference_depth[line]),
@@ -155,6 +157,7 @@ module combiner #(
   ) u_output_merge (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
     .pair_strobe (pair_strobe),
     .pair_valid  (pair_valid),
     .pair_sum    (pair_sum),
@@ -165,17 +168,20 @@ module combiner #(
     .out_diff    (out_diff)
   );
 
+  // The assertions check mode func. In scan_mode the reset pin acts between clock edges, which no
+  // sampled check can see, and scan_en opens every clock gate, so they are off.
+
   // The coefficient paths are timed over four cycles. That holds if the coefficients are unchanged
   // for the three cycles before every cycle in which a line's weights take them, that is, in which
   // the line's lag phase is not 0.
-  assert property (@(posedge clk) disable iff (!core_rst_n)
+  assert property (@(posedge clk) disable iff (!core_rst_n || scan_mode)
     (|lag_phase) |->
       $stable(active_coefficients) &&
       $past(active_coefficients, 1) == $past(active_coefficients, 2) &&
       $past(active_coefficients, 2) == $past(active_coefficients, 3));
 
   // an empty output cycle is all zero
-  assert property (@(posedge clk) disable iff (!core_rst_n)
+  assert property (@(posedge clk) disable iff (!core_rst_n || scan_mode)
     !out_valid |-> (out_line == 3'd0 && out_sum == 16'd0 && out_diff == 16'd0));
 
 endmodule

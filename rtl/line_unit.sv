@@ -4,6 +4,7 @@ module line_unit #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
   input  logic [15:0]  sample,
   input  logic         rotation_start,
   input  logic         start,
@@ -460,23 +461,23 @@ module line_unit #(
   // The lag may change only after a firing start or five cycles after the reference sample
   // that closes a window was in the stream register. The first sample to use it then loads
   // the write register ten cycles after that reference sample was at the ports.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     ({lag_offset, lag_phase} != $past({lag_offset, lag_phase})) |->
       ($past(firing_start) || $past(window_closing, 5)));
 
   // The line leaves the lag to the estimator, which clears it with the firing start and
   // changes it only in inverted firings.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     line_running & (~firing_inverted | $past(firing_start)) |-> {lag_offset, lag_phase} == 5'd0);
 
   // one history lane is written in every cycle
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot(write_lane));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode) $onehot(write_lane));
 
   // a line's own start falls on its group 0
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> next_group == 3'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode) start |-> next_group == 3'd0);
 
   // lags run from -8 to +8
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     lag_offset != 2'b10 && (lag_offset != 2'b01 || lag_phase == 3'd0));
 
 endmodule

@@ -4,6 +4,7 @@ module motion_estimator #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        scan_mode,
   input  logic        reference_valid,
   input  logic [15:0] reference_sample,
   input  logic [10:0] reference_depth,
@@ -380,20 +381,20 @@ module motion_estimator #(
   // was in the stream register, unless a firing start comes in between.
   // A core reset in those four edges clears the pipeline, so both checks look only at windows
   // that the reset left alone.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     lag_load && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
     |-> $past(window_end, 4));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     $past(window_end, 4) && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3)
     && !$past(firing_start, 3) && !$past(firing_start, 2)
     && !$past(firing_start) && !firing_start |-> lag_load);
 
   // a window is ready for every sample after depth 0
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     arrival |-> !sample_pending && !second_pass && (first_depth || priming == 4'd0));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     !(first_pass && second_pass) && !((first_pass || second_pass) && accumulator_clear));
 
 endmodule

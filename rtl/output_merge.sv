@@ -3,6 +3,7 @@ module output_merge #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_mode,
   input  logic [LINES-1:0]       pair_strobe,
   input  logic [LINES-1:0]       pair_valid,
   input  logic [LINES-1:0][15:0] pair_sum,
@@ -74,6 +75,6 @@ module output_merge #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(pair_strobe));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode) $onehot0(pair_strobe));
 
 endmodule

@@ -81,4 +81,5 @@ files = ["$testbench"]
 plusargs = [
   "+test=still_lines",
   "+test=copy_spacing",
+  "+test=scan_mode",
 ]

@@ -11,6 +11,8 @@ module combiner_tb;
   localparam int Lines = 6;
   localparam int OutputLatency = 10;
   localparam int ReleaseCycles = 2;
+  // a reset pulse falls with the inputs of its cycle and rises this much later
+  localparam longint PulseWidth = 1500;
   localparam int ShownErrors = 10;
   localparam int CoreFields = 16;
   localparam int RingFields = 6;
@@ -83,6 +85,10 @@ module combiner_tb;
   int ring_cycles = 0;
   int steady_first = 0;
   int steady_cycles = 0;
+  int test_mode = 0;
+  int reset_pulse = 0;
+  int scan_first = 0;
+  int scan_cycles = 0;
   bit setup_done = 1'b0;
   longint end_time = 0;
 
@@ -96,6 +102,7 @@ module combiner_tb;
   int expected_core [4] = '{default: 0};
   int expected_ring = 0;
   int since_release = 0;
+  int release_cycles = ReleaseCycles;
   int last_reset = 0;
   int group_zero [Lines] = '{default: -1};
   int next_group_zero [Lines] = '{default: -1};
@@ -231,6 +238,10 @@ module combiner_tb;
         "ring_cycles": begin ring_cycles = value; found_ring = 1'b1; end
         "steady_first": steady_first = value;
         "steady_cycles": steady_cycles = value;
+        "scan_mode": test_mode = value;
+        "reset_pulse": reset_pulse = value;
+        "scan_en_first": scan_first = value;
+        "scan_en_cycles": scan_cycles = value;
         default: ;
       endcase
     end
@@ -275,18 +286,25 @@ module combiner_tb;
       grp_valid = fields[3][7:0];
       for (int group = 0; group < 8; group++) grp_sum[group] = fields[4 + group][15:0];
       for (int index = 0; index < 4; index++) expected_core[index] = fields[12 + index];
+      if (scan_cycles > 0) scan_en = cycle >= scan_first && cycle < scan_first + scan_cycles;
+      if (cycle == reset_pulse) begin
+        rst_n = 1'b0;
+        #(PulseWidth);
+        rst_n = 1'b1;
+      end
 
       // each line counts its own groups and restarts the count at its slot after an accepted start
-      if (!rst_n) begin
+      if (!rst_n || cycle == reset_pulse) begin
         since_release = 0;
         last_reset = cycle;
         for (int line = 0; line < Lines; line++) begin
           group_zero[line] = -1;
           next_group_zero[line] = -1;
         end
-      end else begin
-        if (since_release <= ReleaseCycles) since_release++;
-        if (since_release > ReleaseCycles && grp_start)
+      end
+      if (rst_n) begin
+        if (since_release <= release_cycles) since_release++;
+        if (since_release > release_cycles && grp_start)
           for (int line = 0; line < Lines; line++) next_group_zero[line] = cycle + line;
       end
       for (int line = 0; line < Lines; line++) begin
@@ -327,8 +345,9 @@ module combiner_tb;
         mismatch("core", cycle, port, known[index] ? seen[index] : -1, expected_core[index]);
     end
 
-    // a valid pair leaves exactly 10 cycles after its line's group 7
-    if (out_valid === 1'b1) begin
+    // A valid pair leaves exactly 10 cycles after its line's group 7. A scan shift leaves the state
+    // unknown, so the check ends there.
+    if (out_valid === 1'b1 && (scan_cycles == 0 || cycle < scan_first)) begin
       int port_cycle = cycle - OutputLatency;
       pairs++;
       if (steady_cycles > 0 && cycle >= steady_first && cycle < steady_first + steady_cycles) steady_pairs++;
@@ -457,6 +476,10 @@ module combiner_tb;
     if (!read_period({folder, "/core_period"})) return 1'b0;
 
     if (!read_info({folder, "/", test, ".info"})) return 1'b0;
+
+    // scan_mode bypasses the reset synchronizers
+    scan_mode = test_mode[0];
+    if (test_mode != 0) release_cycles = 0;
     if (RingOffset + RingPeriod * ring_cycles > core_period * cycles) begin
       problem($sformatf("the ring file runs %0d ring cycles, past the end of %0d core cycles", ring_cycles, cycles));
       ready = 1'b0;

@@ -460,6 +460,40 @@ def test_realignment_fails_with_reversed_lag(monkeypatch):
         check_realignment()
 
 
+# scan_mode
+
+def check_reset_pulse(scan_mode=True):
+    # A pulse between two clock edges stops the inverted firing, and with the synchronizer bypassed
+    # a first-firing start in the same cycle is taken at the next edge.
+    stimulus = Stimulus(LINES)
+    stimulus.core_reset()
+    rotations = 40
+    delays = [[0] * 8] * LINES
+    old_first = noise(22)
+    old_inverted = noise(23, quiet_group=0)
+    stimulus.firing(FIRST, 8 * rotations, old_first)
+    old_start = stimulus.firing(INVERTED, 8 * 10 + 3, old_inverted)
+    pulse = stimulus.cycle
+    first = noise(25)
+    inverted = noise(26, quiet_group=0)
+    start = pair(stimulus, rotations, first, inverted)
+    core, ring = close(stimulus)
+
+    expected = {cycle: value for cycle, value in
+                expected_pairs(delays, old_first, old_inverted, old_start, LINES, rotations).items() if cycle < pulse}
+    expected.update(expected_pairs(delays, first, inverted, start, LINES, rotations))
+    compare(simulate(core, ring, scan_mode=scan_mode, reset_pulses=(pulse,)).core, expected)
+
+
+def test_reset_pulse():
+    check_reset_pulse()
+
+
+def test_reset_pulse_fails_when_the_synchronizer_stays_in_use():
+    with pytest.raises(AssertionError):
+        check_reset_pulse(scan_mode=False)
+
+
 # ring map and other sizes
 
 def check_ring_map():

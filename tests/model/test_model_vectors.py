@@ -6,7 +6,7 @@ import numpy as np
 import pytest
 
 import vectors
-from combiner_model import CLOCK_PERIOD, FIRST, INVERTED, simulate
+from combiner_model import CLOCK_PERIOD, FIRST, INVERTED, RING_OFFSET, RING_PERIOD, simulate
 from model_expect import make_table
 from model_stimulus import Stimulus, first_copying_cycle, zero
 
@@ -91,6 +91,43 @@ def test_period_reaches_the_model(tmp_path):
     assert outputs[0] != outputs[1]
 
 
+def check_scan_mode_settings(tmp_path, period=CLOCK_PERIOD):
+    # a reset pulse reaches the model, and nothing is expected from the first cycle of scan_en on
+    core, ring = scenario(period)
+    pulse = len(core) // 3
+    shift = 2 * len(core) // 3
+    write_inputs(tmp_path, "test", core, ring, f"scan_mode 1\nreset_pulse {pulse}\nscan_en_first {shift}\n"
+                 "scan_en_cycles 8\n")
+    assert vectors.main([str(tmp_path), str(tmp_path / "out"), "test", "--core-period-ps", str(period)]) == 0
+
+    result = simulate(core, ring, clock_period=period, scan_mode=True, reset_pulses=(pulse,))
+    core_lines = (tmp_path / "out" / "test.core").read_text().splitlines()
+    for cycle, (line, expected) in enumerate(zip(core_lines, result.core), start=1):
+        outputs = line.split(" ")[12:]
+        if cycle < shift:
+            assert [int(field, 16) for field in outputs] == [
+                expected[0], expected[1], expected[2] & 0xFFFF, expected[3] & 0xFFFF], f"cycle {cycle}"
+        else:
+            assert outputs == ["x", "x", "xxxx", "xxxx"], f"cycle {cycle}"
+    rise = period * (shift - 1) + 2000
+    ring_lines = (tmp_path / "out" / "test.ring").read_text().splitlines()
+    for cycle, line in enumerate(ring_lines, start=1):
+        known = RING_OFFSET + RING_PERIOD * (cycle - 1) < rise
+        assert (line.split(" ")[5] != "x") == known, f"ring cycle {cycle}"
+
+
+@pytest.mark.parametrize("period", PERIODS)
+def test_scan_mode_settings(tmp_path, period):
+    check_scan_mode_settings(tmp_path, period)
+
+
+def test_scan_mode_settings_fail_when_they_stay_out_of_the_model(tmp_path, monkeypatch):
+    monkeypatch.setattr(vectors, "simulate", lambda core, ring, lines, clock_period, **test: simulate(
+        core, ring, lines, clock_period))
+    with pytest.raises(AssertionError):
+        check_scan_mode_settings(tmp_path)
+
+
 def test_empty_ring_file(tmp_path):
     core, _ = scenario()
     write_inputs(tmp_path, "bare", core, [])
@@ -142,12 +179,19 @@ def broken(core, ring, case):
         ring_lines += ["1 0 0 0 0"] * 2000
     elif case == "reserved key":
         info = "cycles 5\n"
+    elif case == "scan_mode out of range":
+        info = "scan_mode 2\n"
+    elif case == "reset pulse past the run":
+        info = f"scan_mode 1\nreset_pulse {len(core) + 1}\n"
+    elif case == "scan_en without a length":
+        info = "scan_mode 1\nscan_en_first 100\n"
     return core_lines, ring_lines, info
 
 
 @pytest.mark.parametrize("case", [
     "short field", "missing field", "double space", "not hexadecimal", "reset out of range",
     "no core reset", "no ring reset", "short ring reset", "ring longer than run", "reserved key",
+    "scan_mode out of range", "reset pulse past the run", "scan_en without a length",
 ])
 def test_bad_input_is_refused(tmp_path, case):
     core, ring = scenario()
