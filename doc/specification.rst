@@ -319,6 +319,12 @@ only at window ends. A window is discarded when the line's next firing start
 comes at most 5 cycles after the window's last reference sample. Depths of 2048 and more start no window, so the
 last lag holds to the end of the firing.
 
+A start off the rotation boundary can bring a line's reference sample again
+in a cut slot, a few cycles after the last one. Every lag not yet in force
+when it arrives, the lag of its own window and the contributions filtered
+with them are then undefined. The line's own firing start clears the
+estimator, so the line's next firing is not affected.
+
 Register ring
 =============
 

@@ -170,6 +170,10 @@ Run                 Stimulus
                     in mid-rotation of an inverted firing with lags other than 0,
                     the table updated and copied again, and ``scan_en`` at 1 for
                     40 cycles of the next inverted firing
+``cut_inverted``    first-firing and inverted-firing starts 1 to 7 cycles off the
+                    boundary that cut inverted firings, at window ends and between
+                    them, with reference groups that put a line's reference sample
+                    into its cut slots
 ==================  ==============================================================
 
 The runs from ``copy_spacing`` on are an extra bench of the sign-off
@@ -185,9 +189,11 @@ group 7 (the output latency). Assertions in the RTL check the lag latency
 reference sample) and that the coefficients are unchanged for the three cycles
 before every cycle in which a line's weights take them, which is what their
 four-cycle path needs. The assertions check mode ``func`` and are off while
-``scan_mode`` is 1. In the workload the bench computes the pair rate from the
-period that it applies, and fails below the full rate of six lines rounded
-down to 0.01 MS/s: 83.25 MS/s at 9.009 ns and 93.75 MS/s at 8.0 ns.
+``scan_mode`` is 1. The estimator's are also off while its line is in a
+rotation that a start off the boundary cut, until the line's own start. In
+the workload the bench computes the pair rate from the period that it
+applies, and fails below the full rate of six lines rounded down to 0.01
+MS/s: 83.25 MS/s at 9.009 ns and 93.75 MS/s at 8.0 ns.
 
 The ``still_lines`` run also has an expectation that does not come from the
 model, that a line with no motion keeps lag 0 in most windows. Its info file

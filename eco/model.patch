@@ -1,6 +1,6 @@
 diff -ruN a/model/combiner_model.py b/model/combiner_model.py
---- a/model/combiner_model.py	2026-12-23 06:33:08.290281318 +0000
-+++ b/model/combiner_model.py	2026-12-23 06:33:18.318852141 +0000
+--- a/model/combiner_model.py	2026-12-23 06:36:59.492228844 +0000
++++ b/model/combiner_model.py	2026-12-23 06:36:59.495712778 +0000
 @@ -1,3 +1,4 @@
 +import bisect
  from collections import deque
@@ -69,7 +69,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
  class LineTable:
      __slots__ = ("delays", "reference", "first", "last", "dmax")
  
-@@ -214,6 +257,7 @@
+@@ -216,6 +259,7 @@
          self.bank_written = bytearray(DEPTHS)
          self.estimator = Estimator()
          self.lag_trace = []
@@ -77,7 +77,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
          self.recent_bank = [(-HISTORY, 0)] * 16
          self.recent_store = [(-HISTORY, 0)] * 16
          self.clear()
-@@ -288,21 +332,28 @@
+@@ -297,21 +341,28 @@
          return sat16(total >> 7)
  
      def accumulate(self, cycle, group, address, value, defined):
@@ -116,7 +116,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
      def sample(self, cycle, group, value, coefficient_sets):
          if group == 0:
              if self.pending_start is not None:
-@@ -364,9 +415,14 @@
+@@ -375,9 +426,14 @@
          self.rs1 = 0
          self.rs2 = 0
          self.cleared = False
@@ -131,7 +131,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
          self.rs1 = 0
          self.rs2 = 0
          if self.cleared:
-@@ -390,6 +446,7 @@
+@@ -401,6 +457,7 @@
          # scan_mode bypasses the reset synchronizer
          active = reset_pin if self.scan_mode else self.rs2
          if reset_pin:
@@ -139,7 +139,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
              self.rs2 = self.rs1
              self.rs1 = 1
          if not active:
-@@ -450,9 +507,12 @@
+@@ -461,9 +518,12 @@
          self.scan_mode = scan_mode
          self.top = 1 << (self.length - 1)
          self.update = 0
@@ -152,7 +152,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
          self.rs1 = 0
          self.rs2 = 0
          self.shift = 0
-@@ -464,19 +524,24 @@
+@@ -475,19 +535,24 @@
  
      def edge(self, row, acknowledge, table_loaded):
          reset_pin, shift, capture, update, data = row
@@ -177,7 +177,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
          if update and not pending:
              self.update = before >> 4
              self.request = 1
-@@ -494,14 +559,83 @@
+@@ -505,14 +570,83 @@
  
      @property
      def out(self):
@@ -263,7 +263,7 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
  
  
  def check_rows(core_rows, ring_rows, clock_period=CLOCK_PERIOD):
-@@ -590,7 +724,11 @@
+@@ -601,7 +735,11 @@
  
      lags = [entry for line in core.lines for entry in line.lag_trace]
      lags.sort(key=lambda entry: (entry[1], entry[0]))
@@ -277,8 +277,8 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
  
  def normalize_core(row):
 diff -ruN a/model/vectors.py b/model/vectors.py
---- a/model/vectors.py	2026-12-23 06:33:08.295748637 +0000
-+++ b/model/vectors.py	2026-12-23 06:33:18.491283887 +0000
+--- a/model/vectors.py	2026-12-23 06:36:59.498210225 +0000
++++ b/model/vectors.py	2026-12-23 06:36:59.500905102 +0000
 @@ -101,6 +101,7 @@
  
  
@@ -288,8 +288,8 @@ diff -ruN a/model/vectors.py b/model/vectors.py
      return " ".join(f"{value:x}" for value in inputs) + f" {shown}"
  
 diff -ruN a/tests/model/model_expect.py b/tests/model/model_expect.py
---- a/tests/model/model_expect.py	2026-12-23 06:33:08.300320698 +0000
-+++ b/tests/model/model_expect.py	2026-12-23 06:33:08.302705093 +0000
+--- a/tests/model/model_expect.py	2026-12-23 06:36:59.503264370 +0000
++++ b/tests/model/model_expect.py	2026-12-23 06:36:59.505755825 +0000
 @@ -1,6 +1,6 @@
  import math
  
@@ -320,7 +320,7 @@ diff -ruN a/tests/model/model_expect.py b/tests/model/model_expect.py
      return outputs
 diff -ruN a/tests/model/test_model_clipping.py b/tests/model/test_model_clipping.py
 --- a/tests/model/test_model_clipping.py	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/model/test_model_clipping.py	2026-12-23 06:33:08.304780159 +0000
++++ b/tests/model/test_model_clipping.py	2026-12-23 06:36:59.508059099 +0000
 @@ -0,0 +1,370 @@
 +import pytest
 +
@@ -693,8 +693,8 @@ diff -ruN a/tests/model/test_model_clipping.py b/tests/model/test_model_clipping
 +    assert overflow.value(CLOCK_PERIOD * 307 + 3 * RING_PERIOD - 1) is None
 +    assert overflow.value(CLOCK_PERIOD * 307 + 3 * RING_PERIOD) == 1
 diff -ruN a/tests/model/test_model_ports.py b/tests/model/test_model_ports.py
---- a/tests/model/test_model_ports.py	2026-12-23 06:33:08.306787979 +0000
-+++ b/tests/model/test_model_ports.py	2026-12-23 06:33:08.309488847 +0000
+--- a/tests/model/test_model_ports.py	2026-12-23 06:36:59.510248509 +0000
++++ b/tests/model/test_model_ports.py	2026-12-23 06:36:59.513221837 +0000
 @@ -99,9 +99,9 @@
          check_every_address_once()
  
@@ -747,8 +747,8 @@ diff -ruN a/tests/model/test_model_ports.py b/tests/model/test_model_ports.py
  
  # dropped sample of the first group
 diff -ruN a/tests/model/test_model_vectors.py b/tests/model/test_model_vectors.py
---- a/tests/model/test_model_vectors.py	2026-12-23 06:33:08.311621942 +0000
-+++ b/tests/model/test_model_vectors.py	2026-12-23 06:33:08.314208586 +0000
+--- a/tests/model/test_model_vectors.py	2026-12-23 06:36:59.515520391 +0000
++++ b/tests/model/test_model_vectors.py	2026-12-23 06:36:59.518275901 +0000
 @@ -72,7 +72,7 @@
      assert valid > 0
  

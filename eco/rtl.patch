@@ -1,7 +1,7 @@
 diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
---- a/rtl/combiner.sv	2026-12-23 06:33:08.085134348 +0000
-+++ b/rtl/combiner.sv	2026-12-23 06:33:08.088414430 +0000
-@@ -55,6 +55,9 @@
+--- a/rtl/combiner.sv	2026-12-23 06:36:59.309276918 +0000
++++ b/rtl/combiner.sv	2026-12-23 06:36:59.312373787 +0000
+@@ -56,6 +56,9 @@
    logic [LINES-1:0][15:0] pair_sum;
    logic [LINES-1:0][15:0] pair_diff;
  
@@ -11,7 +11,7 @@ diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
    // chains are stitched after placement
    assign scan_out = 16'd0;
  
-@@ -104,7 +107,8 @@
+@@ -105,7 +108,8 @@
      .first_start         (first_start),
      .active_coefficients (active_coefficients),
      .active_delay        (active_delay),
@@ -21,7 +21,7 @@ diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
    );
  
    for (genvar line = 0; line < LINES; line++) begin : gen_line
-@@ -132,7 +136,8 @@
+@@ -134,7 +138,8 @@
        .pair_strobe        (pair_strobe[line]),
        .pair_valid         (pair_valid[line]),
        .pair_sum           (pair_sum[line]),
@@ -31,7 +31,7 @@ diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
      );
  
      motion_estimator #(
-@@ -152,6 +157,15 @@
+@@ -155,6 +160,15 @@
      );
    end
  
@@ -48,9 +48,9 @@ diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
      .LINES (LINES)
    ) u_output_merge (
 diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
---- a/rtl/line_unit.sv	2026-12-23 06:33:08.091273324 +0000
-+++ b/rtl/line_unit.sv	2026-12-23 06:33:08.094493524 +0000
-@@ -22,7 +22,8 @@
+--- a/rtl/line_unit.sv	2026-12-23 06:36:59.314965450 +0000
++++ b/rtl/line_unit.sv	2026-12-23 06:36:59.318017776 +0000
+@@ -23,7 +23,8 @@
    output logic         pair_strobe,
    output logic         pair_valid,
    output logic [15:0]  pair_sum,
@@ -115,8 +115,8 @@ diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
      write_address <= add_address;
      write_data <= {sum_next, difference_next};
 diff -ruN a/rtl/register_ring.sv b/rtl/register_ring.sv
---- a/rtl/register_ring.sv	2026-12-23 06:33:08.096876457 +0000
-+++ b/rtl/register_ring.sv	2026-12-23 06:33:08.100183349 +0000
+--- a/rtl/register_ring.sv	2026-12-23 06:36:59.320379479 +0000
++++ b/rtl/register_ring.sv	2026-12-23 06:36:59.323134568 +0000
 @@ -15,7 +15,8 @@
    input  logic                   first_start,
    output logic [287:0]           active_coefficients,
@@ -159,8 +159,8 @@ diff -ruN a/rtl/register_ring.sv b/rtl/register_ring.sv
  
    sync_2ff u_request_sync (
 diff -ruN a/rtl/saturating_adder.sv b/rtl/saturating_adder.sv
---- a/rtl/saturating_adder.sv	2026-12-23 06:33:08.103240535 +0000
-+++ b/rtl/saturating_adder.sv	2026-12-23 06:33:08.107318451 +0000
+--- a/rtl/saturating_adder.sv	2026-12-23 06:36:59.325358413 +0000
++++ b/rtl/saturating_adder.sv	2026-12-23 06:36:59.328896789 +0000
 @@ -2,15 +2,38 @@
    input  logic [15:0] augend,
    input  logic [15:0] addend,

@@ -180,10 +180,12 @@ class Estimator:
             self.rows[position] = values
         return values
 
-    def correlate(self, depth, sample):
+    def correlate(self, depth, sample, disturbed=False):
         if depth % WINDOW == 0:
             self.sums = [0] * 17
             self.undefined = False
+        if disturbed:
+            self.undefined = True
         for position in range(depth - 3, depth + 4):
             if 0 <= position < DEPTHS and not self.written[position]:
                 self.undefined = True
@@ -266,6 +268,13 @@ class Line:
         else:
             self.depth += 1
 
+    def disturb(self):
+        # A reference sample in a cut slot can come within the estimator's pipeline of the one
+        # before, so the lags still on their way are undefined, as is the lag of its own window.
+        events = self.lag_events
+        for index, (cycle, lag, _) in enumerate(events):
+            events[index] = (cycle, lag, False)
+
     def emitting(self):
         return self.firing == INVERTED and not self.cut
 
@@ -333,7 +342,9 @@ class Line:
                 self.estimator.write(depth, value)
                 self.recent_store[cycle % 16] = (cycle, depth)
             else:
-                peak = self.estimator.correlate(depth, value)
+                if self.cut:
+                    self.disturb()
+                peak = self.estimator.correlate(depth, value, disturbed=self.cut)
                 if peak is not None:
                     lag, lag_defined = peak
                     events.append((cycle + LAG_LATENCY, lag, lag_defined))
@@ -350,7 +361,7 @@ class Line:
                     raise ModelError(
                         f"line {self.index} emits address {address} in cycle {cycle + OUTPUT_LATENCY}, whose data "
                         "was never written since power-up, was lost at a core reset, or was filtered with a lag "
-                        "from reference-store depths never written")
+                        "from reference-store depths never written or from a window that a cut rotation disturbed")
                 return self.bank_sum[address], self.bank_diff[address]
         return None
 

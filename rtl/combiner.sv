@@ -49,6 +49,7 @@ module combiner #(
   logic [LINES-1:0][10:0] reference_depth;
   logic [LINES-1:0]       reference_inverted;
   logic [LINES-1:0]       firing_start;
+  logic [LINES-1:0]       firing_cut;
 
   logic [LINES-1:0]       pair_strobe;
   logic [LINES-1:0]       pair_valid;
@@ -129,6 +130,7 @@ module combiner #(
       .reference_depth    (reference_depth[line]),
       .reference_inverted (reference_inverted[line]),
       .firing_start       (firing_start[line]),
+      .firing_cut         (firing_cut[line]),
       .pair_strobe        (pair_strobe[line]),
       .pair_valid         (pair_valid[line]),
       .pair_sum           (pair_sum[line]),
@@ -147,6 +149,7 @@ module combiner #(
       .reference_depth    (reference_depth[line]),
       .reference_inverted (reference_inverted[line]),
       .firing_start       (firing_start[line]),
+      .firing_cut         (firing_cut[line]),
       .lag_offset         (lag_offset[line]),
       .lag_phase          (lag_phase[line])
     );

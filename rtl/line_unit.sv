@@ -19,6 +19,7 @@ module line_unit #(
   output logic [10:0]  reference_depth,
   output logic         reference_inverted,
   output logic         firing_start,
+  output logic         firing_cut,
   output logic         pair_strobe,
   output logic         pair_valid,
   output logic [15:0]  pair_sum,
@@ -35,7 +36,6 @@ module line_unit #(
   logic              line_running;
   logic              line_started;
   logic              firing_inverted;
-  logic              firing_cut;
   logic [2:0]        slot_group;
   logic [2:0]        next_group;
   logic              misaligned;

@@ -82,4 +82,5 @@ plusargs = [
   "+test=still_lines",
   "+test=copy_spacing",
   "+test=scan_mode",
+  "+test=cut_inverted",
 ]

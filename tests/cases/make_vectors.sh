@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 period=${1:-9009}
 vectors=$root/build/vectors/$period
 stimulus=$vectors/stimulus
-runs="workload accumulate lag_tracking lag_toggle back_to_back ring_update core_reset ring_reset drops delays starts still_lines copy_spacing scan_mode"
+runs="workload accumulate lag_tracking lag_toggle back_to_back ring_update core_reset ring_reset drops delays starts still_lines copy_spacing scan_mode cut_inverted"
 python=${PYTHON:-python3}
 
 mkdir -p "$stimulus"

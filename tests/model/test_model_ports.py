@@ -460,6 +460,36 @@ def test_realignment_fails_with_reversed_lag(monkeypatch):
         check_realignment()
 
 
+# a start that cuts an inverted firing just after a window ends
+
+def check_cut_lag_undefined():
+    # Lines 4 and 5 take reference group 4 at depth 15, 3 cycles before the inverted start cuts
+    # their rotation and brings it again in a cut slot, while the window's lag is on its way. The
+    # new firing emits address 15, which the later cut slots filtered with that lag.
+    table = make_table(LINES, [[0] * 8] * LINES, [4] * LINES)
+    stimulus = loaded(table)
+    stimulus.firing(FIRST, 8 * 40, noise(19))
+    stimulus.firing(INVERTED, 8 * 16 + 3, noise(20))
+    stimulus.firing(INVERTED, 8 * 40, noise(21))
+    core, ring = close(stimulus)
+    try:
+        simulate(core, ring)
+    except combiner_model.ModelError as error:
+        assert "a cut rotation disturbed" in str(error)
+        return
+    assert False, "the model emits a contribution filtered with a lag that a cut slot disturbed"
+
+
+def test_cut_lag_undefined():
+    check_cut_lag_undefined()
+
+
+def test_cut_lag_undefined_fails_when_cut_slots_leave_the_lag_alone(monkeypatch):
+    monkeypatch.setattr(Line, "disturb", lambda line: None)
+    with pytest.raises(AssertionError):
+        check_cut_lag_undefined()
+
+
 # scan_mode
 
 def check_reset_pulse(scan_mode=True):
