@@ -360,6 +360,11 @@ any core reset in both designs. Every line is idle after the reset, so no
 reference sample reaches the estimator before a first-firing start, and that
 start clears all 17 accumulators within two edges (through ``restart``). The
 inverted firing, the only one that correlates, clears them again with its own
-start, so its first window starts from zero in both designs. In ``scan_mode``
-a ``rst_n`` pulse between two clock edges would show all three mutants, as it
-would the three of the sign-off draw.
+start, so its first window starts from zero in both designs.
+
+In ``scan_mode`` a ``rst_n`` pulse between two clock edges leaves these flops
+unreset as well. With the run ``scan_mode`` and its pulse, the second draw
+still leaves mutants 93 and 101. The write that ``add_write`` lets through
+after the pulse goes to an address that the model takes as lost at the reset
+and that the next first firing overwrites, and ``add_last`` clocks the output
+hold while ``pair_valid`` is 0.
