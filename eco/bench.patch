@@ -1,7 +1,7 @@
 diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
---- a/tb/combiner_tb.sv	2026-12-23 06:00:32.148635034 +0000
-+++ b/tb/combiner_tb.sv	2026-12-23 06:00:32.150535182 +0000
-@@ -73,7 +73,7 @@
+--- a/tb/combiner_tb.sv	2026-12-23 06:55:35.480794998 +0000
++++ b/tb/combiner_tb.sv	2026-12-23 06:55:35.483245727 +0000
+@@ -75,7 +75,7 @@
    );
  
    string test = "";
@@ -10,16 +10,16 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
    real period_ns = DefaultPeriodNs;
    longint core_period = 0;
    longint core_high = 0;
-@@ -83,6 +83,8 @@
-   int ring_cycles = 0;
-   int steady_first = 0;
-   int steady_cycles = 0;
+@@ -89,6 +89,8 @@
+   int reset_pulse = 0;
+   int scan_first = 0;
+   int scan_cycles = 0;
 +  int unread_captures = 0;
 +  int wanted_flag_reads [3] = '{default: -1};
    bit setup_done = 1'b0;
    longint end_time = 0;
  
-@@ -92,11 +94,17 @@
+@@ -98,12 +100,18 @@
    int ring_checked = 0;
    int pairs = 0;
    int steady_pairs = 0;
@@ -30,6 +30,7 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
    int expected_core [4] = '{default: 0};
    int expected_ring = 0;
    int since_release = 0;
+   int release_cycles = ReleaseCycles;
    int last_reset = 0;
 +  int ring_since_release = 0;
 +  int status_shifts = -1;
@@ -37,10 +38,10 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
    int group_zero [Lines] = '{default: -1};
    int next_group_zero [Lines] = '{default: -1};
    logic [Lines-1:0] group_seven [16] = '{default: '0};
-@@ -231,6 +239,10 @@
-         "ring_cycles": begin ring_cycles = value; found_ring = 1'b1; end
-         "steady_first": steady_first = value;
-         "steady_cycles": steady_cycles = value;
+@@ -242,6 +250,10 @@
+         "reset_pulse": reset_pulse = value;
+         "scan_en_first": scan_first = value;
+         "scan_en_cycles": scan_cycles = value;
 +        "unread_captures": unread_captures = value;
 +        "overflow_zero_reads": wanted_flag_reads[0] = value;
 +        "overflow_one_reads": wanted_flag_reads[1] = value;
@@ -48,7 +49,7 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
          default: ;
        endcase
      end
-@@ -400,8 +412,10 @@
+@@ -419,8 +431,10 @@
        ring_checked++;
        if (expected_ring >= 0 && ring_out !== expected_ring[0])
          mismatch("ring", cycle, "ring_out", $isunknown(ring_out) ? -1 : int'(ring_out), expected_ring);
@@ -59,7 +60,7 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
  
      // past the file the ring rests, out of reset
      #(RingOffset + RingPeriod * ring_cycles + ApplyDelay - $time);
-@@ -412,6 +426,35 @@
+@@ -431,6 +445,35 @@
      ring_in = 1'b0;
    endtask
  
@@ -95,7 +96,7 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
    // the period that a vector folder states it was made for
    function automatic bit read_period(input string path);
      int file;
-@@ -480,6 +523,16 @@
+@@ -503,6 +546,16 @@
               test, core_checked, ring_checked, mismatches, pairs);
      if (mismatches > ShownErrors) $display("(only the first %0d mismatches are shown)", ShownErrors);
      if (core_checked != cycles || ring_checked != ring_cycles) problem("the run ended before the end of its vectors");
@@ -114,7 +115,7 @@ diff -ruN a/tb/combiner_tb.sv b/tb/combiner_tb.sv
        // the full rate of every line at the applied period, rounded down to 0.01 MS/s
 diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 --- a/tests/cases/clipping.py	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/clipping.py	2026-12-22 20:21:01.666559127 +0000
++++ b/tests/cases/clipping.py	2026-12-23 06:55:35.492298840 +0000
 @@ -0,0 +1,267 @@
 +import sys
 +from collections import Counter
@@ -384,8 +385,8 @@ diff -ruN a/tests/cases/clipping.py b/tests/cases/clipping.py
 +if __name__ == "__main__":
 +    sys.exit(main())
 diff -ruN a/tests/cases/core_reset.py b/tests/cases/core_reset.py
---- a/tests/cases/core_reset.py	2026-12-22 20:27:16.679270545 +0000
-+++ b/tests/cases/core_reset.py	2026-12-22 20:27:16.854526833 +0000
+--- a/tests/cases/core_reset.py	2026-12-23 06:55:35.503409096 +0000
++++ b/tests/cases/core_reset.py	2026-12-23 06:55:35.506315629 +0000
 @@ -64,6 +64,7 @@
      ring.idle_until_core(start + HANDSHAKE_CYCLES)
      ring.step(capture=1)
@@ -395,8 +396,8 @@ diff -ruN a/tests/cases/core_reset.py b/tests/cases/core_reset.py
      scenario.check_update(update, copied, start)
      first, _ = quiet_firings(scenario.random, next_table)
 diff -ruN a/tests/cases/make_vectors.sh b/tests/cases/make_vectors.sh
---- a/tests/cases/make_vectors.sh	2026-12-23 06:00:32.154998781 +0000
-+++ b/tests/cases/make_vectors.sh	2026-12-23 06:00:32.155508676 +0000
+--- a/tests/cases/make_vectors.sh	2026-12-23 06:55:35.515898525 +0000
++++ b/tests/cases/make_vectors.sh	2026-12-23 06:55:35.518405589 +0000
 @@ -3,9 +3,9 @@
  
  root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -404,14 +405,14 @@ diff -ruN a/tests/cases/make_vectors.sh b/tests/cases/make_vectors.sh
 -vectors=$root/build/vectors/$period
 +vectors=${2:-$root/build/vectors}/$period
  stimulus=$vectors/stimulus
--runs="workload accumulate lag_tracking lag_toggle back_to_back ring_update core_reset ring_reset drops delays starts still_lines"
-+runs="workload accumulate lag_tracking lag_toggle back_to_back ring_update core_reset ring_reset drops delays starts still_lines clipping"
+-runs="workload accumulate lag_tracking lag_toggle back_to_back ring_update core_reset ring_reset drops delays starts still_lines copy_spacing scan_mode cut_inverted"
++runs="workload accumulate lag_tracking lag_toggle back_to_back ring_update core_reset ring_reset drops delays starts still_lines copy_spacing scan_mode cut_inverted clipping"
  python=${PYTHON:-python3}
  
  mkdir -p "$stimulus"
 diff -ruN a/tests/cases/ring_update.py b/tests/cases/ring_update.py
---- a/tests/cases/ring_update.py	2026-12-22 20:12:54.703617261 +0000
-+++ b/tests/cases/ring_update.py	2026-12-22 20:19:54.828800694 +0000
+--- a/tests/cases/ring_update.py	2026-12-23 06:55:35.527615847 +0000
++++ b/tests/cases/ring_update.py	2026-12-23 06:55:35.530113805 +0000
 @@ -50,13 +50,15 @@
      end = observe(scenario, start, table)
      copied = start
@@ -443,8 +444,8 @@ diff -ruN a/tests/cases/ring_update.py b/tests/cases/ring_update.py
          if lead > 0:
              copied = start
 diff -ruN a/tests/cases/starts.py b/tests/cases/starts.py
---- a/tests/cases/starts.py	2026-12-22 20:12:54.703703843 +0000
-+++ b/tests/cases/starts.py	2026-12-22 20:19:54.828520570 +0000
+--- a/tests/cases/starts.py	2026-12-23 06:55:35.539475005 +0000
++++ b/tests/cases/starts.py	2026-12-23 06:55:35.542047382 +0000
 @@ -72,6 +72,7 @@
          ring.step(capture=1)
      scenario.expect(ring.cycle >= update_taken_from(start),
@@ -454,8 +455,8 @@ diff -ruN a/tests/cases/starts.py b/tests/cases/starts.py
  
  
 diff -ruN a/tests/cases/stimulus/ring.py b/tests/cases/stimulus/ring.py
---- a/tests/cases/stimulus/ring.py	2026-12-22 20:12:54.704106107 +0000
-+++ b/tests/cases/stimulus/ring.py	2026-12-22 20:14:51.767608894 +0000
+--- a/tests/cases/stimulus/ring.py	2026-12-23 06:55:35.550862260 +0000
++++ b/tests/cases/stimulus/ring.py	2026-12-23 06:55:35.553132772 +0000
 @@ -11,6 +11,10 @@
          self.stage = [None] * RING_LENGTH
          self.update_stage = None
@@ -506,8 +507,8 @@ diff -ruN a/tests/cases/stimulus/ring.py b/tests/cases/stimulus/ring.py
          for _ in range(cycles):
              self.step()
 diff -ruN a/tests/cases/stimulus/scenario.py b/tests/cases/stimulus/scenario.py
---- a/tests/cases/stimulus/scenario.py	2026-12-22 20:12:54.704200203 +0000
-+++ b/tests/cases/stimulus/scenario.py	2026-12-22 20:14:51.775045707 +0000
+--- a/tests/cases/stimulus/scenario.py	2026-12-23 06:55:35.561965452 +0000
++++ b/tests/cases/stimulus/scenario.py	2026-12-23 06:55:35.564385865 +0000
 @@ -94,8 +94,9 @@
              for row in self.ring.rows:
                  ring.write(" ".join(f"{field:x}" for field in row) + "\n")

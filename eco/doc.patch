@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-23 05:45:48.251793095 +0000
-+++ b/doc/interface.rst	2026-12-23 05:45:48.254942423 +0000
+--- a/doc/interface.rst	2026-12-23 06:55:35.622510292 +0000
++++ b/doc/interface.rst	2026-12-23 06:55:35.624964698 +0000
 @@ -23,8 +23,10 @@
  ``grp_valid``       in     8         clk       bit *g*: ``grp_sum_g`` holds a sample; 0 enters as zero
  ``grp_start``       in     1         clk       this cycle is slot 0 of a firing's first rotation
@@ -78,8 +78,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Timing at the ports
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-23 05:45:48.251873475 +0000
-+++ b/doc/specification.rst	2026-12-23 05:45:48.255019356 +0000
+--- a/doc/specification.rst	2026-12-23 06:55:35.634339564 +0000
++++ b/doc/specification.rst	2026-12-23 06:55:35.636803969 +0000
 @@ -11,6 +11,11 @@
  ``LINES`` (4 to 7, six as built). Each line has two two-port 1024x32 banks and
  one two-port 512x32 reference store, 18 SRAMs in all at six lines.
@@ -182,7 +182,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Output
  ------
  
-@@ -292,8 +363,9 @@
+@@ -343,8 +414,9 @@
  and, for all lines, the coefficients of phases 1 to 4. Its layout is in the
  interface specification.
  
@@ -194,7 +194,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  ``LINES`` = 7 is outside that bound.
  
  Table copy
-@@ -453,7 +525,7 @@
+@@ -504,7 +576,7 @@
         sums of four; SRAM read latched
  4      final sum, rounding, saturation; read        correlator, lags +1 to +8
         register
@@ -203,7 +203,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  6      SRAM write; output hold                      peak search, last two levels;
                                                      lag register
  7-10   transport, merge, output register            the sample whose port cycle was 5 writes
-@@ -466,12 +538,12 @@
+@@ -517,12 +589,12 @@
  is 5 cycles later.
  
  The accumulate loop is one cycle: from the registered read data through the
@@ -221,7 +221,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Latencies
  ---------
-@@ -576,11 +648,11 @@
+@@ -629,11 +701,11 @@
  Unit                        Flops                          Main logic          Estimate
  ==========================  =============================  ==================  ===============
  line unit (6)               1,040 history, 24 spill and    eight 16x9          0.17 mm2 each
@@ -236,11 +236,11 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
                                                             8x8 multiply-       mm2 each
                                                             accumulators in
 diff -ruN a/doc/verification.rst b/doc/verification.rst
---- a/doc/verification.rst	2026-12-23 05:45:48.251949237 +0000
-+++ b/doc/verification.rst	2026-12-23 05:45:48.255107231 +0000
-@@ -89,6 +89,60 @@
- ``steady_first`` and ``steady_cycles``, the window in which the bench counts
- valid pairs for the throughput figure, which the scenario gives.
+--- a/doc/verification.rst	2026-12-23 06:55:35.645866079 +0000
++++ b/doc/verification.rst	2026-12-23 06:55:35.648419812 +0000
+@@ -111,6 +111,60 @@
+ opens after ``scan_en`` rises. The bench compares no ``x`` field and ends its
+ own check of the output latency there.
  
 +In revision eco the expected ``ring_out`` of a ``.ring`` line may also be
 +``x``, and the bench does not compare that cycle. The model writes ``x`` where
@@ -299,7 +299,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  Runs
  ====
  
-@@ -101,7 +155,7 @@
+@@ -123,7 +177,7 @@
                      the activity for power
  ``accumulate``      equal delays in each line, so that eight accumulates hit one
                      address in consecutive cycles, and full-scale inputs that
@@ -308,7 +308,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  ``lag_tracking``    the inverted firing is the first one negated and shifted by a
                      known profile (zero, then a ramp of 1/8-sample steps); after
                      the profile, one window of line 5 in which lag -2 wins by 1
-@@ -132,6 +186,19 @@
+@@ -162,6 +216,19 @@
  ``starts``          ``grp_start`` off the rotation boundary, two first-firing
                      starts during a copy 8, 11 and 15 cycles apart, with the status
                      captured in every ring cycle of the last handshake
@@ -325,10 +325,10 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
 +                    mid-traffic with the flag set, a clip while the ring is in
 +                    reset, and captures within three ring edges of two more core
 +                    resets
- ==================  ==============================================================
- 
- The bench checks, besides the comparison with the model, that every valid
-@@ -158,6 +225,34 @@
+ ``copy_spacing``    inverted-firing starts 16 and 17 cycles after a first-firing
+                     start that copies a table with new coefficients, each copying
+                     start straight after an inverted firing whose lags are not 0,
+@@ -230,6 +297,34 @@
  it is given, and stops with a message if it does not. Resets and accesses
  placed by a count of cycles of their own clock land alike at every period.
  
@@ -363,7 +363,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  The project's own checks
  ========================
  
-@@ -220,7 +315,7 @@
+@@ -293,7 +388,7 @@
  (through ``misaligned`` at that same edge), which is read only while the line
  runs, and the line's own firing start, which makes it run, clears it.
  

@@ -1,6 +1,6 @@
 diff -ruN a/model/combiner_model.py b/model/combiner_model.py
---- a/model/combiner_model.py	2026-12-23 06:36:59.492228844 +0000
-+++ b/model/combiner_model.py	2026-12-23 06:36:59.495712778 +0000
+--- a/model/combiner_model.py	2026-12-23 06:55:35.725280285 +0000
++++ b/model/combiner_model.py	2026-12-23 06:55:35.727899620 +0000
 @@ -1,3 +1,4 @@
 +import bisect
  from collections import deque
@@ -277,8 +277,8 @@ diff -ruN a/model/combiner_model.py b/model/combiner_model.py
  
  def normalize_core(row):
 diff -ruN a/model/vectors.py b/model/vectors.py
---- a/model/vectors.py	2026-12-23 06:36:59.498210225 +0000
-+++ b/model/vectors.py	2026-12-23 06:36:59.500905102 +0000
+--- a/model/vectors.py	2026-12-23 06:55:35.737518173 +0000
++++ b/model/vectors.py	2026-12-23 06:55:35.741009451 +0000
 @@ -101,6 +101,7 @@
  
  
@@ -288,8 +288,8 @@ diff -ruN a/model/vectors.py b/model/vectors.py
      return " ".join(f"{value:x}" for value in inputs) + f" {shown}"
  
 diff -ruN a/tests/model/model_expect.py b/tests/model/model_expect.py
---- a/tests/model/model_expect.py	2026-12-23 06:36:59.503264370 +0000
-+++ b/tests/model/model_expect.py	2026-12-23 06:36:59.505755825 +0000
+--- a/tests/model/model_expect.py	2026-12-23 06:55:35.751792203 +0000
++++ b/tests/model/model_expect.py	2026-12-23 06:55:35.754337760 +0000
 @@ -1,6 +1,6 @@
  import math
  
@@ -320,7 +320,7 @@ diff -ruN a/tests/model/model_expect.py b/tests/model/model_expect.py
      return outputs
 diff -ruN a/tests/model/test_model_clipping.py b/tests/model/test_model_clipping.py
 --- a/tests/model/test_model_clipping.py	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/model/test_model_clipping.py	2026-12-23 06:36:59.508059099 +0000
++++ b/tests/model/test_model_clipping.py	2026-12-23 06:55:35.763520576 +0000
 @@ -0,0 +1,370 @@
 +import pytest
 +
@@ -693,8 +693,8 @@ diff -ruN a/tests/model/test_model_clipping.py b/tests/model/test_model_clipping
 +    assert overflow.value(CLOCK_PERIOD * 307 + 3 * RING_PERIOD - 1) is None
 +    assert overflow.value(CLOCK_PERIOD * 307 + 3 * RING_PERIOD) == 1
 diff -ruN a/tests/model/test_model_ports.py b/tests/model/test_model_ports.py
---- a/tests/model/test_model_ports.py	2026-12-23 06:36:59.510248509 +0000
-+++ b/tests/model/test_model_ports.py	2026-12-23 06:36:59.513221837 +0000
+--- a/tests/model/test_model_ports.py	2026-12-23 06:55:35.772801586 +0000
++++ b/tests/model/test_model_ports.py	2026-12-23 06:55:35.775365267 +0000
 @@ -99,9 +99,9 @@
          check_every_address_once()
  
@@ -747,8 +747,8 @@ diff -ruN a/tests/model/test_model_ports.py b/tests/model/test_model_ports.py
  
  # dropped sample of the first group
 diff -ruN a/tests/model/test_model_vectors.py b/tests/model/test_model_vectors.py
---- a/tests/model/test_model_vectors.py	2026-12-23 06:36:59.515520391 +0000
-+++ b/tests/model/test_model_vectors.py	2026-12-23 06:36:59.518275901 +0000
+--- a/tests/model/test_model_vectors.py	2026-12-23 06:55:35.784531302 +0000
++++ b/tests/model/test_model_vectors.py	2026-12-23 06:55:35.787137352 +0000
 @@ -72,7 +72,7 @@
      assert valid > 0
  

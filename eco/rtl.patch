@@ -1,6 +1,6 @@
 diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
---- a/rtl/combiner.sv	2026-12-23 06:36:59.309276918 +0000
-+++ b/rtl/combiner.sv	2026-12-23 06:36:59.312373787 +0000
+--- a/rtl/combiner.sv	2026-12-23 06:55:35.848892208 +0000
++++ b/rtl/combiner.sv	2026-12-23 06:55:35.851348789 +0000
 @@ -56,6 +56,9 @@
    logic [LINES-1:0][15:0] pair_sum;
    logic [LINES-1:0][15:0] pair_diff;
@@ -48,8 +48,8 @@ diff -ruN a/rtl/combiner.sv b/rtl/combiner.sv
      .LINES (LINES)
    ) u_output_merge (
 diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
---- a/rtl/line_unit.sv	2026-12-23 06:36:59.314965450 +0000
-+++ b/rtl/line_unit.sv	2026-12-23 06:36:59.318017776 +0000
+--- a/rtl/line_unit.sv	2026-12-23 06:55:35.860326641 +0000
++++ b/rtl/line_unit.sv	2026-12-23 06:55:35.862847001 +0000
 @@ -23,7 +23,8 @@
    output logic         pair_strobe,
    output logic         pair_valid,
@@ -115,8 +115,8 @@ diff -ruN a/rtl/line_unit.sv b/rtl/line_unit.sv
      write_address <= add_address;
      write_data <= {sum_next, difference_next};
 diff -ruN a/rtl/register_ring.sv b/rtl/register_ring.sv
---- a/rtl/register_ring.sv	2026-12-23 06:36:59.320379479 +0000
-+++ b/rtl/register_ring.sv	2026-12-23 06:36:59.323134568 +0000
+--- a/rtl/register_ring.sv	2026-12-23 06:55:35.871584303 +0000
++++ b/rtl/register_ring.sv	2026-12-23 06:55:35.873918324 +0000
 @@ -15,7 +15,8 @@
    input  logic                   first_start,
    output logic [287:0]           active_coefficients,
@@ -159,8 +159,8 @@ diff -ruN a/rtl/register_ring.sv b/rtl/register_ring.sv
  
    sync_2ff u_request_sync (
 diff -ruN a/rtl/saturating_adder.sv b/rtl/saturating_adder.sv
---- a/rtl/saturating_adder.sv	2026-12-23 06:36:59.325358413 +0000
-+++ b/rtl/saturating_adder.sv	2026-12-23 06:36:59.328896789 +0000
+--- a/rtl/saturating_adder.sv	2026-12-23 06:55:35.882625740 +0000
++++ b/rtl/saturating_adder.sv	2026-12-23 06:55:35.885002681 +0000
 @@ -2,15 +2,38 @@
    input  logic [15:0] augend,
    input  logic [15:0] addend,
