@@ -34,14 +34,15 @@ vectors-%:
 	$(PYTHON) tests/cases/close_delays.py --core-period-ps $* build/vectors/$*/stimulus
 	$(PYTHON) model/vectors.py --core-period-ps $* build/vectors/$*/stimulus build/vectors/$* close_delays
 
-# At 9009 ps every vector file of both revisions is release 1.2's, whose sums
-# tests/vectors/release_sums.sh made from that release's commit, apart from the runs added since.
-RELEASE_LATER_RUNS = still_lines
+# At 9009 ps every vector file of both revisions is release 1.3's, whose sums
+# tests/vectors/release_sums.sh made from the commit of its scenarios and model, apart from the
+# runs named in RELEASE_LATER_RUNS.
+RELEASE_LATER_RUNS =
 .PHONY: vectors-release test-vectors-release
 vectors-release: vectors-9009 eco-vectors-9009
 	@status=0; \
-	bash tests/vectors/compare.sh tests/vectors/release_1.2.sha256 build/vectors/9009 $(RELEASE_LATER_RUNS) || status=1; \
-	bash tests/vectors/compare.sh tests/vectors/release_1.2_eco.sha256 $(ECO_VECTORS)/9009 $(RELEASE_LATER_RUNS) || status=1; \
+	bash tests/vectors/compare.sh tests/vectors/release_1.3.sha256 build/vectors/9009 $(RELEASE_LATER_RUNS) || status=1; \
+	bash tests/vectors/compare.sh tests/vectors/release_1.3_eco.sha256 $(ECO_VECTORS)/9009 $(RELEASE_LATER_RUNS) || status=1; \
 	exit $$status
 
 # a copy with one vector line changed must fail

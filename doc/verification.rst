@@ -253,9 +253,9 @@ equivalence         the placed, stitched netlist against the RTL with ``scan_en`
                     then the routed netlist against it with registers paired by name
                     and scan compared
 release vectors     every vector file made for 9009 ps, in both revisions, byte for byte
-                    that of release 1.2, by the SHA-256 sums that
-                    ``tests/vectors/release_sums.sh`` made at that release's commit
-                    (debb0ae), apart from those of ``still_lines``, which came later
+                    that of release 1.3, by the SHA-256 sums that
+                    ``tests/vectors/release_sums.sh`` made at the commit of its
+                    scenarios and model (19a94a0)
 ==================  ==================================================================
 
 The output latency is held by the bench's own check and the lag latency by

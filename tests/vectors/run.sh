@@ -3,7 +3,7 @@
 # vector line changed, a copy with one file missing and a copy with a file of another run.
 set -u -o pipefail
 
-sums=${RELEASE_SUMS:-tests/vectors/release_1.2.sha256}
+sums=${RELEASE_SUMS:-tests/vectors/release_1.3.sha256}
 folder=${RELEASE_VECTORS:-build/vectors/9009}
 work=${RELEASE_BUILD:-build/checks/vectors_release}
 python=${PYTHON:-python3}
