@@ -368,7 +368,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
  runs, and the line's own firing start, which makes it run, clears it.
  
 -Mutant 23 sets lane 3 of the estimator's ``stored`` to 1 instead of 0 when a
-+Mutant 25 sets lane 3 of the estimator's ``stored`` to 1 instead of 0 when a
++Mutant 24 sets lane 3 of the estimator's ``stored`` to 1 instead of 0 when a
  fetch lies at depth 2048 or beyond. Lane 3 holds depths 3 mod 4, so the first
  such depth is 2051. The last correlated depth, 2047, reads stored depths up to
  2050, and the next inverted firing reloads all four lanes at its depth 0
