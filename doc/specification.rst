@@ -519,10 +519,12 @@ is 5 cycles later.
 The accumulate loop is one cycle: from the registered read data through the
 forwarding multiplexer and both saturating adders to the write register. The
 forwarding selects are compared one cycle ahead from the address pipeline.
-In run 17 the loop closes with 1.848 ns of slack in the flow's extraction
-(1.940 ns in run 13 of release 1.0), which leaves room for the clipping
-change. The plan's budget of 6 ns for the data path was not met, and timing
-closes with that slack all the same.
+Revision eco's clipping test follows the saturated sums, and its metal-only
+patch cannot resize the loop's gates, so the repair on the global routes keeps
+1.7 ns of room in every path into the write registers beside its margin. In
+run 33 the loop closes with 2.278 ns of slack in the flow's extraction, and
+with the patch with 1.229 ns. The plan's budget of 6 ns for the data path was
+not met, and timing closes with that slack all the same.
 
 Latencies
 ---------

@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-23 06:55:35.622510292 +0000
-+++ b/doc/interface.rst	2026-12-23 06:55:35.624964698 +0000
+--- a/doc/interface.rst	2026-12-23 07:24:21.510540161 +0000
++++ b/doc/interface.rst	2026-12-23 07:24:21.503252784 +0000
 @@ -23,8 +23,10 @@
  ``grp_valid``       in     8         clk       bit *g*: ``grp_sum_g`` holds a sample; 0 enters as zero
  ``grp_start``       in     1         clk       this cycle is slot 0 of a firing's first rotation
@@ -78,8 +78,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Timing at the ports
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-23 06:55:35.634339564 +0000
-+++ b/doc/specification.rst	2026-12-23 06:55:35.636803969 +0000
+--- a/doc/specification.rst	2026-12-23 07:24:21.510633225 +0000
++++ b/doc/specification.rst	2026-12-23 07:24:21.683410368 +0000
 @@ -11,6 +11,11 @@
  ``LINES`` (4 to 7, six as built). Each line has two two-port 1024x32 banks and
  one two-port 512x32 reference store, 18 SRAMs in all at six lines.
@@ -203,25 +203,29 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  6      SRAM write; output hold                      peak search, last two levels;
                                                      lag register
  7-10   transport, merge, output register            the sample whose port cycle was 5 writes
-@@ -517,12 +589,12 @@
+@@ -517,14 +589,14 @@
  is 5 cycles later.
  
  The accumulate loop is one cycle: from the registered read data through the
 -forwarding multiplexer and both saturating adders to the write register. The
 +forwarding multiplexer and both clipping adders to the write register. The
  forwarding selects are compared one cycle ahead from the address pipeline.
--In run 17 the loop closes with 1.848 ns of slack in the flow's extraction
--(1.940 ns in run 13 of release 1.0), which leaves room for the clipping
--change. The plan's budget of 6 ns for the data path was not met, and timing
--closes with that slack all the same.
+-Revision eco's clipping test follows the saturated sums, and its metal-only
+-patch cannot resize the loop's gates, so the repair on the global routes keeps
+-1.7 ns of room in every path into the write registers beside its margin. In
+-run 33 the loop closes with 2.278 ns of slack in the flow's extraction, and
+-with the patch with 1.229 ns. The plan's budget of 6 ns for the data path was
+-not met, and timing closes with that slack all the same.
 +The test for an exact -32,768 is a carry-free test of *a* + *b* = -32,768 on
 +the adder's operands, so the clip decision runs beside the adders instead of
-+waiting for the sum. In the ECO4 run the loop closes with 1.294 ns of slack
-+in the flow's extraction, against 1.848 ns in run 17.
++waiting for the sum. The metal-only patch builds the test from spare cells on
++the saturated sum instead, and the base's repair keeps 1.7 ns of room in every
++path into the write registers for it. In the ECO16 run the loop closes with
++1.229 ns of slack in the flow's extraction, against 2.278 ns in run 33.
  
  Latencies
  ---------
-@@ -629,11 +701,11 @@
+@@ -631,11 +703,11 @@
  Unit                        Flops                          Main logic          Estimate
  ==========================  =============================  ==================  ===============
  line unit (6)               1,040 history, 24 spill and    eight 16x9          0.17 mm2 each
@@ -236,8 +240,8 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
                                                             8x8 multiply-       mm2 each
                                                             accumulators in
 diff -ruN a/doc/verification.rst b/doc/verification.rst
---- a/doc/verification.rst	2026-12-23 06:55:35.645866079 +0000
-+++ b/doc/verification.rst	2026-12-23 06:55:35.648419812 +0000
+--- a/doc/verification.rst	2026-12-23 07:24:21.510729916 +0000
++++ b/doc/verification.rst	2026-12-23 07:24:21.504380095 +0000
 @@ -111,6 +111,60 @@
  opens after ``scan_en`` rises. The bench compares no ``x`` field and ends its
  own check of the output latency there.
