@@ -264,9 +264,12 @@ assertions in the RTL, in every run in mode ``func``.
 Mutants that the ports cannot show
 ==================================
 
-Five mutants of the sign-off draw survive every run. No functional input can
-make them visible at the ports, for the reasons below, so they stay listed as
-survivors and have no test.
+Five mutants of the sign-off draw, 1, 23, 95, 97 and 106, survive every run.
+No functional input can make them visible at the ports, for the reasons
+below, so they stay listed as survivors and have no test. In release 1.3's
+sign-off run the mutants check proved mutant 106 equivalent in the base and
+set mutant 95 aside by rule in revision eco, whose numbering gives the
+stored-lane mutant as 24.
 
 Mutants 1, 95 and 106 remove the reset of a flop whose next value is 0 while
 the core reset is asserted, because it is built only from flops that the reset

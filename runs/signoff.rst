@@ -2,6 +2,91 @@
 Sign-off
 ==========
 
+Release 1.3: both revisions from one clean checkout
+===================================================
+
+``make signoff SIGNOFF_OPTIONS=--record`` in a fresh clone of commit f387cf3 with an empty
+``build/``, under the project's working folder on this machine (15 cores, 47 GB), started at
+07:23:26 on 2026-12-23 and ended 55 min 50 s later with make status 0. The run rebuilt the base
+from synthesis to GDS (run 33 of the run table) and revision eco's metal-only ECO on it (ECO16):
+the base's final step ended at 07:25:56 and the ECO's GDS at 07:28:23. Then came the base's
+whole sign-off (to 07:50:43) and its own checks, and revision eco's whole sign-off (from
+07:52:37) and its own checks, one after the other, with nothing else on the machine. Both modes
+at the slow, typical and fast corners, the decks' extra rules left out as the configurations
+say. The verdict lines::
+
+    SIGNOFF PASS combiner-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS combiner-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The checks with the second after the start of each sign-off at which each ended::
+
+    check         base    eco       check         base    eco
+    lock             0      0       constrained    564    474
+    design           1      1       clocks         564    475
+    bench           14     12       exceptions     565    475
+    coverage        15     12       sdc            565    476
+    size            25     24       frozen           -    553
+    placement       40     65       gatesim        602    604
+    structure       86     89       power          740    814
+    antenna        154    114       routing        862    919
+    grid           155    241       ir             942   1000
+    macros         206    279       rtl           1247   1449
+    equiv          260    297       lvs           1263   1307
+    crossings      269    326       drc           1319   1347
+    parasitics     301    214       mutants        324    332
+    electrical     304    216       goals            0      0
+    slack          329    222
+    corners        329    220
+
+The lock check passed in this clone, which lies in the project's working folder. Revision eco's
+frozen check found 0 changes in ``base_layers``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree`` (the nine new clock sinks under ``except``), TopVia1 and TopMetal1. The goals
+passed: pair rate 83.25 MS/s, die area, cells_added 0, cells_moved 0 (at most 0 and at most 400),
+power 91.761 mW (at most 112.6) and 92.054 mW (at most 113.3).
+
+Two notes of the checks say what they left out. Sign-off's rtl check, which proves the routed
+netlist against the RTL itself, passed with 2,358 of 51,163 compare points of the base (2,363 of
+51,190 of revision eco), the estimators' correlator sums, resting on 20,000 random cycles
+rather than a proof; its equiv check and the project's equivalence check, a chain of two proofs,
+decide every point. Its mutants check set mutant 95 of revision eco aside by rule (a RAM's idle
+pins, unused reads, the order of words or scan mode) and drew another.
+
+=====================================  ===============================  ===============================
+Figure                                 Base (run 33)                    ECO (ECO16)
+=====================================  ===============================  ===============================
+setup slack, func, slow corner         +0.555 ns                        +0.505 ns
+setup slack, shift, slow corner        +7.71 ns                         +7.42 ns
+hold slack, func and shift, fast       +0.037 ns                        +0.036 ns
+static drop, VDD and VSS               0.056%, 0.069%                   0.057%, 0.069%
+power on the workload                  91.761 mW                        92.054 mW
+  flops, SRAMs, clock, logic           32.9, 29.9, 11.2, 17.7 mW        33.0, 29.9, 11.3, 17.9 mW
+synthesized cells                      113,892                          114,089
+cell area                              2,015,871 um2                    the base's
+mutants, all and control               93.3%, 90.0% (survivors 1, 23,   93.3%, 90.0% (survivors 1, 24,
+                                       95, 97)                          97, 106)
+coverage, lines and branches           100%, 100%                       100%, 100%
+router violations, DRC                 0, 0                             0, 0
+=====================================  ===============================  ===============================
+
+The project's own checks on the same layouts, from the same make run, all passed:
+
+==================================  ===============================  ===============================
+Check                               Base                             ECO
+==================================  ===============================  ===============================
+floorplan, scan and spare check     7 of 7: 66.3% utilization, 75    7 of 7, with 161 spares used
+                                    islands, worst reach 141.9 um    and 66 spare flops left free
+scan shift, every chain             16 of 16 (923 to 1,295 flops)    16 of 16 (924 to 1,297 flops)
+ring flops, synthesized and routed  1,945                            1,947
+four-state reset, RTL and netlist   pass                             pass
+SRAM placement against the base                                      18 of 18 unchanged
+COMPONENTS, SPECIALNETS, PINS                                        equal to the base's
+mask list and its bad-input test                                     9 of 33 GDS layers differ
+==================================  ===============================  ===============================
+
+The run renewed ``runs/signoff.csv``. ``make handoff`` in the same clone then wrote the views
+of both revisions in 1 min 28 s (status 0). The kit's extra rules were not run on these
+layouts.
+
 Release 1.2: both revisions from one clean checkout
 ===================================================
 
