@@ -11,15 +11,15 @@ and clock tree:
 ========  =====================================  ====================================
 Revision  Layout                                 Function
 ========  =====================================  ====================================
-base      run 27 of the run table                accumulators saturate at -32,768
+base      run 33 of the run table                accumulators saturate at -32,768
                                                  and +32,767
-eco       the ECO12 run, a metal-only ECO on     both fields clip to -32,767 and
-          the database of run 27                 +32,767, and a sticky overflow flag
+eco       the ECO16 run, a metal-only ECO on     both fields clip to -32,767 and
+          the database of run 33                 +32,767, and a sticky overflow flag
                                                  is read in ring bit 2
 ========  =====================================  ====================================
 
-These are the layouts of release 1.2. Its base is release 1.1's with spare
-cells in the free sites, and revision eco is built from those spares with
+These are the layouts of release 1.3. Its base has spare cells in the free
+sites after the last timing repair, and revision eco is built from those spares with
 new metal and vias only, so the two revisions have the same cells in the same
 places and differ in nine masks (section Metal spin). At the boundary they
 differ only in ring bit 2, the chain lengths and the timing of their views.
@@ -41,9 +41,9 @@ Every pin is listed in the section Pin order, which ``make pin-order``
 generates from the routed base layout. ``make check-pin-order`` fails when
 that list differs from the base layout, or when the pins or the outline of
 the ECO layout differ from those of the base. The list was generated from
-run 13, the base layout of release 1.0. Both checks pass on runs 17 and 27
-and the ECO4 and ECO12 runs, so the list serves both revisions of releases
-1.1 and 1.2 unchanged.
+run 13, the base layout of release 1.0. Both checks pass on runs 17, 27 and
+33 and the ECO4, ECO12 and ECO16 runs, so the list serves both revisions of
+releases 1.1 to 1.3 unchanged.
 
 No signal of the block uses a layer above Metal5.
 
@@ -103,12 +103,12 @@ both corners.
 ======================  ========  ======  =======================  =======================
 Sinks                   Layout    Pins    Slow (ns)                Fast (ns)
 ======================  ========  ======  =======================  =======================
-``clk`` registers       run 27    13,859  2.400 (2.263 to 2.558)   1.061 (1.009 to 1.105)
-\                       ECO12     13,866  2.402 (2.268 to 2.558)   1.061 (1.010 to 1.116)
-SRAM clock pins         run 27    36      1.420 (1.345 to 1.483)   0.660 (0.642 to 0.701)
-\                       ECO12     36      1.421 (1.347 to 1.483)   0.661 (0.643 to 0.702)
-``ring_clk`` registers  run 27    1,295   2.317 (2.250 to 2.397)   0.999 (0.975 to 1.015)
-\                       ECO12     1,297   2.317 (2.248 to 2.395)   0.999 (0.975 to 1.014)
+``clk`` registers       run 33    13,859  2.100 (2.016 to 2.235)   0.943 (0.905 to 0.984)
+\                       ECO16     13,866  2.101 (2.016 to 2.236)   0.943 (0.907 to 0.984)
+SRAM clock pins         run 33    36      1.202 (1.154 to 1.259)   0.569 (0.537 to 0.583)
+\                       ECO16     36      1.202 (1.154 to 1.260)   0.569 (0.537 to 0.583)
+``ring_clk`` registers  run 33    1,295   2.098 (2.063 to 2.176)   0.927 (0.900 to 0.951)
+\                       ECO16     1,297   2.097 (2.062 to 2.175)   0.926 (0.899 to 0.950)
 ======================  ========  ======  =======================  =======================
 
 The port budgets count from the mean clock arrival at the block's registers.
@@ -204,31 +204,32 @@ the chains shift and 0 in a capture cycle. ``scan_out`` reads 0 while
 ``scan_mode`` is 0. Chain lengths, from the stitching report of each layout:
 
 ===========  ==============  ===============
-Chain        Run 27 (flops)  ECO12 (flops)
+Chain        Run 33 (flops)  ECO16 (flops)
 ===========  ==============  ===============
-0, 1         924             925
-2            924             924
-3, 4         924             925
-5 to 8       924             924
-9, 10        924             925
-11 to 13     924             924
+0 to 2       924             925
+3            924             924
+4            924             925
+5 to 10      924             924
+11           924             925
+12           924             924
+13           924             925
 14           923             924
 15           1,295           1,297
 total        15,154          15,163
 ===========  ==============  ===============
 
-The ECO12 run uses nine spare flops: the six lines' ``write_clipped`` and
-``overflow`` on chains 0, 1, 3, 4, 9, 10 and 14, and the two flops that
-carry the flag into the ring domain on chain 15. The 62 spare flops left
-free in revision eco, and all 71 in the base, are in no chain. A full load
+The ECO16 run uses nine spare flops: the six lines' ``write_clipped`` and
+``overflow`` on chains 0, 1, 2, 4, 11, 13 and 14, and the two flops that
+carry the flag into the ring domain on chain 15. The 66 spare flops left
+free in revision eco, and all 75 in the base, are in no chain. A full load
 takes 1,295 ``ring_clk`` cycles in the base revision and 1,297 in the ECO
 revision, and the ``clk`` chains are full after 924 and 925 cycles.
 
 ``scan_en`` drives the scan select of every scan flop and the test enable of
 every clock gate in both clock domains, through a buffer tree that the
-layout builds from the port. That is 8,142 pins in run 27 (8,054 flops and
-88 gates, 654 of the pins on ``ring_clk``) and 8,151 in the ECO12 run, whose
-nine new flops are all scan flops. The
+layout builds from the port. That is 8,119 pins in run 33 (8,031 flops and
+88 gates) and 8,128 in the ECO16 run, whose nine new flops are all scan
+flops. The
 tester switches ``scan_en`` while both clocks run, so mode ``shift`` times
 every change against ``clk`` at the ``clk`` flops and against ``ring_clk``
 at the ``ring_clk`` flops. The top must bring each change to the pin within
@@ -237,10 +238,9 @@ possible when both clocks come from the tester's one 40 ns time base in
 phase, which is how the block's shift constraints take them. A timing
 session on sign-off's extraction of each layout of release 1.1, with these
 constraints and propagated clocks, gave ``scan_en`` the following worst
-slack at the flops and clock gates of each clock. Release 1.2 keeps the cells
-and clock trees of release 1.1's base, and its sign-off times ``scan_en`` in
-mode ``shift`` (the sign-off record), but this table was not made again for
-it:
+slack at the flops and clock gates of each clock. The sign-off runs of
+releases 1.2 and 1.3 time ``scan_en`` in mode ``shift`` (the sign-off
+record), but this table was not made again for them:
 
 ======  ========  ==============  ==============  ==============  ==============
 Corner  Layout    Setup, ``clk``  Setup,          Hold, ``clk``   Hold,
@@ -288,7 +288,7 @@ The grid, the cells with their places and the fill, and the pins are the
 same text in both DEF files, and TopVia1 and TopMetal1, which carry the
 block's supply pins, do not change. A top that has taken the base's
 abstract and views needs no change of its own for the metal spin beyond the
-new timing views. Later fixes can use the 1,471 spares that revision eco
+new timing views. Later fixes can use the 1,564 spares that revision eco
 leaves free (the combiner specification, section Spare cells).
 
 Keep-outs
@@ -304,8 +304,8 @@ layer.
 Views
 =====
 
-``make handoff-base`` writes the views of run 27 into
-``build/flow/handoff``, and ``make handoff-eco`` those of the ECO12 run into
+``make handoff-base`` writes the views of run 33 into
+``build/flow/handoff``, and ``make handoff-eco`` those of the ECO16 run into
 ``build/eco/flow/handoff``. ``make handoff`` writes both.
 
 ==================================  ====================================================
@@ -328,8 +328,8 @@ corners. The abstracts of the base and the ECO layout are the same.
 
 The functional views of run 17 (release 1.1) gave the following arcs at the
 tables' smallest input slew and load, and those of the ECO4 run differed from
-them by less than 0.02 ns. The views of release 1.2 are made by the same
-step and were not tabulated again.
+them by less than 0.02 ns. The views of releases 1.2 and 1.3 are made by the
+same step and were not tabulated again.
 
 =========================  ============  ==============  ==============  ==============
 Arc                        Clock pin     Slow (ns)       Typical (ns)    Fast (ns)
@@ -364,8 +364,8 @@ constraints (both clocks at 40 ns, ``scan_mode`` at 1 by case analysis,
 SPEF of its corner. The arcs count from the block's clock pins and contain
 the block's clock trees, so the top propagates its clocks to ``clk`` and
 ``ring_clk`` and sets no latency for the block. With ideal clocks a timer
-takes the block's clock tree (up to 2.56 ns on ``clk`` at the slow corner in
-run 27) off these arcs. ``combiner_shift.sdc`` records the block's own
+takes the block's clock tree (up to 2.24 ns on ``clk`` at the slow corner in
+run 33) off these arcs. ``combiner_shift.sdc`` records the block's own
 constraints in this mode and is not read at the top.
 
 The top's shift constraints must:

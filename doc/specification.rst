@@ -664,7 +664,9 @@ fixed. Synthesis gives 109,039 cells and 15,154 flops, against 103,295 and
 eight-way lane selection (a22oi and nand4 gates). Scan swaps 8,054 flops,
 against 7,129, because the first word of every lane is a chain head.
 Utilization at global placement rises from 61.3% to 64.7% (run 17 of the
-run table), under the floorplan check's limit of 70%.
+run table), under the floorplan check's limit of 70%. The six-tap
+interpolator of release 1.3 brings synthesis to 113,892 cells and
+utilization at global placement to 66.3% (run 33).
 
 Spare cells
 -----------
@@ -711,10 +713,10 @@ with every other cell locked, so the cells of the base keep the places that
 timing was closed on. Inputs are tied low through the island's tie cells,
 outputs are left open, the gates are ``dont_touch``, and the flops, which
 have their clock, data, scan and reset pins tied, are in no chain until a
-fix uses them. In release 1.2, 71 islands hold 1,633 spares and 568 tie
-cells, 1.3% of the base's 128,988 other cells (1.7% with the ties). Their
-26,022 um2 raise utilization at global placement from 64.7% to 65.6% of the
-core outside the macros (run 27 of the run table).
+fix uses them. In release 1.3, 75 islands hold 1,725 spares and 600 tie
+cells, 1.3% of the base's 133,934 other cells (1.7% with the ties). Their
+27,488 um2 raise utilization at global placement from 66.3% to 67.3% of the
+core outside the macros (run 33 of the run table).
 
 Timing
 ------

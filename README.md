@@ -108,7 +108,7 @@ equal release 1.1's, because the RTL and bench are the same.
 | Pin order | fixed | release 1.0's | the base's | release 1.0's | the base's | release 1.0's | the base's |
 | Starting utilization | 62% | 64.7% | the same | 64.7%, 65.6% with the spares | the same | 66.3%, 67.3% with the spares | the same |
 | Global-route overflow | none (flow rule) | 34 tracks | 4 tracks before reroute | 492 tracks over the adjusted capacity, all on edges with free tracks | none reported by the incremental route | 228 tracks over the adjusted capacity, all on edges with free tracks | none reported by the incremental route |
-| Spare cells | about 1%, at most 2% of the cells, every kind within 150 um of the listed registers |  |  | 1.3% (1.7% with ties); worst reach 141.5 um | 1,471 left free | 1.5% (2.0% with ties); worst reach 141.9 um | 1,564 left free |
+| Spare cells | about 1%, at most 2% of the cells, every kind within 150 um of the listed registers |  |  | 1.3% (1.7% with ties); worst reach 141.5 um | 1,471 left free | 1.3% (1.7% with ties); worst reach 141.9 um | 1,564 left free |
 | Setup, both modes, every corner (5% OCV, 0.27 ns uncertainty) | not negative | +0.264 ns | +0.227 ns | +0.237 ns | +0.076 ns | +0.555 ns | +0.505 ns |
 | Hold, both modes, every corner (50 ps uncertainty) | not negative | +0.041 ns | +0.040 ns | +0.039 ns | +0.039 ns | +0.037 ns | +0.036 ns |
 | `scan_en` in mode shift | timed (18.0 / 0.5 ns) | timed; shift setup +8.12 ns | timed; shift setup +7.74 ns | timed | timed | timed | timed |
