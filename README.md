@@ -280,7 +280,8 @@ their drawn layout, so an open inside a cell or between a LEF pin and the
 drawn one is left to LVS in `make signoff`.
 
 A rehearsal of CI from a fresh clone of commit f387cf3 with an empty `HOME`,
-on this machine (15 cores, 47 GB), passed in 12 min 54 s (774 s), under the
+on this machine (15 cores, 47 GB), passed in 12 min 54 s (774 s), and one of
+d08ede1, with the release's records, in 11 min 39 s (699 s), both under the
 30-minute target. Earlier rehearsals of 7a0cc55 and f409636 passed in 759 s
 and 760 s.
 
