@@ -16,7 +16,12 @@ core resets in mid-firing) besides reading the design. Rows 33 to 43 come from
 a review of release 1.2's spare cells and metal-only ECO, which worked its
 cases on the routed layouts of base run 24 and run ECO10 with the layout tool
 and sign-off's slack and electrical checks (the spares record and the ECO
-record).
+record). Rows 44 and 45 come from a review of release 1.3's six-tap
+interpolator, assertions and repair on the global routes, which worked the
+estimator's fetch pipeline cycle by cycle, ran an estimator-level bench
+against the model with random start states, cut firings and back-to-back
+starts, swept cut rotations on the bench, and probed the repair's
+constraints in the layout tool.
 
 .. list-table::
    :header-rows: 1
@@ -137,9 +142,13 @@ record).
        samples, so the peak never falls on a fractional lag and a half-sample
        shift leaves 0.77 of the fundamental.
      - high
-     - A fixed four-tap cubic interpolator; the estimate must lie within 1/8
-       sample of a known shift.
-     - Model test of the estimator at every 1/8 step; run ``lag_tracking``.
+     - A fixed six-tap interpolator fitted with its gain at or below 1 over
+       the band (specification, section Interpolator). The estimate lies
+       within 1/8 sample of a known shift in all but a few windows from 0.22
+       cycles per sample up, and misses more often below, as that section
+       states.
+     - Model test of the estimator at every 1/8 step over the band; runs
+       ``lag_tracking`` and ``still_lines``.
    * - 16
      - A gap of 400 us between the two firings of a pair: a 12-bit depth
        count wraps at 295 us and overwrites about 1,450 addresses with zero.
@@ -370,4 +379,22 @@ record).
        the run table and the ECO record had no figures of release 1.2.
      - low
      - Filled in.
+     - None (documents).
+   * - 44
+     - Stored depths 2049 and 2050 read as 0 only through ``load_zero`` on
+       store lanes 1 and 2, and no run checks it: a mutant that loads 1 there
+       passes all sixteen runs, although one step moves the last window's lag
+       (5 to 4, 3 to 2) and that lag reaches the ports. The verification plan
+       gave depth 2049 as checked by ``lag_toggle``, which checks 2048 only.
+     - low
+     - The design is correct. The plan's sentence is corrected; a run with a
+       reference store that turns the last lag on these depths was shown on
+       the bench against the model in the review and is not in the tree.
+     - None; open.
+   * - 45
+     - Row 15's fix still named a four-tap cubic interpolator and a 1/8-sample
+       bound everywhere, against the specification's six-tap set and its
+       stated misses below 0.22 cycles per sample.
+     - low
+     - Row 15 names the six-tap set and the band in which the bound holds.
      - None (documents).

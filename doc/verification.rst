@@ -300,8 +300,9 @@ Mutant 23 sets lane 3 of the estimator's ``stored`` to 1 instead of 0 when a
 fetch lies at depth 2048 or beyond. Lane 3 holds depths 3 mod 4, so the first
 such depth is 2051. The last correlated depth, 2047, reads stored depths up to
 2050, and the next inverted firing reloads all four lanes at its depth 0
-before its first step. Depths 2048 and 2049 (lanes 0 and 1) are checked by
-``lag_toggle``.
+before its first step. Depth 2048 (lane 0) is checked by ``lag_toggle``.
+Depths 2049 and 2050 (lanes 1 and 2) are read by the last window too, and
+no run checks that they read 0 (design review, row 44).
 
 In ``scan_mode`` the reset synchronizer is bypassed, and a ``rst_n`` pulse
 between two clock edges leaves the flops of mutants 1, 95 and 106 unreset.

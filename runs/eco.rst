@@ -187,6 +187,9 @@ ECO16 uses 161 of the base's 1,725 spares (36 ``nor4``, 12 ``nor2``, 12 ``and4``
 13 ``and2``, 13 ``a21o``, 18 ``a21oi``, 26 ``buf_2``, 2 ``or4``, 9 flops), moves 47 forwarding
 gates ahead of hold delays, puts 12 buffers on long nets and routes 630 nets again, with no
 router or antenna violation. Its loop measure is +1.229 ns and hold +0.040 ns in the flow.
+A line's overflow taps are still taken before the next line picks its home islands, so on
+another base a tap of one line could break up the island that the next line's second field
+needs, as in ECO14; the script stops with an error only when no complete island is left.
 
 Masks
 -----

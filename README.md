@@ -183,6 +183,9 @@ Open (the first two in [signoff/pending](signoff/pending)):
   not follow a scan shift. Every RTL assertion is off while `scan_mode` is 1,
   so nothing is asserted in test mode. That the line's lag-change assertion
   holds in cut slots rests on reasoning and the `cut_inverted` run.
+- No run checks that the estimator's stored depths 2049 and 2050 read as 0
+  (store lanes 1 and 2 past the last depth), which the last window of a
+  firing reads (design review row 44).
 - The reset release window (the first, second or third edge after the pin
   rises) and the overflow bound with the ring clock stopped are stated from
   the constraints and the synchronizers; no simulation places the release
