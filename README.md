@@ -147,7 +147,8 @@ finding open nets (see Test command); the documents on reset release, cut
 rotations, captures in an update's edge, status after a ring reset, the
 overflow bound with the ring clock stopped and first firings cut short; both
 revisions laid out again and SIGNOFF PASS from one clean `make signoff`,
-with the power goals met (91.8 and 92.1 mW).
+with the power goals met (91.8 and 92.1 mW); an independent review of the
+release's changes (design review rows 44 and 45).
 Release 1.0's to 1.2's closed items stand.
 
 Open (the first two in [signoff/pending](signoff/pending)):
